@@ -1,0 +1,26 @@
+# Naivasha-QFF build and sign-off
+
+SIGNOFF_CONFIG := signoff/naivasha_qff.toml
+SIGNOFF_JOBS   ?= 8
+
+.PHONY: all bench mutants coverage early check-floorplan ci signoff clean
+
+all: place
+
+-include flow/flow.mk
+
+# FUNCTION
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/coverage
+
+# CI
+ci: bench mutants place early check-floorplan
+
+clean:
+	rm -rf build/flow build/signoff

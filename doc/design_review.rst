@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+and again later by working cases through the bridge and the memory schedule.
+Each finding below was shown with a failing case. The last column names the
+test or run that shows it closed, or says that it is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - Decision at edge 4, word 1 read at edge 5 and held from edge 6. The
+       first refill read replaces the read register at edge 7, so sample 3
+       at edge 8 would take the refill word's upper half. Any APB read in a
+       free slot does the same.
+     - high
+     - A 32-bit sample-1 register per channel copies the upper sample of
+       each playback word one cycle after the read. The output multiplexer
+       has four sources.
+     - Bench run ``r1``: multi-word alternatives after every branch with all
+       refills and APB reads of the same SRAM, every sample compared.
+   * - R2
+     - Back-to-back bands put two SRAM north edges together. The macro's
+       Metal2 ends 0.025 um inside that edge, so facing shapes sit 0.05 um
+       apart against a 0.21 um rule. Side edges of the two columns would
+       touch too.
+     - high
+     - At least 2 um between SRAMs on every shared edge.
+     - The floorplan check in CI asserts the gaps. DRC in the first full
+       pass (open).
+   * - R3
+     - SRAM hold at the slow corner is 1.04 ns on ``A_DIN`` and ``A_BM``,
+       0.94 ns on ``A_ADDR`` and 0.5 ns on the controls. With a balanced
+       tree about 1,670 inputs miss by 0.8 ns, and two delay cells each
+       would take 8.5% of the cell area.
+     - high
+     - Each SRAM's ``A_CLK`` is tapped from the trunk so that it arrives at
+       least 0.85 ns (slow corner) before the registers around it.
+     - Hold report on every SRAM input at both corners after the clock tree,
+       and the hold-buffer share (open until the first full pass).
+   * - R4
+     - A band is 367.6 um tall. At 10 channels the core is about
+       2400 x 1600 um and five bands need 1,838 um; at 9 channels
+       1,719 um against 1,563 um.
+     - high at 9 and 10
+     - Extra SRAMs take the free lower slots of the timeline column. The
+       floorplan is derived for the chosen count before the outline is
+       locked.
+     - The chosen count is placed and globally routed with no overflow (see
+       the integration notes for the count).
+   * - R5
+     - A channel gets 8 timeline reads in 16 cycles. A branch, seven
+       one-word pulses and the next branch need 9 reads, so APB is never
+       served and ``apb_pready`` stays low.
+     - medium
+     - A pulse is at least two words. Every SRAM gives APB a slot within 16
+       cycles (an APB access that has waited 8 cycles goes ahead of refill
+       and fetch).
+     - Bench run ``r5``: two-word pulses back to back on both channels of a
+       pair with APB to that pair's SRAMs, and an assertion that bounds the
+       APB access phase to 16 ``pclk`` cycles.
+   * - R6
+     - Scan ports at 10 ns in every mode fail in ``func``, where the
+       scan-data setup arc has no condition and the clock is 7.0 ns.
+     - medium
+     - Scan ports get a quarter of their chain clock's period in every mode.
+     - ``signoff run --early`` in both modes in CI. The full run in the first
+       pass (open).
+   * - R7
+     - A second included limits file cannot tighten ``max_slew_ns`` or a
+       clock's uncertainty, so the second stepping's 0.8 ns and 60 ps could
+       not be set beside the base limits.
+     - medium
+     - The ECO gets its own complete limits file.
+     - ``signoff validate`` on that file and the ECO's sign-off run (open,
+       the ECO is not started).
+   * - R8
+     - The cell ceiling of 62,000 lets the size check pass up to 93,000
+       logic cells.
+     - medium, not changed
+     - The ceiling only catches a runaway netlist. Closeness to 31,000
+       placed cells is set by the channel count after the trial synthesis.
+     - The placed cell count in the runs table.
+   * - R9
+     - One clock leaf cannot hold a 135-flop delay line at a fanout of 8.
+       The per-cycle budget is about 5.8 ns, not 6.4 ns, once scan-flop
+       clock-to-output and setup are counted.
+     - low
+     - The lines sit under neighbouring leaves of one branch, so their hold
+       is met without delay cells. Budgets use 5.8 ns.
+     - Fast-corner hold report of the delay lines after the clock tree
+       (open).
+   * - R10
+     - One APB write completes (``DELAY_0`` = 5, both toggles at 1). ``rst_n``
+       alone clears the core's toggle copy and the delay, the ``pclk`` side
+       still holds toggle 1, and after release the core sees a new request
+       and writes 5 again. After an even number of accesses nothing shows.
+       A write cut off by ``rst_n`` answers ``PSLVERR`` but runs after the
+       release, and ``presetn`` alone can clear the held address while the
+       core samples it.
+     - high
+     - The bridge has a reset of its own in each domain, the AND of both
+       reset inputs, so either reset returns both toggles to 0 and drops a
+       pending request. The held address, data and write flag have no
+       reset. While either side is in reset an access ends with ``PSLVERR``.
+     - Bench run ``resets``: each reset alone after odd and even numbers of
+       accesses, ``DELAY_0`` read back at its reset value, and resets swept
+       over every cycle of a crossing transfer.
+   * - R11
+     - A channel waits at a branch with its first words loaded, and APB
+       rewrites words 0 and 1 of one alternative. That alternative then
+       plays old samples 0 and 1 from the prefetch register and new samples
+       2 and 3 from the SRAM. A branch row fetched one branch ahead goes
+       stale in the same way.
+     - medium
+     - Writes to a waveform word of a running channel, or to a timeline
+       word in a running channel's half, end with ``PSLVERR`` and have no
+       effect. A start clears and reloads every prefetch word and row.
+     - Bench run ``apberr``: refused writes to a running channel's SRAMs,
+       read back unchanged, and a program changed between two starts.
