@@ -1,0 +1,532 @@
+// Timeline sequencer and waveform slot arbiter of one channel.
+module qff_sequencer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        rx_tbase,
+
+  // channel control and status
+  input  logic        start_req,
+  input  logic        stop_req,
+  input  logic [6:0]  start_addr,
+  output logic        running,
+  output logic        done,
+  output logic        armed,
+  output logic [15:0] fires,
+  output logic        halt,
+
+  // timeline fetch
+  output logic        fetch_req,
+  output logic [6:0]  fetch_addr,
+  input  logic        fetch_grant,
+  input  logic        tl_valid,        // fetched word for this channel in the read register
+  input  logic [63:0] tl_data,
+
+  // decision
+  input  logic        fire,
+  input  logic [7:0]  chosen_first,
+  input  logic [7:0]  chosen_last,
+  input  logic [31:0] row_first,
+  output logic        row_load,
+  output logic [55:0] row_word0,
+  output logic [63:0] row_word1,
+  output logic [3:0]  prefetch_load,
+  output logic        read_play,
+
+  // waveform SRAM
+  output logic        sram_enable,
+  output logic        sram_write,
+  output logic [7:0]  sram_addr,
+
+  // APB access to the waveform SRAM
+  input  logic        mem_req,
+  input  logic [7:0]  mem_addr,
+  input  logic        mem_write,
+  output logic        mem_done
+);
+
+  localparam logic [1:0] KIND_STOP   = 2'b00;
+  localparam logic [1:0] KIND_PLAY   = 2'b01;
+  localparam logic [1:0] KIND_WAIT   = 2'b10;
+  localparam logic [1:0] KIND_BRANCH = 2'b11;
+
+  // CHANNEL STATE
+  logic        running_q;
+  logic        done_q;
+  logic        armed_q;
+  logic [15:0] fires_q;
+  logic        start;
+  logic        stop;
+  logic        flush;
+
+  assign start = start_req & ~running_q;
+  assign stop  = stop_req & running_q;
+  assign flush = start | stop;
+  assign halt  = stop;
+
+  // TIMEBASE
+  logic [31:0] timebase_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timebase_q <= '0;
+    end else if (rx_tbase) begin
+      timebase_q <= '0;
+    end else begin
+      timebase_q <= timebase_q + 32'd1;
+    end
+  end
+
+  // DUE COUNTER
+  // Number of cycles after this one that still show a sample. A playback
+  // word is addressed in every even count from 4 upwards. A PLAY loads twice
+  // its length plus one. A decision loads 4, which addresses word 1 in the
+  // next cycle, and that cycle loads the rest of the count through the
+  // registered choice, because the choice itself settles late in the
+  // decision cycle.
+  logic [9:0] due_q;
+  logic       fired_q;                 // cycle after a decision
+  logic       due_zero;
+  logic       due_within_one;
+  logic       due_within_two;
+  logic       play_read;
+
+  assign due_zero       = (due_q == 10'd0);
+  assign due_within_one = (due_q[9:1] == 9'd0);
+  assign due_within_two = due_within_one | (due_q == 10'd2);
+  assign play_read      = (due_q[9:2] != 8'd0) & ~due_q[0];
+
+  // HEAD ENTRY
+  logic        head_valid_q;
+  logic [1:0]  head_kind_q;
+  logic [31:0] head_payload_q;
+  logic [7:0]  head_offset;
+  logic [8:0]  head_length;
+  logic        issue_play;
+  logic        wait_pop;
+  logic        stop_pop;
+  logic        head_pop;
+  logic        head_free;
+
+  assign head_offset = head_payload_q[15:8];
+  assign head_length = (head_offset == 8'd0) ? 9'd2 : {1'b0, head_offset} + 9'd1;
+
+  assign issue_play = running_q & head_valid_q & (head_kind_q == KIND_PLAY) & due_within_two;
+  assign wait_pop   = running_q & head_valid_q & (head_kind_q == KIND_WAIT) & (timebase_q >= head_payload_q);
+  assign stop_pop   = running_q & head_valid_q & (head_kind_q == KIND_STOP) & due_zero;
+  assign head_pop   = issue_play | wait_pop | stop_pop | fire;
+  assign head_free  = ~head_valid_q | head_pop;
+
+  // INCOMING TIMELINE WORD
+  logic        expect_word1_q;
+  logic        entry_in;
+  logic        word1_in;
+  logic [1:0]  entry_kind;
+
+  assign entry_in   = tl_valid & running_q & ~expect_word1_q;
+  assign word1_in   = tl_valid & running_q & expect_word1_q;
+  assign entry_kind = tl_data[63:62];
+
+  // ENTRY QUEUE
+  // Five places behind the head entry. The next row's marker then fits
+  // behind three entries and the current row's marker even while an earlier
+  // entry still waits at the head, so the next row is fetched before the
+  // current one fires.
+  localparam int PLACES = 5;
+
+  wire  [PLACES-1:0][33:0] place;
+  logic [2:0]  read_ptr_q;
+  logic [2:0]  write_ptr_q;
+  logic [2:0]  count_q;
+  logic        queue_empty;
+  logic        take_queue;
+  logic        take_entry;
+  logic        push;
+  logic [33:0] queue_out;
+  logic [2:0]  read_ptr_next;
+  logic [2:0]  write_ptr_next;
+
+  assign queue_empty    = (count_q == 3'd0);
+  assign take_queue     = head_free & ~queue_empty;
+  assign take_entry     = head_free & queue_empty & entry_in;
+  assign push           = entry_in & ~take_entry;
+  assign queue_out      = place[read_ptr_q];
+  assign read_ptr_next  = (read_ptr_q == 3'(PLACES - 1)) ? 3'd0 : read_ptr_q + 3'd1;
+  assign write_ptr_next = (write_ptr_q == 3'(PLACES - 1)) ? 3'd0 : write_ptr_q + 3'd1;
+
+  for (genvar i = 0; i < PLACES; i++) begin : g_place
+    logic        place_load;
+    logic        place_clk;
+    logic [33:0] entry_q;
+
+    assign place_load = push & (write_ptr_q == i);
+
+    qff_clock_gate u_place_gate (
+      .clk         (clk),
+      .enable      (place_load),
+      .test_enable (scan_en),
+      .gated_clk   (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      entry_q <= {entry_kind, tl_data[31:0]};
+    end
+
+    assign place[i] = entry_q;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_ptr_q  <= '0;
+      write_ptr_q <= '0;
+      count_q     <= '0;
+    end else if (flush) begin
+      read_ptr_q  <= '0;
+      write_ptr_q <= '0;
+      count_q     <= '0;
+    end else begin
+      if (take_queue) begin
+        read_ptr_q <= read_ptr_next;
+      end
+      if (push) begin
+        write_ptr_q <= write_ptr_next;
+      end
+      count_q <= count_q + {2'b0, push} - {2'b0, take_queue};
+    end
+  end
+
+  // HEAD REGISTER
+  logic head_clk;
+  logic head_load;
+
+  assign head_load = take_queue | take_entry;
+
+  qff_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (take_queue) begin
+      head_kind_q    <= queue_out[33:32];
+      head_payload_q <= queue_out[31:0];
+    end else begin
+      head_kind_q    <= entry_kind;
+      head_payload_q <= tl_data[31:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid_q <= 1'b0;
+    end else if (flush) begin
+      head_valid_q <= 1'b0;
+    end else if (head_free) begin
+      head_valid_q <= head_load;
+    end
+  end
+
+  // NEXT ROW
+  logic nrow_half_q;                   // word 0 held, word 1 outstanding
+  logic nrow_full_q;
+  logic branch_in;
+  logic word0_clk;
+  logic word1_clk;
+
+  assign branch_in = entry_in & (entry_kind == KIND_BRANCH);
+
+  qff_clock_gate u_word0_gate (
+    .clk         (clk),
+    .enable      (branch_in),
+    .test_enable (scan_en),
+    .gated_clk   (word0_clk)
+  );
+
+  qff_clock_gate u_word1_gate (
+    .clk         (clk),
+    .enable      (word1_in),
+    .test_enable (scan_en),
+    .gated_clk   (word1_clk)
+  );
+
+  always_ff @(posedge word0_clk) begin
+    row_word0 <= tl_data[55:0];
+  end
+
+  always_ff @(posedge word1_clk) begin
+    row_word1 <= tl_data;
+  end
+
+  // CURRENT ROW HANDOFF
+  logic current_valid_q;
+
+  assign row_load = nrow_full_q & ~current_valid_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nrow_half_q     <= 1'b0;
+      nrow_full_q     <= 1'b0;
+      current_valid_q <= 1'b0;
+    end else if (flush) begin
+      nrow_half_q     <= 1'b0;
+      nrow_full_q     <= 1'b0;
+      current_valid_q <= 1'b0;
+    end else begin
+      if (branch_in) begin
+        nrow_half_q <= 1'b1;
+      end else if (word1_in) begin
+        nrow_half_q <= 1'b0;
+      end
+      if (word1_in) begin
+        nrow_full_q <= 1'b1;
+      end else if (row_load) begin
+        nrow_full_q <= 1'b0;
+      end
+      if (row_load) begin
+        current_valid_q <= 1'b1;
+      end else if (fire) begin
+        current_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  // FETCH
+  // The word from the channel's previous slot sits in the pair's read
+  // register during this slot, so it is counted before it reaches the queue.
+  logic       fetch_stop_q;
+  logic       need_word1_q;
+  logic [6:0] fetch_addr_q;
+  logic       pending_stop;
+  logic       want_word1;
+  logic [2:0] occupancy;
+  logic       entry_room;
+  logic       row_room;
+  logic       want_entry;
+
+  assign pending_stop   = entry_in & (entry_kind == KIND_STOP);
+  assign want_word1     = need_word1_q | branch_in;
+  assign occupancy      = count_q + {2'b0, head_valid_q} + {2'b0, entry_in};
+  assign entry_room     = (occupancy <= 3'(PLACES));
+  assign row_room       = ~nrow_half_q & ~nrow_full_q & ~branch_in;
+  assign want_entry     = ~fetch_stop_q & ~pending_stop & entry_room & row_room;
+  assign fetch_req      = running_q & ~stop & (want_word1 | want_entry);
+  assign fetch_addr     = fetch_addr_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_addr_q   <= '0;
+      fetch_stop_q   <= 1'b0;
+      need_word1_q   <= 1'b0;
+      expect_word1_q <= 1'b0;
+    end else if (flush) begin
+      fetch_addr_q   <= start_addr;
+      fetch_stop_q   <= 1'b0;
+      need_word1_q   <= 1'b0;
+      expect_word1_q <= 1'b0;
+    end else begin
+      if (fetch_grant) begin
+        fetch_addr_q <= fetch_addr_q + 7'd1;
+      end
+      if (pending_stop) begin
+        fetch_stop_q <= 1'b1;
+      end
+      need_word1_q <= want_word1 & ~fetch_grant;
+      if (want_word1 & fetch_grant) begin
+        expect_word1_q <= 1'b1;
+      end else if (word1_in) begin
+        expect_word1_q <= 1'b0;
+      end
+    end
+  end
+
+  // REFILL
+  logic [2:0] refill_count_q;          // reads issued for the current row
+  logic [3:0] loaded_q;
+  logic       refill_want;
+
+  assign refill_want = current_valid_q & ~refill_count_q[2];
+
+  // WAVEFORM SLOT ARBITER
+  logic       apb_pending_q;
+  logic [3:0] apb_age_q;
+  logic       apb_aged;
+  logic       play_slot;
+  logic       grant_apb;
+  logic       grant_refill;
+  logic [7:0] play_addr_q;
+  logic [7:0] play_next;
+  logic [7:0] refill_addr;
+
+  assign apb_aged     = apb_pending_q & apb_age_q[3];
+  assign play_slot    = issue_play | play_read;
+  assign grant_apb    = apb_pending_q & ~play_slot & (apb_aged | ~refill_want);
+  assign grant_refill = refill_want & ~play_slot & ~apb_aged;
+  assign play_next    = (fired_q ? chosen_first : play_addr_q) + 8'd1;
+  assign refill_addr  = row_first[8*refill_count_q[1:0] +: 8];
+
+  assign sram_enable = play_slot | grant_apb | grant_refill;
+  assign sram_write  = grant_apb & mem_write;
+
+  assign sram_addr = issue_play ? head_payload_q[7:0]
+                   : play_read  ? play_next
+                   : grant_apb  ? mem_addr
+                   : refill_addr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apb_pending_q <= 1'b0;
+      apb_age_q     <= '0;
+    end else if (mem_req) begin
+      apb_pending_q <= 1'b1;
+      apb_age_q     <= '0;
+    end else begin
+      if (grant_apb) begin
+        apb_pending_q <= 1'b0;
+      end
+      if (apb_pending_q & ~apb_age_q[3]) begin
+        apb_age_q <= apb_age_q + 4'd1;
+      end
+    end
+  end
+
+  // PLAYBACK ADDRESS AND DUE COUNT
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      play_addr_q <= '0;
+      due_q       <= '0;
+      fired_q     <= 1'b0;
+    end else if (flush) begin
+      due_q       <= '0;
+      fired_q     <= 1'b0;
+    end else begin
+      fired_q <= fire;
+      if (issue_play) begin
+        play_addr_q <= head_payload_q[7:0];
+      end else if (play_read) begin
+        play_addr_q <= play_next;
+      end
+      if (fire) begin
+        due_q <= 10'd4;
+      end else if (fired_q) begin
+        due_q <= {1'b0, chosen_last, 1'b1};
+      end else if (issue_play) begin
+        due_q <= {head_length, 1'b1};
+      end else if (!due_zero) begin
+        due_q <= due_q - 10'd1;
+      end
+    end
+  end
+
+  // READ TAGS
+  // Follow each waveform read to the read register: one cycle in the macro,
+  // then one in the read register.
+  logic       macro_play_q;
+  logic       macro_refill_q;
+  logic       macro_apb_q;
+  logic [1:0] macro_index_q;
+  logic       read_play_q;
+  logic       read_refill_q;
+  logic       read_apb_q;
+  logic [1:0] read_index_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      macro_play_q   <= 1'b0;
+      macro_refill_q <= 1'b0;
+      macro_apb_q    <= 1'b0;
+      macro_index_q  <= '0;
+      read_play_q    <= 1'b0;
+      read_refill_q  <= 1'b0;
+      read_apb_q     <= 1'b0;
+      read_index_q   <= '0;
+    end else begin
+      macro_play_q   <= play_slot & ~flush;
+      macro_refill_q <= grant_refill & ~flush;
+      macro_apb_q    <= grant_apb;
+      macro_index_q  <= refill_count_q[1:0];
+      read_play_q    <= macro_play_q & ~flush;
+      read_refill_q  <= macro_refill_q & ~flush;
+      read_apb_q     <= macro_apb_q;
+      read_index_q   <= macro_index_q;
+    end
+  end
+
+  assign read_play = read_play_q;
+  assign mem_done  = read_apb_q;
+
+  for (genvar a = 0; a < 4; a++) begin : g_load
+    assign prefetch_load[a] = read_refill_q & (read_index_q == a);
+  end
+
+  // REFILL STATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refill_count_q <= '0;
+      loaded_q       <= '0;
+    end else if (flush | row_load) begin
+      refill_count_q <= '0;
+      loaded_q       <= '0;
+    end else begin
+      if (grant_refill) begin
+        refill_count_q <= refill_count_q + 3'd1;
+      end
+      if (fire) begin
+        loaded_q <= '0;
+      end else begin
+        loaded_q <= loaded_q | prefetch_load;
+      end
+    end
+  end
+
+  // ARMED FLAG
+  // Registered one cycle ahead so that the decision cycle only sees a flop.
+  // A decision, a PLAY start or a STOP in this cycle cannot leave the channel
+  // armed in the next, which keeps the decision off this path.
+  logic head_advance;
+  logic next_branch;
+  logic armed_next;
+
+  assign head_advance = ~head_valid_q | wait_pop;
+
+  assign next_branch = !head_advance ? (head_kind_q == KIND_BRANCH)
+                     : !queue_empty  ? (queue_out[33:32] == KIND_BRANCH)
+                     : branch_in;
+
+  assign armed_next = running_q & ~flush & ~stop_pop & ~issue_play & ~fire & due_within_two
+                    & next_branch & (&(loaded_q | prefetch_load));
+
+  // CONTROL AND STATUS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running_q <= 1'b0;
+      done_q    <= 1'b0;
+      armed_q   <= 1'b0;
+      fires_q   <= '0;
+    end else begin
+      armed_q <= armed_next;
+      if (start) begin
+        running_q <= 1'b1;
+        done_q    <= 1'b0;
+        fires_q   <= '0;
+      end else begin
+        if (stop | stop_pop) begin
+          running_q <= 1'b0;
+        end
+        if (stop_pop) begin
+          done_q <= 1'b1;
+        end
+        if (fire) begin
+          fires_q <= fires_q + 16'd1;
+        end
+      end
+    end
+  end
+
+  assign running = running_q;
+  assign done    = done_q;
+  assign armed   = armed_q;
+  assign fires   = fires_q;
+
+endmodule
