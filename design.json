@@ -17,26 +17,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.0, "target_ns": 7.0},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 7.0,
+      "target_ns": 7.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "naivasha_qff_tb",
-    "files": ["tb/qff_model.sv", "tb/naivasha_qff_tb.sv"],
+    "files": [
+      "tb/qff_model.sv",
+      "tb/naivasha_qff_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=delays",
+      "+test=r1",
+      "+test=r5",
+      "+test=notwaiting",
+      "+test=apberr",
+      "+test=resets",
+      "+test=resets +seed=2",
+      "+test=delays +seed=2",
+      "+test=r1 +seed=3",
+      "+test=notwaiting +seed=3",
+      "+test=r5 +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/qff_model.sv",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/naivasha_qff_func.sdc"]},
-  "goal": {"figure": "bench_branch_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/naivasha_qff_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_branch_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,1339 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of the feedforward fabric.
+module naivasha_qff_tb;
+  import qff_model_pkg::*;
+
+  localparam int N_CH = 8;
+  localparam int PAIRS = (N_CH + 1) / 2;
+  localparam real RESET_NS = 60.0;
+
+  // DECODED APB ADDRESSES
+  localparam int DEC_ERROR = 0;
+  localparam int DEC_ID = 1;
+  localparam int DEC_DELAY = 2;
+  localparam int DEC_CTRL = 3;
+  localparam int DEC_START = 4;
+  localparam int DEC_STATUS = 5;
+  localparam int DEC_TIMELINE = 6;
+  localparam int DEC_WAVE = 7;
+
+  // CLOCKS AND PORTS
+  real clk_period = 7.0;
+  real pclk_period = 19.97;
+  real pclk_phase = 3.333;
+  logic clk = 0;
+  logic pclk = 0;
+  logic rst_n = 0;
+  logic presetn = 0;
+  logic tbase_start = 0;
+  logic [3:0] res_vld = 0;
+  logic [31:0] res_dat = 0;
+  logic [N_CH-1:0] smp_vld;
+  logic [32*N_CH-1:0] smp_dat;
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [15:0] apb_paddr = 0;
+  logic [31:0] apb_pwdata = 0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic [7:0] scan_out;
+
+  naivasha_qff dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .tbase_start(tbase_start),
+    .res_vld(res_vld),
+    .res_dat(res_dat),
+    .smp_vld(smp_vld),
+    .smp_dat(smp_dat),
+    .pclk(pclk),
+    .presetn(presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(8'h00),
+    .scan_out(scan_out)
+  );
+
+  // RUN STATE
+  string test_name = "workload";
+  int unsigned seed = 1;
+  bit [63:0] random_state;
+  int bench_errors = 0;
+  int printed = 0;
+  qff_scoreboard sb;
+  bit checking = 0;
+  bit bridge_settled = 0;              // no reset is near, so every access must complete normally
+  real apb_free_at = -1.0;
+  int longest_access = 0;
+  int reset_errors = 0;
+  longint samples_seen = 0;
+  real pready_rise = 0.0;
+
+  // traffic on the result links
+  int traffic_percent = 0;
+  bit [3:0] traffic_modules = 4'hf;
+  bit vector_request = 0;
+  bit [3:0] vector_valids = 0;
+  bit [31:0] vector_data = 0;
+  longint vector_cycle = 0;
+  bit tbase_request = 0;
+  longint tbase_cycle = 0;
+
+  // sample statistics
+  bit measuring = 0;
+  longint first_sample [N_CH];
+  longint last_sample [N_CH];
+  longint sample_count [N_CH];
+
+  // memory words whose last write met a reset
+  bit wave_maybe [N_CH][256][2];
+  bit [31:0] wave_other [N_CH][256][2];
+  bit timeline_maybe [PAIRS][256][2];
+  bit [31:0] timeline_other [PAIRS][256][2];
+
+  bit [63:0] program_words [128];
+
+  function automatic void fail(string text);
+    bench_errors++;
+    if (printed < 40) begin
+      $display("BENCH FAIL %0t: %s", $realtime, text);
+      printed++;
+    end
+  endfunction
+
+  function automatic bit [31:0] rand32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0];
+  endfunction
+
+  function automatic int rand_range(int low, int high);
+    return low + int'(rand32() % (high - low + 1));
+  endfunction
+
+  // CLOCK GENERATION
+  initial begin
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(pclk_phase);
+    forever begin
+      #(pclk_period / 2.0);
+      pclk = ~pclk;
+    end
+  end
+
+  // SCOREBOARD HOOKS
+  always @(posedge clk) begin
+    if (sb != null)
+      sb.clock_edge($realtime, !rst_n, res_vld, res_dat, tbase_start);
+  end
+
+  always @(negedge clk) begin
+    if (sb != null && checking)
+      sb.check_samples(!rst_n, {{(MAX_CH-N_CH){1'b0}}, smp_vld}, {{(32*(MAX_CH-N_CH)){1'b0}}, smp_dat});
+    for (int ch = 0; ch < N_CH; ch++)
+      samples_seen += smp_vld[ch];
+    if (measuring) begin
+      for (int ch = 0; ch < N_CH; ch++) begin
+        if (smp_vld[ch]) begin
+          if (first_sample[ch] < 0)
+            first_sample[ch] = sb.cycle;
+          last_sample[ch] = sb.cycle;
+          sample_count[ch]++;
+        end
+      end
+    end
+  end
+
+  always @(posedge rst_n) begin
+    if (sb != null)
+      sb.reset_released(sb.cycle);
+  end
+
+  always @(negedge rst_n or negedge presetn) begin
+    if (sb != null && sb.write_open) begin
+      sb.write_optional = 1;
+      if (sb.write_until > $realtime)
+        sb.write_until = $realtime;
+    end
+  end
+
+  always @(posedge apb_pready) begin
+    pready_rise = $realtime;
+    if (sb != null && sb.write_open && $realtime >= sb.write_from && $realtime < sb.write_until)
+      sb.write_until = $realtime;
+  end
+
+  // RESULT LINKS AND TIMEBASE START
+  always @(negedge clk) begin
+    for (int m = 0; m < 4; m++)
+      res_vld[m] = traffic_modules[m] && (rand_range(0, 99) < traffic_percent);
+    res_dat = rand32();
+    if (vector_request) begin
+      res_vld = vector_valids;
+      res_dat = vector_data;
+      vector_request = 0;
+      vector_cycle = sb.cycle;
+    end
+    tbase_start = tbase_request;
+    if (tbase_request)
+      tbase_cycle = sb.cycle;
+    tbase_request = 0;
+  end
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic pulse_tbase();
+    @(posedge clk);
+    tbase_request = 1;
+    cycles(2);
+  endtask
+
+  task automatic send_vector(bit [3:0] valids, bit [31:0] data);
+    @(posedge clk);
+    vector_valids = valids;
+    vector_data = data;
+    vector_request = 1;
+    cycles(2);
+  endtask
+
+  // APB ADDRESS MAP
+  function automatic void decode(input bit [15:0] addr, output int kind, output int index, output int word, output bit upper);
+    kind = DEC_ERROR;
+    index = 0;
+    word = int'(addr[10:3]);
+    upper = addr[2];
+    if (addr[1:0] != 0)
+      return;
+    if (addr == 16'h0000) begin
+      kind = DEC_ID;
+    end else if (addr >= 16'h0010 && addr <= 16'h001c) begin
+      kind = DEC_DELAY;
+      index = (addr - 16'h0010) >> 2;
+    end else if (addr >= 16'h0100 && addr < 16'h0100 + 16 * N_CH) begin
+      index = (addr - 16'h0100) >> 4;
+      case (addr[3:0])
+        4'h0: kind = DEC_CTRL;
+        4'h4: kind = DEC_START;
+        4'h8: kind = DEC_STATUS;
+        default: kind = DEC_ERROR;
+      endcase
+    end else if (addr >= 16'h4000 && addr < 16'h4000 + 16'h0800 * PAIRS) begin
+      kind = DEC_TIMELINE;
+      index = (addr - 16'h4000) >> 11;
+    end else if (addr >= 16'h8000 && 32'(addr) < 32'h8000 + 32'h0800 * N_CH) begin
+      kind = DEC_WAVE;
+      index = (addr - 16'h8000) >> 11;
+    end
+  endfunction
+
+  function automatic bit [15:0] timeline_addr(int ch, int word, bit upper);
+    return 16'h4000 + 16'(ch / 2) * 16'h0800 + 16'((ch % 2) * 128 + word) * 8 + (upper ? 16'd4 : 16'd0);
+  endfunction
+
+  function automatic bit [15:0] wave_addr(int ch, int word, bit upper);
+    return 16'h8000 + 16'(ch) * 16'h0800 + 16'(word) * 8 + (upper ? 16'd4 : 16'd0);
+  endfunction
+
+  function automatic bit [15:0] ctrl_addr(int ch);
+    return 16'h0100 + 16'(ch) * 16'h10;
+  endfunction
+
+  // APB BUS CYCLE
+  task automatic apb_access(input bit write, input bit [15:0] addr, input bit [31:0] wdata, input bit opens_write,
+                            output bit [31:0] rdata, output bit error, output real setup_time, output real ready_time,
+                            output int waits);
+    if ($realtime != apb_free_at) begin
+      @(posedge pclk);
+      #1;
+    end
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = write ? wdata : rand32();
+    @(posedge pclk);
+    setup_time = $realtime;
+    if (opens_write)
+      sb.write_from = setup_time;
+    #1;
+    apb_penable = 1;
+    waits = 0;
+    forever begin
+      @(negedge pclk);
+      if (apb_pready)
+        break;
+      waits++;
+    end
+    ready_time = (pready_rise > setup_time) ? pready_rise : setup_time;
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    if (opens_write && sb.write_until > $realtime)
+      sb.write_until = $realtime;
+    if (waits + 1 > longest_access)
+      longest_access = waits + 1;
+    access_bound: assert (waits + 1 <= 16)
+      else fail($sformatf("APB access at %04h took %0d pclk cycles after its setup phase", addr, waits + 1));
+    @(posedge pclk);
+    #1;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_free_at = $realtime;
+  endtask
+
+  // CHECKED ACCESS
+  // With lenient set, a reset may be near: PSLVERR is then allowed, never a wrong result.
+  task automatic apb_op(input bit write, input bit [15:0] addr, input bit [31:0] data, input bit lenient,
+                        output bit [31:0] rdata, output bit error);
+    int kind;
+    int index;
+    int word;
+    bit upper;
+    bit expect_error;
+    bit opens_write;
+    int owner;
+    int owner_run;
+    real setup_time;
+    real ready_time;
+    int waits;
+    bit [63:0] stored;
+    bit [31:0] stored_half;
+
+    decode(addr, kind, index, word, upper);
+    expect_error = kind == DEC_ERROR || (write && (kind == DEC_ID || kind == DEC_STATUS));
+    opens_write = write && (kind == DEC_DELAY || kind == DEC_CTRL || kind == DEC_START);
+    if (opens_write)
+      sb.open_write(kind == DEC_DELAY ? WRITE_DELAY : (kind == DEC_CTRL ? WRITE_RUN : WRITE_START), index, data);
+    apb_access(write, addr, data, opens_write, rdata, error, setup_time, ready_time, waits);
+
+    if (bridge_settled && !lenient && waits < 1)
+      fail($sformatf("APB access at %04h had no wait state", addr));
+    if ((error || write) && rdata != 0)
+      fail($sformatf("APB %s at %04h: PRDATA %08h, expected 0", write ? "write" : "read", addr, rdata));
+    if (expect_error && !error)
+      fail($sformatf("APB %s at %04h: expected PSLVERR", write ? "write" : "read", addr));
+    if (expect_error)
+      return;
+
+    if (error && lenient) begin
+      reset_errors++;
+      if (opens_write)
+        sb.write_optional = 1;
+      if (write && kind == DEC_WAVE) begin
+        wave_maybe[index][word][upper] = 1;
+        wave_other[index][word][upper] = data;
+      end
+      if (write && kind == DEC_TIMELINE) begin
+        timeline_maybe[index][word][upper] = 1;
+        timeline_other[index][word][upper] = data;
+      end
+      return;
+    end
+
+    case (kind)
+      DEC_ID, DEC_DELAY, DEC_CTRL, DEC_START, DEC_STATUS: begin
+        if (error)
+          fail($sformatf("APB %s at %04h: unexpected PSLVERR", write ? "write" : "read", addr));
+        else if (!write && !sb.register_read(addr, rdata, setup_time, ready_time))
+          fail($sformatf("APB read at %04h: %08h is no value of the register during the access (model %08h at cycle %0d)",
+                         addr, rdata, model_register(addr), sb.cycle));
+      end
+      default: begin
+        if (kind == DEC_WAVE) begin
+          owner = index;
+          stored = sb.mem.wave[index][word];
+        end else begin
+          owner = 2 * index + word / 128;
+          stored = sb.mem.timeline[index][word];
+        end
+        stored_half = upper ? stored[63:32] : stored[31:0];
+        if (write) begin
+          owner_run = (owner < N_CH) ? sb.owner_state(owner, setup_time, ready_time) : 0;
+          if (owner_run == 1 && !error)
+            fail($sformatf("APB write at %04h to a running channel's memory ended without PSLVERR", addr));
+          if (owner_run == 0 && error)
+            fail($sformatf("APB write at %04h to a stopped channel's memory ended with PSLVERR", addr));
+          if (!error)
+            store_half(kind, index, word, upper, data);
+        end else if (error) begin
+          fail($sformatf("APB read at %04h: unexpected PSLVERR", addr));
+        end else begin
+          check_memory_read(kind, index, word, upper, rdata, stored_half, addr);
+        end
+      end
+    endcase
+  endtask
+
+  function automatic void store_half(int kind, int index, int word, bit upper, bit [31:0] data);
+    if (kind == DEC_WAVE) begin
+      if (upper)
+        sb.mem.wave[index][word][63:32] = data;
+      else
+        sb.mem.wave[index][word][31:0] = data;
+      sb.mem.wave_known[index][word] = 1;
+      wave_maybe[index][word][upper] = 0;
+    end else begin
+      if (upper)
+        sb.mem.timeline[index][word][63:32] = data;
+      else
+        sb.mem.timeline[index][word][31:0] = data;
+      sb.mem.timeline_known[index][word] = 1;
+      timeline_maybe[index][word][upper] = 0;
+    end
+  endfunction
+
+  function automatic void check_memory_read(int kind, int index, int word, bit upper, bit [31:0] seen, bit [31:0] stored_half, bit [15:0] addr);
+    bit maybe;
+    bit [31:0] other;
+    bit known;
+    maybe = (kind == DEC_WAVE) ? wave_maybe[index][word][upper] : timeline_maybe[index][word][upper];
+    other = (kind == DEC_WAVE) ? wave_other[index][word][upper] : timeline_other[index][word][upper];
+    known = (kind == DEC_WAVE) ? sb.mem.wave_known[index][word] : sb.mem.timeline_known[index][word];
+    if (maybe && seen == other) begin
+      store_half(kind, index, word, upper, seen);
+      return;
+    end
+    if (maybe)
+      store_half(kind, index, word, upper, stored_half);
+    if (known && seen != stored_half)
+      fail($sformatf("APB read at %04h: %08h, expected %08h", addr, seen, stored_half));
+  endfunction
+
+  function automatic bit [31:0] model_register(bit [15:0] addr);
+    int ch;
+    if (addr == 0)
+      return {16'h5146, 8'h00, 8'(N_CH)};
+    if (addr < 16'h0100)
+      return {28'b0, sb.hyps[0].delay[(addr - 16'h10) >> 2]};
+    ch = (addr - 16'h0100) >> 4;
+    case (addr[3:0])
+      4'h0: return {31'b0, sb.hyps[0].running[ch]};
+      4'h4: return {25'b0, sb.hyps[0].ch_start[ch]};
+      default: return sb.hyps[0].status_history[ch][int'(sb.cycle % HISTORY)];
+    endcase
+  endfunction
+
+  // APB SERVER
+  // Tests queue their accesses here, so the bus cycle is elaborated once.
+  typedef struct {
+    bit write;
+    bit [15:0] addr;
+    bit [31:0] data;
+    bit lenient;
+  } apb_request;
+
+  apb_request request_queue [$];
+  int request_count = 0;
+  int reply_count = 0;
+  bit [31:0] reply_data;
+  bit reply_error;
+  event request_posted;
+  event reply_posted;
+
+  initial begin
+    apb_request request;
+    bit [31:0] rdata;
+    bit error;
+    forever begin
+      while (request_queue.size() == 0)
+        @(request_posted);
+      request = request_queue.pop_front();
+      apb_op(request.write, request.addr, request.data, request.lenient, rdata, error);
+      reply_data = rdata;
+      reply_error = error;
+      reply_count++;
+      ->reply_posted;
+    end
+  end
+
+  task automatic apb_call(input bit write, input bit [15:0] addr, input bit [31:0] data, input bit lenient,
+                          output bit [31:0] rdata, output bit error);
+    int ticket;
+    apb_request request;
+    request.write = write;
+    request.addr = addr;
+    request.data = data;
+    request.lenient = lenient;
+    request_count++;
+    ticket = request_count;
+    request_queue.push_back(request);
+    ->request_posted;
+    while (reply_count != ticket)
+      @(reply_posted);
+    rdata = reply_data;
+    error = reply_error;
+  endtask
+
+  task automatic apb_write(bit [15:0] addr, bit [31:0] data);
+    bit [31:0] rdata;
+    bit error;
+    apb_call(1, addr, data, 0, rdata, error);
+  endtask
+
+  task automatic apb_read(bit [15:0] addr);
+    bit [31:0] rdata;
+    bit error;
+    apb_call(0, addr, 0, 0, rdata, error);
+  endtask
+
+  task automatic apb_read_value(input bit [15:0] addr, output bit [31:0] rdata);
+    bit error;
+    apb_call(0, addr, 0, 0, rdata, error);
+  endtask
+
+  // MEMORY LOADING
+  task automatic write_timeline(int ch, int word, bit [63:0] value);
+    apb_write(timeline_addr(ch, word, 0), value[31:0]);
+    apb_write(timeline_addr(ch, word, 1), value[63:32]);
+  endtask
+
+  task automatic write_wave(int ch, int word, bit [63:0] value);
+    apb_write(wave_addr(ch, word, 0), value[31:0]);
+    apb_write(wave_addr(ch, word, 1), value[63:32]);
+  endtask
+
+  task automatic fill_wave(int ch, int words);
+    for (int w = 0; w < words; w++)
+      write_wave(ch, w, {rand32(), rand32()});
+  endtask
+
+  // ENTRY FORMATS
+  function automatic bit [63:0] entry_wait(bit [31:0] time_value);
+    return {2'b10, 30'b0, time_value};
+  endfunction
+
+  function automatic bit [63:0] entry_play(int first, int offset);
+    return {2'b01, 46'b0, 8'(offset), 8'(first)};
+  endfunction
+
+  function automatic bit [63:0] entry_stop();
+    return 64'b0;
+  endfunction
+
+  // random branch row: selects from enable_mask, alternatives of the given length in words
+  function automatic void random_row(input bit [3:0] enable_mask, input int words_low, input int words_high, input int wave_words,
+                                     output bit [63:0] row_word, output bit [63:0] alt_word);
+    int words;
+    row_word = {2'b11, 62'b0};
+    for (int k = 0; k < 4; k++) begin
+      row_word[6*k +: 5] = 5'(rand32());
+      row_word[6*k+5] = enable_mask[k];
+    end
+    for (int i = 0; i < 16; i++)
+      row_word[24 + 2*i +: 2] = 2'(rand32());
+    alt_word = 0;
+    for (int a = 0; a < 4; a++) begin
+      words = rand_range(words_low, words_high);
+      alt_word[16*a +: 8] = 8'(rand_range(0, wave_words - words));
+      alt_word[16*a+8 +: 8] = 8'(words - 1);
+    end
+  endfunction
+
+  // CHANNEL CONTROL
+  function automatic bit [31:0] model_timebase();
+    bit [31:0] latest;
+    latest = 0;
+    foreach (sb.hyps[h])
+      if (sb.hyps[h].timebase > latest)
+        latest = sb.hyps[h].timebase;
+    return latest;
+  endfunction
+
+  // Start channels with a WAIT placed at their first word, far enough ahead for fetch and refill.
+  task automatic start_channels(bit [N_CH-1:0] mask, int first_word);
+    bit [31:0] start_time;
+    start_time = model_timebase() + 200 + 100 * $countones(mask);
+    for (int ch = 0; ch < N_CH; ch++) begin
+      if (mask[ch]) begin
+        write_timeline(ch, first_word, entry_wait(start_time));
+        apb_write(ctrl_addr(ch) + 4, first_word);
+      end
+    end
+    for (int ch = 0; ch < N_CH; ch++)
+      if (mask[ch])
+        apb_write(ctrl_addr(ch), 1);
+  endtask
+
+  task automatic stop_channels(bit [N_CH-1:0] mask);
+    for (int ch = 0; ch < N_CH; ch++)
+      if (mask[ch])
+        apb_write(ctrl_addr(ch), 0);
+  endtask
+
+  function automatic bit model_armed(int ch);
+    return sb.hyps[0].status_history[ch][int'(sb.cycle % HISTORY)][2];
+  endfunction
+
+  function automatic bit model_running(int ch);
+    return sb.hyps[0].running[ch];
+  endfunction
+
+  task automatic wait_stopped(bit [N_CH-1:0] mask, int limit);
+    bit busy;
+    repeat (limit) begin
+      busy = 0;
+      for (int ch = 0; ch < N_CH; ch++)
+        busy |= mask[ch] && model_running(ch);
+      if (!busy)
+        return;
+      cycles(1);
+    end
+    fail("channels did not reach their STOP in time");
+  endtask
+
+  // RESETS
+  task automatic core_reset_pulse(real hold_ns);
+    rst_n = 0;
+    bridge_settled = 0;
+    #(hold_ns);
+    @(negedge clk);
+    rst_n = 1;
+  endtask
+
+  task automatic bus_reset_pulse(real hold_ns);
+    presetn = 0;
+    bridge_settled = 0;
+    #(hold_ns);
+    @(negedge pclk);
+    presetn = 1;
+  endtask
+
+  task automatic both_reset_pulse(real hold_ns);
+    rst_n = 0;
+    presetn = 0;
+    bridge_settled = 0;
+    #(hold_ns);
+    fork
+      begin
+        @(negedge clk);
+        rst_n = 1;
+      end
+      begin
+        @(negedge pclk);
+        presetn = 1;
+      end
+    join
+  endtask
+
+  // Accesses from the first pclk cycle after a reset, until one completes normally.
+  task automatic access_after_reset(bit [15:0] addr, real bound_time);
+    bit [31:0] rdata;
+    bit error;
+    real begin_time;
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      begin_time = $realtime;
+      apb_call(0, addr, 0, 1, rdata, error);
+      if (error && begin_time >= bound_time)
+        fail($sformatf("APB read at %04h started %0.1f ns after the reset bound and ended with PSLVERR", addr, begin_time - bound_time));
+      if (!error) begin
+        bridge_settled = 1;
+        return;
+      end
+    end
+    fail("APB access still ends with PSLVERR long after the reset");
+  endtask
+
+  task automatic settle_after_core_reset();
+    real bound_time;
+    bound_time = $realtime + 3.0 * clk_period + 3.0 * pclk_period;
+    access_after_reset(16'h0000, bound_time);
+  endtask
+
+  task automatic settle_after_bus_reset();
+    real bound_time;
+    bound_time = $realtime + 3.0 * pclk_period;
+    access_after_reset(16'h0000, bound_time);
+  endtask
+
+  task automatic bring_up();
+    rst_n = 0;
+    presetn = 0;
+    #(100.0);
+    fork
+      begin
+        @(negedge clk);
+        rst_n = 1;
+      end
+      begin
+        @(negedge pclk);
+        presetn = 1;
+      end
+    join
+    checking = 1;
+    settle_after_core_reset();
+    check_identity();
+    pulse_tbase();
+  endtask
+
+  task automatic check_identity();
+    bit [31:0] id;
+    apb_read_value(16'h0000, id);
+    if (id[7:0] != N_CH)
+      fail($sformatf("ID gives %0d channels, the testbench is built for %0d", id[7:0], N_CH));
+  endtask
+
+  task automatic load_program_file(string path);
+    for (int w = 0; w < 128; w++)
+      program_words[w] = 64'h0bad_0bad_0bad_0bad;
+    $readmemh(path, program_words);
+    for (int w = 0; w < 128; w++)
+      if (program_words[w] == 64'h0bad_0bad_0bad_0bad)
+        fail($sformatf("%s: word %0d is missing", path, w));
+  endtask
+
+  function automatic void clear_measure();
+    for (int ch = 0; ch < N_CH; ch++) begin
+      first_sample[ch] = -1;
+      last_sample[ch] = -1;
+      sample_count[ch] = 0;
+    end
+  endfunction
+
+  // WORKLOAD
+  // Every channel loops over one program, with its selects rotated by four bits per channel.
+  // Each channel starts as soon as it is loaded, so the others load while it plays.
+  task automatic test_workload();
+    bit [63:0] entry;
+    longint latency;
+    longint worst_latency;
+    longint spacing;
+    int duty;
+    int worst_duty;
+    bit all_armed;
+
+    load_program_file("tests/cases/workload_timeline.hex");
+    traffic_percent = 100;
+    for (int ch = 0; ch < N_CH; ch++) begin
+      fill_wave(ch, 32);
+      for (int w = 0; w < 127; w++) begin
+        entry = program_words[w];
+        if (entry[63:62] == KIND_BRANCH && w % 2 == 0 && w < 126)
+          for (int k = 0; k < 4; k++)
+            entry[6*k +: 5] = 5'(entry[6*k +: 5] + 4 * ch);
+        write_timeline(ch, w, entry);
+      end
+      start_channels(1 << ch, 127);
+    end
+
+    // latency of one vector, once every channel waits at a branch
+    traffic_percent = 0;
+    repeat (2000) begin
+      all_armed = 1;
+      for (int ch = 0; ch < N_CH; ch++)
+        all_armed &= model_armed(ch);
+      if (all_armed)
+        break;
+      cycles(1);
+    end
+    if (!all_armed)
+      fail("channels never armed at a branch");
+    cycles(5);
+    clear_measure();
+    measuring = 1;
+    send_vector(4'hf, rand32());
+    cycles(20);
+    worst_latency = 0;
+    for (int ch = 0; ch < N_CH; ch++) begin
+      latency = first_sample[ch] - vector_cycle;
+      if (first_sample[ch] < 0 || latency != 5)
+        fail($sformatf("channel %0d: first sample %0d cycles after the result, expected 5", ch, latency));
+      if (latency > worst_latency)
+        worst_latency = latency;
+    end
+    $display("FIGURE branch_latency_cycles %0d", worst_latency);
+
+    // sustained stream
+    clear_measure();
+    traffic_percent = 100;
+    cycles(20000);
+    for (int ch = 0; ch < N_CH; ch += 3)
+      apb_read(ctrl_addr(ch) + 8);
+    traffic_percent = 0;
+    cycles(40);
+    measuring = 0;
+    worst_duty = 100;
+    for (int ch = 0; ch < N_CH; ch++) begin
+      duty = int'(sample_count[ch] * 100 / (last_sample[ch] - first_sample[ch] + 1));
+      if (duty < worst_duty)
+        worst_duty = duty;
+    end
+    $display("FIGURE stream_duty_pct %0d", worst_duty);
+    if (worst_duty != 100)
+      fail($sformatf("sample stream duty %0d%%, expected 100%%", worst_duty));
+    spacing = 0;
+    for (int ch = 0; ch < N_CH; ch++)
+      if (sb.hyps[0].fire_gap_min[ch] > spacing)
+        spacing = sb.hyps[0].fire_gap_min[ch];
+    $display("FIGURE branch_interval_cycles %0d", spacing);
+    if (spacing != 16)
+      fail($sformatf("shortest branch spacing %0d cycles, expected 16", spacing));
+    stop_channels({N_CH{1'b1}});
+    for (int ch = 0; ch < N_CH; ch++)
+      apb_read(ctrl_addr(ch) + 8);
+  endtask
+
+  // DELAYS
+  // Rows name bits of every module, so the alignment of all four streams decides each branch.
+  task automatic load_branch_program(int ch, int rows, int words_low, int words_high, int wave_words, bit loop_back);
+    bit [63:0] row_word;
+    bit [63:0] alt_word;
+    int w;
+    w = 1;
+    for (int r = 0; r < rows; r++) begin
+      random_row(4'(rand32()) | 4'b0001, words_low, words_high, wave_words, row_word, alt_word);
+      write_timeline(ch, w, row_word);
+      write_timeline(ch, w + 1, alt_word);
+      w += 2;
+    end
+    write_timeline(ch, w, entry_stop());
+  endtask
+
+  task automatic test_delays();
+    bit [N_CH-1:0] mask;
+    int module_index;
+    mask = 8'b0010_0101;
+    for (int ch = 0; ch < N_CH; ch++) begin
+      if (mask[ch]) begin
+        fill_wave(ch, 24);
+        load_branch_program(ch, 60, 16, 16, 24, 0);
+      end
+    end
+    start_channels(mask, 0);
+    cycles(200);
+
+    // every delay on every module, written while the links are quiet
+    for (int step = 0; step < 16; step++) begin
+      traffic_percent = 0;
+      cycles(20);
+      for (int m = 0; m < 4; m++)
+        apb_write(16'h0010 + 16'(4 * m), (step + 5 * m) % 16);
+      for (int m = 0; m < 4; m++)
+        apb_read(16'h0010 + 16'(4 * m));
+      traffic_percent = 35;
+      cycles(110);
+    end
+
+    // delay changes while results flow
+    traffic_percent = 40;
+    for (int change = 0; change < 24; change++) begin
+      module_index = rand_range(0, 3);
+      apb_write(16'h0010 + 16'(4 * module_index), rand_range(0, 15));
+      cycles(rand_range(5, 40));
+    end
+    traffic_percent = 0;
+    cycles(40);
+    for (int ch = 0; ch < N_CH; ch++)
+      if (mask[ch])
+        apb_read(ctrl_addr(ch) + 8);
+    stop_channels(mask);
+  endtask
+
+  // MULTI-WORD ALTERNATIVES WITH REFILLS AND APB READS OF THE SAME SRAM
+  task automatic test_r1();
+    bit [N_CH-1:0] mask;
+    bit [63:0] row_word;
+    bit [63:0] alt_word;
+    int w;
+    int ch;
+    mask = 8'b0000_1111;
+    for (ch = 0; ch < N_CH; ch++) begin
+      if (!mask[ch])
+        continue;
+      fill_wave(ch, 40);
+      w = 1;
+      for (int r = 0; r < 40; r++) begin
+        random_row(4'(rand32()), 2, 8, 40, row_word, alt_word);
+        write_timeline(ch, w, row_word);
+        write_timeline(ch, w + 1, alt_word);
+        w += 2;
+        // a short alternative is followed by a PLAY, so decisions stay 16 cycles apart
+        write_timeline(ch, w, entry_play(rand_range(0, 32), rand_range(5, 7)));
+        w++;
+      end
+      write_timeline(ch, w, entry_stop());
+    end
+    start_channels(mask, 0);
+    traffic_percent = 60;
+    while (sb.hyps[0].running[0] || sb.hyps[0].running[1] || sb.hyps[0].running[2] || sb.hyps[0].running[3]) begin
+      ch = rand_range(0, 3);
+      apb_read(wave_addr(ch, rand_range(0, 39), rand32() % 2));
+      if (rand_range(0, 7) == 0)
+        apb_read(ctrl_addr(ch) + 8);
+    end
+    traffic_percent = 0;
+    cycles(20);
+    for (ch = 0; ch < 4; ch++)
+      apb_read(ctrl_addr(ch) + 8);
+  endtask
+
+  // MINIMUM-LENGTH PULSES ON BOTH CHANNELS OF ONE PAIR
+  task automatic test_r5();
+    int ch;
+    int word;
+    bit [63:0] entry;
+    load_program_file("tests/cases/r5_timeline.hex");
+    for (ch = 0; ch < 2; ch++) begin
+      fill_wave(ch, 32);
+      for (int w = 0; w < 128; w++) begin
+        entry = program_words[w];
+        if (ch == 1 && entry[63:62] == KIND_BRANCH && w % 5 == 0)
+          for (int k = 0; k < 4; k++)
+            entry[6*k +: 5] = 5'(entry[6*k +: 5] + 9);
+        write_timeline(ch, w, entry);
+      end
+    end
+    fill_wave(2, 4);
+    pulse_tbase();
+    apb_write(ctrl_addr(0) + 4, 127);
+    apb_write(ctrl_addr(1) + 4, 127);
+    apb_write(ctrl_addr(0), 1);
+    apb_write(ctrl_addr(1), 1);
+    traffic_percent = 100;
+    cycles(400);
+    for (int access = 0; access < 40; access++) begin
+      ch = rand_range(0, 1);
+      word = rand_range(0, 127);
+      case (rand_range(0, 5))
+        0: apb_read(timeline_addr(ch, word, rand32() % 2));
+        1: apb_read(wave_addr(ch, rand_range(0, 31), rand32() % 2));
+        2: apb_write(timeline_addr(ch, word, rand32() % 2), rand32());
+        3: apb_write(wave_addr(ch, rand_range(0, 31), rand32() % 2), rand32());
+        4: apb_read(ctrl_addr(ch) + 8);
+        default: apb_read(timeline_addr(2, rand_range(0, 3), rand32() % 2));
+      endcase
+    end
+    traffic_percent = 0;
+    cycles(30);
+    stop_channels(2'b11);
+    apb_read(ctrl_addr(0) + 8);
+    apb_read(ctrl_addr(1) + 8);
+  endtask
+
+  // RESULTS WHILE NOT ARMED
+  task automatic test_notwaiting();
+    bit [63:0] row_word;
+    bit [63:0] alt_word;
+    bit [3:0] enables;
+    int w;
+    bit [31:0] wait_time;
+    for (int ch = 0; ch < N_CH; ch++) begin
+      fill_wave(ch, 24);
+      w = 1;
+      wait_time = model_timebase() + 600;
+      for (int r = 0; r < 18; r++) begin
+        case (rand_range(0, 5))
+          0: enables = 4'b0000;
+          1: enables = 4'b0001 << rand_range(0, 3);
+          default: enables = 4'(rand32());
+        endcase
+        random_row(enables, 8, 10, 24, row_word, alt_word);
+        write_timeline(ch, w, row_word);
+        write_timeline(ch, w + 1, alt_word);
+        w += 2;
+        case (rand_range(0, 3))
+          0: begin
+            write_timeline(ch, w, entry_play(rand_range(0, 20), rand_range(1, 3)));
+            w++;
+          end
+          1: begin
+            wait_time += 150;
+            write_timeline(ch, w, entry_wait(wait_time));
+            w++;
+          end
+          2: begin
+            write_timeline(ch, w, entry_play(rand_range(0, 20), 0));
+            write_timeline(ch, w + 1, entry_wait(wait_time + 40));
+            w += 2;
+          end
+          default: ;
+        endcase
+      end
+      write_timeline(ch, w, entry_stop());
+    end
+    start_channels({N_CH{1'b1}}, 0);
+    for (int phase = 0; phase < 60; phase++) begin
+      traffic_percent = rand_range(0, 3) * 10;
+      traffic_modules = 4'(rand32());
+      cycles(rand_range(10, 60));
+      if (phase % 6 == 0)
+        apb_read(ctrl_addr(rand_range(0, N_CH - 1)) + 8);
+    end
+    traffic_modules = 4'hf;
+    traffic_percent = 50;
+    wait_stopped({N_CH{1'b1}}, 4000);
+    traffic_percent = 0;
+    for (int ch = 0; ch < N_CH; ch++) begin
+      apb_read(ctrl_addr(ch));
+      apb_read(ctrl_addr(ch) + 8);
+    end
+  endtask
+
+  // PSLVERR CASES AND CHANNEL CONTROL
+  task automatic test_apberr();
+    bit [15:0] unmapped [$];
+    bit [15:0] unaligned [$];
+    bit [31:0] rdata;
+    bit error;
+    bit [63:0] row_word;
+    bit [63:0] alt_word;
+
+    unmapped = {16'h0004, 16'h0008, 16'h000c, 16'h0020, 16'h00fc, 16'h010c, 16'h011c, 16'h0100 + 16'h10 * N_CH,
+                 16'h0200, 16'h1000, 16'h3ffc, 16'h4000 + 16'h0800 * PAIRS, 16'h7ffc,
+                 16'h8000 + 16'h0800 * N_CH, 16'hfffc};
+    unaligned = {16'h0001, 16'h0002, 16'h0013, 16'h0101, 16'h0106, 16'h4001, 16'h4006, 16'h8003, 16'h8805};
+
+    // configuration to compare against afterwards
+    for (int m = 0; m < 4; m++)
+      apb_write(16'h0010 + 16'(4 * m), 4'(3 * m + 2));
+    for (int ch = 0; ch < N_CH; ch++)
+      apb_write(ctrl_addr(ch) + 4, 7'(ch * 9 + 1));
+    fill_wave(1, 12);
+    fill_wave(2, 12);
+    write_timeline(0, 5, {rand32(), rand32()});
+    write_timeline(3, 6, {rand32(), rand32()});
+
+    foreach (unmapped[k]) begin
+      apb_call(0, unmapped[k], 0, 0, rdata, error);
+      apb_call(1, unmapped[k], rand32(), 0, rdata, error);
+    end
+    foreach (unaligned[k]) begin
+      apb_call(0, unaligned[k], 0, 0, rdata, error);
+      apb_call(1, unaligned[k], rand32(), 0, rdata, error);
+    end
+    apb_call(1, 16'h0000, 32'hffff_ffff, 0, rdata, error);
+    for (int ch = 0; ch < N_CH; ch++)
+      apb_call(1, ctrl_addr(ch) + 8, 32'hffff_ffff, 0, rdata, error);
+    apb_read(16'h0000);
+    for (int m = 0; m < 4; m++)
+      apb_read(16'h0010 + 16'(4 * m));
+    for (int ch = 0; ch < N_CH; ch++) begin
+      apb_read(ctrl_addr(ch));
+      apb_read(ctrl_addr(ch) + 4);
+      apb_read(ctrl_addr(ch) + 8);
+    end
+    for (int w = 0; w < 12; w++) begin
+      apb_read(wave_addr(1, w, 0));
+      apb_read(wave_addr(2, w, 1));
+    end
+    apb_read(timeline_addr(0, 5, 0));
+    apb_read(timeline_addr(3, 6, 1));
+
+    // channel 1 runs a branch program that ends with STOP; channel 0 shares its timeline SRAM
+    for (int m = 0; m < 4; m++)
+      apb_write(16'h0010 + 16'(4 * m), 0);
+    write_wave(1, 12, {rand32(), rand32()});
+    for (int r = 0; r < 6; r++) begin
+      random_row(4'b0011, 8, 8, 12, row_word, alt_word);
+      write_timeline(1, 21 + 2 * r, row_word);
+      write_timeline(1, 22 + 2 * r, alt_word);
+    end
+    write_timeline(1, 33, entry_play(2, 3));
+    write_timeline(1, 34, entry_stop());
+    start_channels(8'b0000_0010, 20);
+    apb_write(ctrl_addr(1), 1);
+    cycles(10);
+    apb_read(ctrl_addr(1));
+    apb_read(ctrl_addr(1) + 8);
+    apb_write(wave_addr(1, 3, 0), 32'h1234_5678);
+    apb_write(wave_addr(1, 3, 1), 32'h9abc_def0);
+    apb_write(timeline_addr(1, 40, 0), 32'h1111_2222);
+    apb_write(timeline_addr(1, 21, 1), 32'h3333_4444);
+    apb_write(timeline_addr(0, 40, 0), 32'h5555_6666);
+    apb_read(timeline_addr(0, 40, 0));
+    apb_read(timeline_addr(1, 21, 1));
+    apb_read(wave_addr(1, 3, 0));
+    apb_read(wave_addr(1, 3, 1));
+    apb_write(wave_addr(0, 3, 0), 32'h0f0f_0f0f);
+    apb_read(wave_addr(0, 3, 0));
+
+    // three decisions, then RUN = 1 again, which must not restart the channel
+    cycles(200);
+    for (int d = 0; d < 3; d++) begin
+      cycles(30);
+      send_vector(4'hf, rand32());
+    end
+    cycles(30);
+    apb_read(ctrl_addr(1) + 8);
+    apb_write(ctrl_addr(1), 1);
+    apb_read(ctrl_addr(1) + 8);
+    for (int d = 0; d < 3; d++) begin
+      send_vector(4'hf, rand32());
+      cycles(30);
+    end
+    wait_stopped(8'b0000_0010, 600);
+    cycles(4);
+    apb_read(ctrl_addr(1));
+    apb_read(ctrl_addr(1) + 8);
+    apb_write(wave_addr(1, 3, 0), 32'h1234_5678);
+    apb_read(wave_addr(1, 3, 0));
+
+    // restart clears DONE and the count; RUN = 0 stops at once and leaves DONE at 0
+    start_channels(8'b0000_0010, 20);
+    apb_read(ctrl_addr(1) + 8);
+    cycles(200);
+    traffic_percent = 100;
+    cycles(37);
+    apb_write(ctrl_addr(1), 0);
+    traffic_percent = 0;
+    apb_read(ctrl_addr(1));
+    apb_read(ctrl_addr(1) + 8);
+    cycles(30);
+    apb_read(ctrl_addr(1) + 8);
+    apb_write(ctrl_addr(1), 0);
+    apb_read(ctrl_addr(1) + 8);
+  endtask
+
+  // RESETS
+  task automatic busy_channels(bit [N_CH-1:0] mask);
+    for (int ch = 0; ch < N_CH; ch++) begin
+      if (mask[ch]) begin
+        fill_wave(ch, 16);
+        load_branch_program(ch, 30, 8, 8, 16, 0);
+      end
+    end
+    start_channels(mask, 0);
+  endtask
+
+  task automatic expect_cleared();
+    for (int m = 0; m < 4; m++)
+      apb_read(16'h0010 + 16'(4 * m));
+    for (int ch = 0; ch < N_CH; ch++) begin
+      apb_read(ctrl_addr(ch));
+      apb_read(ctrl_addr(ch) + 4);
+      apb_read(ctrl_addr(ch) + 8);
+    end
+  endtask
+
+  // A register write is swept against the reset, one half clock cycle later each time.
+  task automatic sweep_reset(int kind, int target);
+    bit [31:0] rdata;
+    bit error;
+    bit [15:0] addr;
+    bit [31:0] data;
+    real offset;
+    real start_time;
+    for (int step = 0; step < 52; step++) begin
+      addr = (target == 0) ? 16'h0014 : wave_addr(7, step % 8, step % 2);
+      data = (target == 0) ? 32'(1 + step % 15) : rand32();
+      offset = 0.3 + step * clk_period / 2.0;
+      cycles(2);
+      fork
+        begin
+          apb_call(1, addr, data, 1, rdata, error);
+        end
+        begin
+          @(posedge apb_psel);
+          #(offset);
+          case (kind)
+            0: core_reset_pulse(RESET_NS);
+            1: bus_reset_pulse(RESET_NS);
+            default: both_reset_pulse(RESET_NS);
+          endcase
+        end
+      join
+      if (kind == 1)
+        settle_after_bus_reset();
+      else
+        settle_after_core_reset();
+      apb_read(addr);
+      if (kind != 1 && target == 0)
+        expect_cleared_delay(addr);
+      cycles(6);
+      apb_read(addr);
+    end
+  endtask
+
+  task automatic expect_cleared_delay(bit [15:0] addr);
+    bit [31:0] rdata;
+    apb_read_value(addr, rdata);
+    if (rdata != 0)
+      fail($sformatf("register %04h reads %08h after the core reset, expected 0", addr, rdata));
+  endtask
+
+  // A completed write must not be repeated by either reset alone.
+  task automatic no_repeat(int kind, int extra_accesses);
+    bit [31:0] rdata;
+    apb_write(16'h0010, 5);
+    for (int k = 0; k < extra_accesses; k++)
+      apb_read(16'h0000);
+    if (kind == 0) begin
+      core_reset_pulse(RESET_NS);
+      settle_after_core_reset();
+    end else begin
+      bus_reset_pulse(RESET_NS);
+      settle_after_bus_reset();
+      apb_write(16'h0010, 9);
+    end
+    for (int k = 0; k < 6; k++) begin
+      apb_read_value(16'h0010, rdata);
+      if (rdata != ((kind == 0) ? 0 : 9))
+        fail($sformatf("DELAY_0 reads %0d after a %s reset and %0d more accesses", rdata, (kind == 0) ? "core" : "bus", extra_accesses));
+      cycles(7 * k);
+    end
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] rdata;
+    bit error;
+    real hold;
+
+    fill_wave(7, 8);
+    busy_channels(8'b0011_0011);
+    traffic_percent = 50;
+    cycles(200 + rand_range(0, 60));
+
+    // bus reset alone in mid-traffic leaves configuration and samples alone
+    hold = RESET_NS + rand_range(0, 3) * 0.25;
+    bus_reset_pulse(hold);
+    settle_after_bus_reset();
+    cycles(rand_range(20, 60));
+    for (int ch = 0; ch < N_CH; ch++)
+      apb_read(ctrl_addr(ch) + 8);
+    apb_read(16'h0010);
+
+    // core reset alone in mid-traffic
+    cycles(rand_range(0, 40));
+    core_reset_pulse(RESET_NS);
+    settle_after_core_reset();
+    expect_cleared();
+    apb_read(wave_addr(0, 3, 1));
+    apb_read(timeline_addr(1, 2, 0));
+
+    // an access while the core is held in reset ends at once
+    rst_n = 0;
+    bridge_settled = 0;
+    #(pclk_period * 1.5);
+    begin
+      real setup_time;
+      real ready_time;
+      int waits;
+      apb_access(0, 16'h0000, 0, 0, rdata, error, setup_time, ready_time, waits);
+      if (!error || waits != 0 || rdata != 0)
+        fail($sformatf("access during the core reset: PSLVERR %0b after %0d wait states, PRDATA %08h", error, waits, rdata));
+      apb_access(1, 16'h0010, 3, 0, rdata, error, setup_time, ready_time, waits);
+      if (!error || waits != 0)
+        fail("write during the core reset did not end at once with PSLVERR");
+    end
+    @(negedge clk);
+    rst_n = 1;
+    settle_after_core_reset();
+    apb_read(16'h0010);
+
+    // both together in mid-traffic, then results and timebase start in the first cycles after release
+    pulse_tbase();
+    busy_channels(8'b1100_0000);
+    traffic_percent = 50;
+    cycles(150);
+    rst_n = 0;
+    presetn = 0;
+    bridge_settled = 0;
+    #(RESET_NS);
+    @(negedge pclk);
+    presetn = 1;
+    @(negedge clk);
+    rst_n = 1;
+    @(posedge clk);
+    tbase_request = 1;
+    traffic_percent = 100;
+    cycles(2);
+    traffic_percent = 0;
+    settle_after_core_reset();
+    expect_cleared();
+
+    // the timebase must still count from the reset, which the WAIT shows when it leaves
+    write_timeline(4, 0, entry_wait(model_timebase() + 200));
+    write_timeline(4, 1, entry_play(0, 3));
+    write_timeline(4, 2, entry_stop());
+    apb_write(ctrl_addr(4), 1);
+    wait_stopped(8'b0001_0000, 600);
+
+    // completed writes are never repeated
+    no_repeat(0, 0);
+    no_repeat(0, 1);
+    no_repeat(1, 0);
+    no_repeat(1, 1);
+
+    // the reset swept over every cycle of a transfer
+    pulse_tbase();
+    for (int kind = 0; kind < 3; kind++) begin
+      sweep_reset(kind, 0);
+      sweep_reset(kind, 1);
+    end
+    traffic_percent = 0;
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #(3.0e6);
+    fail("watchdog: the run did not finish");
+    $display("BENCH FAIL watchdog");
+    $fatal(1, "watchdog");
+  end
+
+  // MAIN
+  initial begin
+    real period;
+    int decisions;
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    if ($value$plusargs("period_ns=%f", period))
+      clk_period = period;
+    random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0001_0000_01b3);
+    void'(rand32());
+    pclk_period = 19.9 + 0.01 * rand_range(0, 19);
+    pclk_phase = 1.0 + 0.001 * rand_range(0, 9000) + 0.0003;
+    sb = new(N_CH);
+    $display("test %s seed %0d clk %0.3f ns pclk %0.3f ns", test_name, seed, clk_period, pclk_period);
+
+    bring_up();
+    case (test_name)
+      "workload": test_workload();
+      "delays": test_delays();
+      "r1": test_r1();
+      "r5": test_r5();
+      "notwaiting": test_notwaiting();
+      "apberr": test_apberr();
+      "resets": test_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    cycles(30);
+    if (test_name == "resets")
+      $display("resets: %0d accesses ended with PSLVERR around a reset", reset_errors);
+
+    if (sb.rule_breaks() != 0)
+      fail($sformatf("stimulus left the timeline rules %0d times", sb.rule_breaks()));
+    if (sb.errors + bench_errors != 0) begin
+      $display("BENCH FAIL %s: %0d model mismatches, %0d other failures", test_name, sb.errors, bench_errors);
+      $error("test %s failed", test_name);
+    end else begin
+      decisions = 0;
+      for (int ch = 0; ch < N_CH; ch++)
+        decisions += sb.hyps[0].fires[ch];
+      $display("test %s: %0d cycles, %0d samples, %0d decisions, longest APB access %0d pclk cycles",
+               test_name, sb.cycle, samples_seen, decisions, longest_access);
+      $display("BENCH PASS");
+    end
+    $finish(0);
+  end
+
+endmodule
