@@ -1,6 +1,6 @@
 // Measurement feedforward fabric: result ingress, broadcast, channel pairs and APB bank.
 module naivasha_qff #(
-  parameter int N_CH = 8
+  parameter int N_CH = 7
 ) (
   input  logic               clk,
   input  logic               rst_n,

@@ -3,7 +3,7 @@
 module naivasha_qff_tb;
   import qff_model_pkg::*;
 
-  localparam int N_CH = 8;
+  localparam int N_CH = 7;
   localparam int PAIRS = (N_CH + 1) / 2;
   localparam real RESET_NS = 60.0;
 
