@@ -19,6 +19,11 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/coverage
 
+# EARLY SIGN-OFF
+# Constraints and taps of the placed database, in both modes.
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/results/ihp-sg13g2/naivasha_qff/base/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+
 # CI
 ci: bench mutants place early check-floorplan
 

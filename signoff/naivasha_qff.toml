@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/naivasha_qff/base/1_synth.v"
+synth = "build/flow/results/ihp-sg13g2/naivasha_qff/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/naivasha_qff/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/naivasha_qff/base/6_final.gds"
 
@@ -45,6 +45,6 @@ reason = "held request fields and the core's response are stable while the toggl
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chain wiring are added by the flow after synthesis"

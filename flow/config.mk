@@ -1,0 +1,78 @@
+export DESIGN_NAME = naivasha_qff
+export DESIGN_NICKNAME = naivasha_qff
+export PLATFORM = ihp-sg13g2
+
+QFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export QFF_SCRIPTS = $(QFF_ROOT)/flow/scripts
+export CONSTRAINTS_DIR = $(QFF_ROOT)/constraints
+
+# DESIGN
+export VERILOG_FILES = $(sort $(wildcard $(QFF_ROOT)/rtl/*.sv))
+export SDC_FILE = $(CONSTRAINTS_DIR)/naivasha_qff_flow.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# SRAM VIEWS
+SRAM_NAME = RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+
+# CORNERS
+# Synthesis maps against the slow corner, where the clock is signed off.
+# Placement and repair see slow and fast together.
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+
+# RUNS
+# A fixed thread count and seed keep every run of the flow repeatable.
+export NUM_CORES ?= 8
+export OR_SEED = 1
+
+# SYNTHESIS
+# Cells keep their unit's name, which the floorplan and the reports use.
+export SYNTH_HIERARCHICAL = 1
+# The delay script of ABC gives slower logic on this kit than the area script.
+export ABC_AREA = 1
+# The flow SDC sources the functional one, so ABC gets the period directly.
+export ABC_CLOCK_PERIOD_IN_PS = 7000
+# ABC's buffers are removed at the floorplan. Repair adds its own where needed.
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+# The core is sized from the synthesized cell area in PRE_FLOORPLAN_TCL. The
+# block has no power ring, so the margin only holds the pins.
+export CORE_MARGIN = 10
+export PRE_FLOORPLAN_TCL = $(QFF_SCRIPTS)/floorplan_size.tcl
+export POST_FLOORPLAN_TCL = $(QFF_SCRIPTS)/floorplan_post.tcl
+export MACRO_PLACEMENT_TCL = $(QFF_SCRIPTS)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(QFF_SCRIPTS)/regions.tcl
+export TAPCELL_TCL = $(QFF_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(QFF_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(QFF_SCRIPTS)/pdn_check.tcl
+# Tracks on the cells' grid, and the router's layer adjustment, cut global
+# and detailed routing time on this kit.
+export MAKE_TRACKS = $(QFF_SCRIPTS)/make_tracks.tcl
+export FASTROUTE_TCL = $(QFF_SCRIPTS)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+# After scan the cells fill about 40% of the area left by the SRAMs. A target
+# density of 0.6 keeps each unit compact and leaves room for repair buffers.
+export PLACE_DENSITY = 0.60
+# Scan insertion on this kit is known to run with timing-driven placement off.
+# Timing is repaired after placement instead.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(QFF_SCRIPTS)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(QFF_SCRIPTS)/pins.tcl
+# The improvement pass after legalization moves cells across the datapath
+# region borders, which fails the region check, so it is left out.
+export ENABLE_DPO = 0
+export PRE_DETAIL_PLACE_TCL = $(QFF_SCRIPTS)/detail_place_pre.tcl
+export POST_DETAIL_PLACE_TCL = $(QFF_SCRIPTS)/place_repair.tcl

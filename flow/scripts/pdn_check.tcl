@@ -1,0 +1,2 @@
+source $::env(QFF_SCRIPTS)/checks.tcl
+qff_check_supplies

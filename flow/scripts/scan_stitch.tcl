@@ -1,0 +1,129 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SCAN FLOPS BY CLOCK
+# A synchronizer's two stages travel as one unit, first stage ahead, so that no
+# chain ends on a first stage and a first stage feeds only its second stage.
+# The second stage is the flop whose D the first stage drives, since synthesis
+# may name it after the module's output.
+proc second_stage {first} {
+  foreach iterm [[[$first findITerm Q] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+      return $inst
+    }
+  }
+  utl::error FLW 951 "[$first getName] drives no second stage"
+}
+
+set flops {}
+set seconds {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} { continue }
+  lappend flops $inst
+  if {[string match *stage1_q* [$inst getName]]} {
+    set second [second_stage $inst]
+    dict set seconds $second 1
+    set pair($inst) [list $inst $second]
+  }
+}
+
+set units(clk) {}
+set units(pclk) {}
+foreach inst $flops {
+  if {[dict exists $seconds $inst]} { continue }
+  set name [$inst getName]
+  set clocks {}
+  foreach clock [sta::pin_property [sta::find_pin $name/CLK] clocks] {
+    lappend clocks [sta::get_name $clock]
+  }
+  if {$clocks ni {clk pclk}} {
+    utl::error FLW 950 "$name is clocked by '$clocks', not by clk or pclk alone"
+  }
+  set members [expr {[info exists pair($inst)] ? $pair($inst) : [list $inst]}]
+  lappend units($clocks) [list {*}[$inst getLocation] $members]
+}
+
+# ORDER
+# Chains 0 to 6 take the clk flops in seven vertical stripes of equal flop
+# count, west to east, and chain 7 takes the pclk flops. Each chain runs north
+# through the west half of its stripe in 20 um bands and back south through
+# the east half, so that both of its ends lie near the south edge, where the
+# scan pins are placed.
+set clk_chains 7
+set band_height [expr {20.0 * $dbu}]
+
+proc stripe_order {units band_height} {
+  set units [lsort -integer -index 0 $units]
+  set half [expr {[llength $units] / 2}]
+  set order {}
+  foreach side {north south} part [list [lrange $units 0 [expr {$half - 1}]] [lrange $units $half end]] {
+    set bands {}
+    foreach unit $part {
+      dict lappend bands [expr {int([lindex $unit 1] / $band_height)}] $unit
+    }
+    set band_keys [lsort -integer [dict keys $bands]]
+    if {$side eq "south"} { set band_keys [lreverse $band_keys] }
+    set eastward 1
+    foreach key $band_keys {
+      set row [lsort -integer -index 0 [dict get $bands $key]]
+      if {!$eastward} { set row [lreverse $row] }
+      lappend order {*}$row
+      set eastward [expr {!$eastward}]
+    }
+  }
+  return $order
+}
+
+set clk_units [lsort -integer -index 0 $units(clk)]
+set per_chain [expr {double([llength $clk_units]) / $clk_chains}]
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+  set first [expr {round($chain * $per_chain)}]
+  set last [expr {round(($chain + 1) * $per_chain) - 1}]
+  set chains($chain) [stripe_order [lrange $clk_units $first $last] $band_height]
+}
+set chains(7) [stripe_order $units(pclk) $band_height]
+
+# STITCH
+set scan_enable [[$block findBTerm scan_en] getNet]
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+for {set chain 0} {$chain <= 7} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$port getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $port connect $previous
+  }
+  set length 0
+  foreach unit $chains($chain) {
+    foreach inst [lindex $unit 2] {
+      [$inst findITerm SCE] connect $scan_enable
+      [$inst findITerm SCD] connect $previous
+      set output [$inst findITerm Q]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_q_${chain}_$length"]
+        $output connect $previous
+      }
+      lassign [$inst getLocation] x y
+      puts $report [format "%d %5d %8.2f %8.2f %s" $chain $length \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getName]]
+      incr length
+    }
+  }
+
+  # RTL ties scan_out low; the chain's last flop drives it instead
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$port getNet]
+  $port disconnect
+  $port connect $previous
+  if {[llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
+    set tie [[lindex [$tied getITerms] 0] getInst]
+    if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tied
+    }
+  }
+  utl::info FLW 952 "Scan chain $chain: $length flops"
+}
+close $report
