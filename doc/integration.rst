@@ -1,0 +1,102 @@
+Integration notes
+=================
+
+These notes are for the chip integrator. They give the size we built, the
+floorplan and its derivation, the pins, the scan chains and the views we hand
+over. Figures name the flow run that gave them (see the runs table).
+
+Channel count
+-------------
+
+The block is built with ``N_CH`` = 7: seven waveform SRAMs, four timeline
+SRAMs (the last pair has one channel) and 224 sample bits on the east edge.
+The trial synthesis at eight channels gave 34,610 logic cells without buffers
+and ties (36,355 in all, 9,624 flops), which is about 4,080 cells a channel
+and 2,000 for ingress, broadcast and APB. Seven channels give 30,816 logic
+cells (32,347 in all, 8,560 flops), the count nearest 31,000 placed cells
+that the allowed range of 7 to 10 permits. The per-channel rate is the same
+at any count.
+
+Placement adds repair buffers and one tie cell for each flop without a reset,
+because every flop of the kit has a reset pin. Run place-03 has 45,461
+placed cells, of which 8,782 are tie cells. Sharing the ties between nearby
+flops is part of the flow (see the runs table for the figure after it).
+
+Floorplan
+---------
+
+The core holds the synthesized cells (without ABC buffers) and the SRAMs at
+52% utilization, 1.5:1, long side west to east::
+
+   core_area = (cell_area + sram_area) / 0.52
+   width     = sqrt(1.5 core_area)
+   height    = width / 1.5
+
+At seven channels the cell area is 607,773 um2 and the SRAM area
+1,024,986 um2, so the core is 2170.6 x 1447.7 um (51.96%, 1.499:1), with a
+10 um margin to the die edge for the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column (west to east)
+     - Width (um)
+     - Contents
+   * - west
+     - 170.4
+     - input registers, delay lines, aligned register, broadcast root; APB
+       slave, bridge and reset synchronizers at the north end
+   * - timeline
+     - 786.7
+     - one timeline SRAM at the top of each band, pins south
+   * - waveform
+     - 784.5
+     - even channel's SRAM at the top of the band (pins south), odd
+       channel's at the bottom, mirrored about x (pins north)
+   * - datapath
+     - 429.0
+     - receive, prefetch, decision and output registers of the band's
+       channels, held there by a placement region
+
+The core is split into four bands of 361.9 um, pair 0 at the top. Between a
+band's two waveform SRAMs a logic strip of about 122 um holds their read
+registers and address paths and carries the broadcast eastwards. SRAMs of
+neighbouring bands and of the two columns stand 2 um apart or more. Every
+SRAM is placed R0 or MX, so its supply pins stay at its east end.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - ``res_vld``, ``res_dat``
+   * - east
+     - ``smp_vld``, ``smp_dat``, each channel next to its band
+   * - north
+     - ``clk``, ``rst_n``, ``tbase_start``, ``pclk``, ``presetn``, ``apb_*``
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+
+Signal pins are on Metal2 and Metal3. The supply pins are the TopMetal1
+straps of ``VDD`` and ``VSS``, for the chip's TopMetal2.
+
+Clocks and resets
+-----------------
+
+``clk`` (7.0 ns) and ``pclk`` (20 ns) are asynchronous, and the only crossing
+is the APB bridge. Both resets are asserted asynchronously and must be held
+low for at least 60 ns. In ``shift`` both clocks run at 40 ns with
+``scan_en`` and ``test_mode`` high.
+
+Scan chains
+-----------
+
+Eight chains are stitched by location after global placement. Chains 0 to 6
+run on ``clk`` and chain 7 on ``pclk``. In run place-03 they hold 1,210,
+1,212, 1,210, 1,209, 1,210, 1,209, 1,210 and 90 flops. No chain mixes the two
+clocks or ends on a synchronizer's first stage. The flow writes the chain
+order to ``scan_chains.txt`` in its report folder.

@@ -1,0 +1,49 @@
+Runs
+====
+
+Every run that decided something, newest last. Slacks are ``func`` setup at
+the slow corner with the functional SDC (5% derates, 210 ps uncertainty),
+from the flow's timing report of the stage database. Hold at placement is
+with ideal clocks and means little before the tree. Area is standard-cell
+area without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 9 9 9 9 9 14 10
+
+   * - Run
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Commit
+   * - `place-01 <place-01-eight-channels.rst>`_
+     - place
+     - -0.294
+     - -0.314
+     - not read
+     - not run
+     - not run
+     - 706,440 (synth)
+     - 8006664
+   * - `place-02 <place-02-decision-regions.rst>`_
+     - place
+     - -0.178
+     - -0.226
+     - not read
+     - not run
+     - not run
+     - 706,440 (synth)
+     - 8006664
+   * - `place-03 <place-03-seven-channels.rst>`_
+     - place
+     - -0.010
+     - -0.011
+     - -0.18
+     - not run
+     - not run
+     - 628,185 (synth)
+     - 1cd0535
