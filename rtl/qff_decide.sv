@@ -30,6 +30,21 @@ module qff_decide (
     end
   end
 
+  // Selects and table are decoded here, in the row load cycle, so that the
+  // decision cycle only sees AND-OR terms of flops.
+  logic [3:0][31:0] next_mask;
+  logic [3:0][15:0] next_hit;
+
+  for (genvar k = 0; k < 4; k++) begin : g_mask
+    assign next_mask[k] = {31'd0, row_word0[6*k+5]} << row_word0[6*k+4 -: 5];
+  end
+
+  for (genvar a = 0; a < 4; a++) begin : g_hit
+    for (genvar i = 0; i < 16; i++) begin : g_entry
+      assign next_hit[a][i] = (row_word0[24+2*i +: 2] == 2'(a));
+    end
+  end
+
   // An offset of zero plays as one, so every pulse has at least two words.
   for (genvar a = 0; a < 4; a++) begin : g_last
     logic [7:0] offset;
@@ -38,12 +53,12 @@ module qff_decide (
   end
 
   // CURRENT ROW
-  logic            row_clk;
-  logic [23:0]     select_q;
-  logic [31:0]     table_q;
-  logic [3:0]      required_q;         // modules named by an enabled select
-  logic [31:0]     first_q;
-  logic [3:0][7:0] last_q;
+  logic             row_clk;
+  logic [3:0][31:0] mask_q;            // result bit of each enabled select
+  logic [3:0][15:0] hit_q;             // table entries naming each alternative
+  logic [3:0]       required_q;        // modules named by an enabled select
+  logic [31:0]      first_q;
+  logic [3:0][7:0]  last_q;
 
   qff_clock_gate u_row_gate (
     .clk         (clk),
@@ -53,8 +68,8 @@ module qff_decide (
   );
 
   always_ff @(posedge row_clk) begin
-    select_q   <= row_word0[23:0];
-    table_q    <= row_word0[55:24];
+    mask_q     <= next_mask;
+    hit_q      <= next_hit;
     required_q <= next_required;
     first_q    <= {row_word1[55:48], row_word1[39:32], row_word1[23:16], row_word1[7:0]};
     for (int a = 0; a < 4; a++) begin
@@ -86,36 +101,53 @@ module qff_decide (
   end
 
   // FIRE CONDITION AND LOOKUP
-  logic [3:0] index;
-  logic [1:0] alternative;
+  logic [3:0]  index;
+  logic [3:0]  choice;                 // one-hot alternative
+  logic [63:0] chosen_word;
 
   assign fire = armed & (&(rx_vld | ~required_q));
 
   for (genvar k = 0; k < 4; k++) begin : g_select
-    assign index[k] = select_q[6*k+5] & rx_dat[select_q[6*k+4 -: 5]];
+    assign index[k] = |(rx_dat & mask_q[k]);
   end
 
-  assign alternative = table_q[2*index +: 2];
+  for (genvar a = 0; a < 4; a++) begin : g_choice
+    assign choice[a] = hit_q[a][index];
+  end
+
+  always_comb begin
+    chosen_word = '0;
+    for (int a = 0; a < 4; a++) begin
+      chosen_word = chosen_word | ({64{choice[a]}} & prefetch[a]);
+    end
+  end
 
   // DECISION REGISTER
   // Loaded in every armed cycle, so the enable comes from a flop and not from
   // the result vector. No sample of the previous decision is due while the
-  // channel is armed. The choice also goes to a 2-bit register, and the
+  // channel is armed. The choice also goes to a one-hot register, and the
   // sequencer reads the chosen pulse's first word and length through it one
   // cycle later, which keeps the choice off every path but the 64 word
   // multiplexers.
   logic [63:0] decision_q;
-  logic [1:0]  alternative_q;
+  logic [3:0]  choice_q;
 
   always_ff @(posedge clk) begin
     if (armed) begin
-      decision_q    <= prefetch[alternative];
-      alternative_q <= alternative;
+      decision_q <= chosen_word;
+      choice_q   <= choice;
     end
   end
 
-  assign decision     = decision_q;
-  assign chosen_first = first_q[8*alternative_q +: 8];
-  assign chosen_last  = last_q[alternative_q];
+  always_comb begin
+    chosen_first = '0;
+    chosen_last  = '0;
+    for (int a = 0; a < 4; a++) begin
+      chosen_first = chosen_first | ({8{choice_q[a]}} & first_q[8*a +: 8]);
+      chosen_last  = chosen_last | ({8{choice_q[a]}} & last_q[a]);
+    end
+  end
+
+  assign decision = decision_q;
 
 endmodule

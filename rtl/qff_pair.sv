@@ -186,7 +186,23 @@ module qff_pair #(
   assign tl_read_done = read_apb_q & ~mem_write;
   assign tl_read_data = {32{tl_read_done}} & (mem_upper ? read_q[63:32] : read_q[31:0]);
 
-  assign mem_done  = read_apb_q | wave_done[0] | wave_done[1];
-  assign mem_rdata = tl_read_data | wave_rdata[0] | wave_rdata[1];
+  // Registered at the pair so that the bank's response register sees only the
+  // OR over pairs. The command fields hold until the acknowledge, so the
+  // extra cycle is hidden in the handshake.
+  logic        done_q;
+  logic [31:0] rdata_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_q  <= 1'b0;
+      rdata_q <= '0;
+    end else begin
+      done_q  <= read_apb_q | wave_done[0] | wave_done[1];
+      rdata_q <= tl_read_data | wave_rdata[0] | wave_rdata[1];
+    end
+  end
+
+  assign mem_done  = done_q;
+  assign mem_rdata = rdata_q;
 
 endmodule

@@ -65,17 +65,22 @@ module qff_sequencer (
   assign halt  = stop;
 
   // TIMEBASE
-  logic [31:0] timebase_q;
+  // The counter runs one ahead of the timebase, so the timebase of the next
+  // cycle is known without an adder and the WAIT compare can be registered.
+  logic [31:0] upcoming_q;
+  logic [31:0] timebase_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      timebase_q <= '0;
+      upcoming_q <= 32'd1;
     end else if (rx_tbase) begin
-      timebase_q <= '0;
+      upcoming_q <= 32'd1;
     end else begin
-      timebase_q <= timebase_q + 32'd1;
+      upcoming_q <= upcoming_q + 32'd1;
     end
   end
+
+  assign timebase_next = {32{~rx_tbase}} & upcoming_q;
 
   // DUE COUNTER
   // Number of cycles after this one that still show a sample. A playback
@@ -107,12 +112,13 @@ module qff_sequencer (
   logic        stop_pop;
   logic        head_pop;
   logic        head_free;
+  logic        wait_reached_q;         // timebase at least the head payload
 
   assign head_offset = head_payload_q[15:8];
   assign head_length = (head_offset == 8'd0) ? 9'd2 : {1'b0, head_offset} + 9'd1;
 
   assign issue_play = running_q & head_valid_q & (head_kind_q == KIND_PLAY) & due_within_two;
-  assign wait_pop   = running_q & head_valid_q & (head_kind_q == KIND_WAIT) & (timebase_q >= head_payload_q);
+  assign wait_pop   = running_q & head_valid_q & (head_kind_q == KIND_WAIT) & wait_reached_q;
   assign stop_pop   = running_q & head_valid_q & (head_kind_q == KIND_STOP) & due_zero;
   assign head_pop   = issue_play | wait_pop | stop_pop | fire;
   assign head_free  = ~head_valid_q | head_pop;
@@ -215,6 +221,20 @@ module qff_sequencer (
     end else begin
       head_kind_q    <= entry_kind;
       head_payload_q <= tl_data[31:0];
+    end
+  end
+
+  // WAIT compare for the head of the next cycle. A loaded entry comes from
+  // the queue unless it is empty.
+  logic [31:0] load_payload;
+
+  assign load_payload = queue_empty ? tl_data[31:0] : queue_out[31:0];
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      wait_reached_q <= (timebase_next >= load_payload);
+    end else begin
+      wait_reached_q <= (timebase_next >= head_payload_q);
     end
   end
 
