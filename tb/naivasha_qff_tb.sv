@@ -75,6 +75,7 @@ module naivasha_qff_tb;
   bit bridge_settled = 0;              // no reset is near, so every access must complete normally
   real apb_free_at = -1.0;
   int longest_access = 0;
+  int last_waits = 0;                  // wait states of the last access phase
   int reset_errors = 0;
   longint samples_seen = 0;
   real pready_rise = 0.0;
@@ -288,6 +289,7 @@ module naivasha_qff_tb;
     error = apb_pslverr;
     if (opens_write && sb.write_until > $realtime)
       sb.write_until = $realtime;
+    last_waits = waits;
     if (waits + 1 > longest_access)
       longest_access = waits + 1;
     access_bound: assert (waits + 1 <= 16)
@@ -445,6 +447,7 @@ module naivasha_qff_tb;
   int reply_count = 0;
   bit [31:0] reply_data;
   bit reply_error;
+  int reply_waits;
   event request_posted;
   event reply_posted;
 
@@ -459,6 +462,7 @@ module naivasha_qff_tb;
       apb_op(request.write, request.addr, request.data, request.lenient, rdata, error);
       reply_data = rdata;
       reply_error = error;
+      reply_waits = last_waits;
       reply_count++;
       ->reply_posted;
     end
@@ -529,6 +533,7 @@ module naivasha_qff_tb;
   endfunction
 
   // random branch row: selects from enable_mask, alternatives of the given length in words
+  // A length of one word is written as offset 0, which plays as two words.
   function automatic void random_row(input bit [3:0] enable_mask, input int words_low, input int words_high, input int wave_words,
                                      output bit [63:0] row_word, output bit [63:0] alt_word);
     int words;
@@ -542,7 +547,7 @@ module naivasha_qff_tb;
     alt_word = 0;
     for (int a = 0; a < 4; a++) begin
       words = rand_range(words_low, words_high);
-      alt_word[16*a +: 8] = 8'(rand_range(0, wave_words - words));
+      alt_word[16*a +: 8] = 8'(rand_range(0, wave_words - ((words < 2) ? 2 : words)));
       alt_word[16*a+8 +: 8] = 8'(words - 1);
     end
   endfunction
@@ -847,20 +852,27 @@ module naivasha_qff_tb;
   endtask
 
   // MULTI-WORD ALTERNATIVES WITH REFILLS AND APB READS OF THE SAME SRAM
+  function automatic bit any_running(bit [N_CH-1:0] mask);
+    for (int ch = 0; ch < N_CH; ch++)
+      if (mask[ch] && sb.hyps[0].running[ch])
+        return 1;
+    return 0;
+  endfunction
+
   task automatic test_r1();
     bit [N_CH-1:0] mask;
     bit [63:0] row_word;
     bit [63:0] alt_word;
     int w;
     int ch;
-    mask = 8'b0000_1111;
+    mask = '1;
     for (ch = 0; ch < N_CH; ch++) begin
       if (!mask[ch])
         continue;
       fill_wave(ch, 40);
       w = 1;
       for (int r = 0; r < 40; r++) begin
-        random_row(4'(rand32()), 2, 8, 40, row_word, alt_word);
+        random_row(4'(rand32()), 1, 8, 40, row_word, alt_word);
         write_timeline(ch, w, row_word);
         write_timeline(ch, w + 1, alt_word);
         w += 2;
@@ -872,16 +884,69 @@ module naivasha_qff_tb;
     end
     start_channels(mask, 0);
     traffic_percent = 60;
-    while (sb.hyps[0].running[0] || sb.hyps[0].running[1] || sb.hyps[0].running[2] || sb.hyps[0].running[3]) begin
-      ch = rand_range(0, 3);
+    while (any_running(mask)) begin
+      ch = rand_range(0, N_CH - 1);
       apb_read(wave_addr(ch, rand_range(0, 39), rand32() % 2));
       if (rand_range(0, 7) == 0)
         apb_read(ctrl_addr(ch) + 8);
     end
     traffic_percent = 0;
     cycles(20);
-    for (ch = 0; ch < 4; ch++)
+    for (ch = 0; ch < N_CH; ch++)
       apb_read(ctrl_addr(ch) + 8);
+    fetch_bound_reads((seed / 2) % 2, 10);
+  endtask
+
+  // TIMELINE READS AGAINST A FETCHING CHANNEL
+  // Every word of a busy half but the start WAIT is an expired WAIT, so its channel fetches in each of
+  // its own slots and a read of that half is served only once it has waited 8 cycles. A read of an idle
+  // half takes its next slot. The two differ by at least 7 clk cycles, which is more than two pclk cycles.
+  task automatic fetch_bound_reads(int parity, int reads);
+    bit [N_CH-1:0] busy;
+    int busy_fastest [PAIRS];
+    int idle_fastest [PAIRS];
+    int busy_channel;
+    int idle_channel;
+
+    busy = 0;
+    for (int ch = parity; ch < N_CH; ch += 2)
+      busy[ch] = 1;
+    for (int ch = 0; ch < N_CH; ch++)
+      if (busy[ch])
+        for (int w = 0; w < 128; w++)
+          write_timeline(ch, w, entry_wait(0));
+
+    // The start WAIT holds every channel until all start cycles that the model allows have merged.
+    start_channels(busy, rand_range(0, 127));
+    cycles(220 + 100 * $countones(busy));
+
+    for (int p = 0; p < PAIRS; p++) begin
+      busy_fastest[p] = 1000;
+      idle_fastest[p] = 1000;
+    end
+    for (int k = 0; k < reads; k++) begin
+      for (int p = 0; p < PAIRS; p++) begin
+        busy_channel = 2 * p + parity;
+        idle_channel = 2 * p + 1 - parity;
+        if (busy_channel < N_CH) begin
+          apb_read(timeline_addr(busy_channel, rand_range(0, 127), rand32() % 2));
+          if (reply_waits < busy_fastest[p])
+            busy_fastest[p] = reply_waits;
+          apb_read(timeline_addr(idle_channel, rand_range(0, 127), rand32() % 2));
+          if (reply_waits < idle_fastest[p])
+            idle_fastest[p] = reply_waits;
+        end
+      end
+    end
+    stop_channels(busy);
+
+    for (int p = 0; p < PAIRS && 2 * p + parity < N_CH; p++) begin
+      $display("pair %0d: fastest timeline read %0d wait states with channel %0d fetching, %0d with channel %0d idle",
+               p, busy_fastest[p], 2 * p + parity, idle_fastest[p], 2 * p + 1 - parity);
+      if (busy_fastest[p] < idle_fastest[p] + 2)
+        fail($sformatf("pair %0d: a read of the fetching channel's half took %0d wait states, the idle half %0d",
+                       p, busy_fastest[p], idle_fastest[p]));
+    end
   endtask
 
   // MINIMUM-LENGTH PULSES ON BOTH CHANNELS OF ONE PAIR
@@ -983,6 +1048,77 @@ module naivasha_qff_tb;
     for (int ch = 0; ch < N_CH; ch++) begin
       apb_read(ctrl_addr(ch));
       apb_read(ctrl_addr(ch) + 8);
+    end
+    high_bit_waits(16);
+    long_plays_and_stops(8);
+  endtask
+
+  // LONG PULSES AND STOPS IN MID-PULSE
+  // Two PLAY entries of up to 63 words each, then RUN = 0 at a random point, so a stop lands on
+  // playback reads, on sample-1 cycles and after the STOP in turn.
+  task automatic long_plays_and_stops(int rounds);
+    bit [31:0] near_time;
+    int offset;
+
+    for (int ch = 0; ch < N_CH; ch++) begin
+      for (int w = 24; w < 64; w++)
+        write_wave(ch, w, {rand32(), rand32()});
+      write_timeline(ch, 110, entry_wait(0));
+      write_timeline(ch, 113, entry_stop());
+      apb_write(ctrl_addr(ch) + 4, 110);
+    end
+
+    for (int round = 0; round < rounds; round++) begin
+      near_time = model_timebase() + 300 + 100 * N_CH;
+      for (int ch = 0; ch < N_CH; ch++) begin
+        apb_write(timeline_addr(ch, 110, 0), near_time);
+        offset = rand_range(1, 62);
+        write_timeline(ch, 111, entry_play(rand_range(0, 63 - offset), offset));
+        offset = rand_range(1, 62);
+        write_timeline(ch, 112, entry_play(rand_range(0, 63 - offset), offset));
+      end
+      for (int ch = 0; ch < N_CH; ch++)
+        apb_write(ctrl_addr(ch), 1);
+      while (model_timebase() < near_time)
+        cycles(1);
+      cycles(rand_range(10, 260));
+      stop_channels({N_CH{1'b1}});
+      for (int ch = 0; ch < N_CH; ch++)
+        apb_read(ctrl_addr(ch) + 8);
+    end
+  endtask
+
+  // WAIT TIMES WITH ONE HIGH BIT
+  // Each channel holds at a WAIT of 2^b plus a near time, which it could only pass with bit b lost.
+  // From the queue, an ordinary WAIT stands in front of it, so it reaches the head from a queue place.
+  task automatic high_bit_waits(int rounds);
+    bit [31:0] near_time;
+    int bit_index;
+    bit from_queue;
+
+    for (int ch = 0; ch < N_CH; ch++) begin
+      write_timeline(ch, 100, entry_wait(0));
+      write_timeline(ch, 101, entry_wait(0));
+      write_timeline(ch, 102, entry_play(rand_range(0, 20), 1));
+      write_timeline(ch, 103, entry_stop());
+    end
+
+    for (int round = 0; round < rounds; round++) begin
+      from_queue = (round + seed / 2) % 2 == 0;
+      near_time = model_timebase() + 300 + 100 * N_CH;
+      for (int ch = 0; ch < N_CH; ch++) begin
+        bit_index = 16 + (ch + round) % 16;
+        apb_write(timeline_addr(ch, 100, 0), near_time);
+        apb_write(timeline_addr(ch, 101, 0), (32'd1 << bit_index) + near_time + 40);
+        apb_write(ctrl_addr(ch) + 4, from_queue ? 100 : 101);
+      end
+      for (int ch = 0; ch < N_CH; ch++)
+        apb_write(ctrl_addr(ch), 1);
+      while (model_timebase() < near_time + 120)
+        cycles(10);
+      for (int ch = 0; ch < N_CH; ch++)
+        apb_read(ctrl_addr(ch) + 8);
+      stop_channels({N_CH{1'b1}});
     end
   endtask
 
@@ -1099,6 +1235,10 @@ module naivasha_qff_tb;
     apb_read(ctrl_addr(1) + 8);
     apb_write(ctrl_addr(1), 0);
     apb_read(ctrl_addr(1) + 8);
+
+    // reads of a timeline half while its channel fetches in every slot
+    fetch_bound_reads(0, 10);
+    fetch_bound_reads(1, 10);
   endtask
 
   // RESETS
@@ -1196,9 +1336,9 @@ module naivasha_qff_tb;
     real hold;
 
     fill_wave(7, 8);
-    busy_channels(8'b0011_0011);
+    busy_channels('1);
     traffic_percent = 50;
-    cycles(200 + rand_range(0, 60));
+    cycles(600 + rand_range(0, 60));
 
     // bus reset alone in mid-traffic leaves configuration and samples alone
     hold = RESET_NS + rand_range(0, 3) * 0.25;

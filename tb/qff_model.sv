@@ -404,9 +404,12 @@ package qff_model_pkg;
           return 0;
         if (out_vld[ch] != other.out_vld[ch] || out_dat[ch] != other.out_dat[ch])
           return 0;
-        if (head[ch] != other.head[ch] || pulse_count[ch] != other.pulse_count[ch])
+        if (pulse_count[ch] != other.pulse_count[ch])
           return 0;
-        if (settled(head_from[ch], cycle + 1) != settled(other.head_from[ch], cycle + 1))
+        // A start reloads the head, so a stopped channel's head is not compared.
+        if (running[ch] && head[ch] != other.head[ch])
+          return 0;
+        if (running[ch] && settled(head_from[ch], cycle + 1) != settled(other.head_from[ch], cycle + 1))
           return 0;
         if (settled(last_due[ch], cycle) != settled(other.last_due[ch], cycle))
           return 0;
