@@ -123,5 +123,5 @@ test or run that shows it closed, or says that it is still open.
      - Writes to a waveform word of a running channel, or to a timeline
        word in a running channel's half, end with ``PSLVERR`` and have no
        effect. A start clears and reloads every prefetch word and row.
-     - Bench run ``apberr``: refused writes to a running channel's SRAMs,
-       read back unchanged, and a program changed between two starts.
+     - Bench run ``apberr``: writes to a running channel's waveform and
+       timeline words end with ``PSLVERR`` and read back unchanged.

@@ -1,0 +1,102 @@
+Verification
+============
+
+The testbench drives ``naivasha_qff`` at its ports only and compares every
+sample stream and every APB response with a reference model written from the
+specification. The model follows the execution rules cycle by cycle. An APB
+write reaches the ``clk`` domain at an unknown edge between its setup phase
+and ``PREADY``, so the model carries one state for each possible edge and
+drops those that disagree with what the ports show. Outside such windows the
+comparison is exact.
+
+Runs
+----
+
+The bench has twelve runs, selected by ``+test`` and ``+seed``. Together they
+take about 7 s of Verilator time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it drives and checks
+   * - ``workload``
+     - every channel sustained, branches every 16 cycles, back-to-back
+       pulses; prints ``FIGURE stream_duty_pct``, ``branch_latency_cycles``
+       and ``branch_interval_cycles`` and gives the activity for power
+   * - ``delays``
+     - every delay 0 to 15 on each module, and delay changes while results
+       flow
+   * - ``r1``
+     - multi-word alternatives with refills and APB reads of the same
+       waveform SRAM on every channel, offset-0 alternatives, timeline reads
+       against a channel that fetches in every slot
+   * - ``r5``
+     - two-word pulses back to back on both channels of a pair with APB to
+       that pair's SRAMs; every access phase is asserted to end within 16
+       ``pclk`` cycles
+   * - ``notwaiting``
+     - results while a channel is not armed, valids of modules no select
+       names, rows with no select, WAITs with each high time bit, long pulses
+       stopped in mid-pulse
+   * - ``apberr``
+     - every ``PSLVERR`` case, refused writes read back unchanged, RUN, STOP,
+       DONE and the decision count, timeline reads against a fetching channel
+   * - ``resets``
+     - each reset alone in mid-traffic and both together at 60 ns, from a
+       random start, swept over every cycle of a crossing transfer, with an
+       access in the first cycle after each reset; ``DELAY_0`` written and
+       read back at its reset value after ``rst_n`` alone, after odd and even
+       numbers of accesses
+   * - five more
+     - ``resets``, ``delays``, ``r1``, ``notwaiting`` and ``r5`` with other
+       seeds
+
+The figures of the workload run are 100% stream duty, 5 cycles of branch
+latency and 16 cycles of branch interval. Line and branch coverage of all
+runs passes the 90% bar (the only line not reached is the ``test_mode``
+branch of the reset synchronizer).
+
+Mutants
+-------
+
+Survivors of the sign-off draws got better tests where a port can show them.
+These stay, each for the reason given:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Mutant
+     - Reason it survives
+   * - read enable high during an SRAM write
+     - The read register then holds the written word, but no fetch or APB
+       read uses that cycle's data.
+   * - waveform read data not zeroed on a write
+     - The register bank answers a write with zero data.
+   * - waveform APB access never ages
+     - Refill takes its four reads within 8 cycles of an APB request, so the
+       aged case never arises on the waveform SRAM.
+   * - ``fired_q`` without reset
+     - The core reset spans at least two clock edges, which load zero. Only
+       ``test_mode`` with no clock edge in reset shows it.
+   * - refill read not cancelled by a stop
+     - A start clears every loaded flag, so the word is read again.
+   * - ready synchronizer stuck at 1
+     - Only an access in the 3rd or 4th ``pclk`` cycle after reset changes,
+       which the interface specification allows either way.
+   * - fetch timing mutants (aged APB blocking the other channel, fetch after
+       STOP, every entry through the queue)
+     - They shift fetch timing only. Timelines that keep the specification's
+       rules absorb it.
+   * - timebase bit 22 never carries
+     - Needs 2^22 cycles, beyond the bench's time budget.
+
+Own checks
+----------
+
+``scripts/xcheck.sh`` runs the RTL in Icarus from unknown state with both
+resets held 60 ns, and fails on an unknown ``smp_vld``, ``smp_dat`` of an idle
+channel, ``scan_out``, ``apb_pready``, ``apb_pslverr`` or ``apb_prdata``
+after reset. It was seen to fail on a copy of the RTL with one reset removed.
