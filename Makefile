@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/naivasha_qff.toml
 SIGNOFF_JOBS   ?= 8
 
-.PHONY: all bench mutants coverage early check-floorplan ci signoff clean
+.PHONY: all bench mutants coverage early checks check-floorplan ci signoff clean
 
 all: place
 
@@ -23,6 +23,16 @@ coverage:
 # Constraints and taps of the placed database, in both modes.
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/results/ihp-sg13g2/naivasha_qff/base/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# OWN CHECKS
+# Targets that signoff does not measure, on the newest stage database.
+CHECK_TCL = openroad -no_init -no_splash -exit -threads 3
+
+checks:
+	scripts/xcheck.sh
+	scripts/scan_shift_sim.sh
+	$(CHECK_TCL) scripts/targets.tcl
+	$(CHECK_TCL) scripts/eco_estimate.tcl
 
 # CI
 ci: bench mutants place early check-floorplan
