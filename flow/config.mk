@@ -76,3 +76,42 @@ export PRE_IO_PLACEMENT_TCL = $(QFF_SCRIPTS)/pins.tcl
 export ENABLE_DPO = 0
 export PRE_DETAIL_PLACE_TCL = $(QFF_SCRIPTS)/detail_place_pre.tcl
 export POST_DETAIL_PLACE_TCL = $(QFF_SCRIPTS)/place_repair.tcl
+# Each constant pin comes with a tie cell of its own. They are shared after
+# global placement, at most 8 pins to a cell.
+export POST_GLOBAL_PLACE_TCL = $(QFF_SCRIPTS)/tie_share.tcl
+export QFF_TIE_CELLS = $(TIEHI_CELL_AND_PORT) $(TIELO_CELL_AND_PORT)
+
+# CLOCK TREE
+# Leaves and every other tree net stay within the Liberty fanout of 8. At a
+# buffer distance of 200 um the tree left roots of gated branches with up to
+# 32 loads, so the distance is 100 um.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(QFF_SCRIPTS)/cts_pre.tcl
+# Port budgets follow the built tree, so timing is repaired in POST_CTS_TCL
+# after the SDC is read again. The flow no longer holds SDC_FILE there.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(QFF_SCRIPTS)/cts_post.tcl
+export QFF_FLOW_SDC = $(CONSTRAINTS_DIR)/naivasha_qff_flow.sdc
+# Hold is repaired 40 ps beyond the SDC's uncertainty, because the second
+# stepping raises the hold uncertainty from 40 to 60 ps.
+export HOLD_SLACK_MARGIN = 0.04
+# Each SRAM clock leads the registers around it by at least this much (ns,
+# slow corner), which keeps the SRAM input hold out of the repair.
+export QFF_SRAM_CLOCK_LEAD = 0.85
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(QFF_SCRIPTS)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(QFF_SCRIPTS)/grt_post.tcl
+# Antennas are repaired in POST_GLOBAL_ROUTE_TCL with a ratio margin.
+export SKIP_ANTENNA_REPAIR = 1
+# Setup reads about 0.6 ns worse on global route parasitics than after
+# extraction, so the tree stage's repair is kept and not redone here.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# DETAILED ROUTE
+export POST_DETAIL_ROUTE_TCL = $(QFF_SCRIPTS)/route_post.tcl
+# Decap cells break rule M1.b on this kit, so the rows get plain fill.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export POST_FILLCELL_TCL = $(QFF_SCRIPTS)/fill_post.tcl

@@ -20,57 +20,97 @@ flow_sdc_check = for mode in func shift flow; do \
 	    $(FLOW_TCL) $(FLOW_SCRIPTS)/sdc_check.tcl || exit 1; \
 	done
 
-# STAGE INPUTS
-# ORFS does not track the hook scripts. A stage's database is removed when one
-# of its own inputs is newer, so that ORFS restarts from that stage. A change
-# of a synthesis setting in config.mk needs 'make clean-flow'.
-FLOW_STAGE_INPUTS = \
-  1_2_yosys.v:$(FLOW_ROOT)/constraints/naivasha_qff_func.sdc \
-  1_2_yosys.v:$(FLOW_ROOT)/constraints/naivasha_qff_flow.sdc \
-  2_1_floorplan.odb:$(FLOW_ROOT)/flow/config.mk \
-  2_1_floorplan.odb:$(FLOW_SCRIPTS)/floorplan_size.tcl \
-  2_1_floorplan.odb:$(FLOW_SCRIPTS)/floorplan_post.tcl \
-  2_1_floorplan.odb:$(FLOW_SCRIPTS)/make_tracks.tcl \
-  2_1_floorplan.odb:$(FLOW_SCRIPTS)/fastroute.tcl \
-  2_2_floorplan_macro.odb:$(FLOW_SCRIPTS)/macro_place.tcl \
-  2_2_floorplan_macro.odb:$(FLOW_SCRIPTS)/regions.tcl \
-  2_2_floorplan_macro.odb:$(FLOW_SCRIPTS)/checks.tcl \
-  2_3_floorplan_tapcell.odb:$(FLOW_SCRIPTS)/tapcell.tcl \
-  2_4_floorplan_pdn.odb:$(FLOW_SCRIPTS)/pdn.tcl \
-  2_4_floorplan_pdn.odb:$(FLOW_SCRIPTS)/pdn_check.tcl \
-  3_1_place_gp_skip_io.odb:$(FLOW_SCRIPTS)/scan_stitch.tcl \
-  3_2_place_iop.odb:$(FLOW_SCRIPTS)/pins.tcl \
-  3_5_place_dp.odb:$(FLOW_SCRIPTS)/detail_place_pre.tcl \
-  3_5_place_dp.odb:$(FLOW_SCRIPTS)/region_members.tcl \
-  3_5_place_dp.odb:$(FLOW_SCRIPTS)/place_repair.tcl
+# STAGE STAMPS
+# A stage's database is current when the sha1 stored beside it matches the
+# stamp of its inputs: the previous stage's stamp, the stage's own sections
+# of config.mk and the files listed here. Dates are not used, because every
+# checkout lays the files anew. ORFS's own steps are run with its do- targets,
+# which skip its date checks. A setting must sit in the section of the first
+# stage that reads it.
+STAGE_STAMP = $(FLOW_SCRIPTS)/stage_stamp.sh
 
-FLOW_STAGE_RESULTS = $(sort $(foreach input,$(FLOW_STAGE_INPUTS),$(FLOW_RESULTS)/$(firstword $(subst :, ,$(input)))))
+SYNTH_SECTIONS = TOP|DESIGN|SRAM VIEWS|CORNERS|RUNS|SYNTHESIS
+SYNTH_INPUTS = $(patsubst $(FLOW_ROOT)/%,%,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))) \
+  constraints/naivasha_qff_func.sdc \
+  constraints/naivasha_qff_flow.sdc /opt/signoff/sdc.tcl
+FLOORPLAN_INPUTS = $(addprefix flow/scripts/,floorplan_size.tcl floorplan_post.tcl \
+  make_tracks.tcl fastroute.tcl macro_place.tcl regions.tcl checks.tcl tapcell.tcl \
+  pdn.tcl pdn_check.tcl)
+PLACE_INPUTS = $(addprefix flow/scripts/,scan_stitch.tcl pins.tcl tie_share.tcl \
+  detail_place_pre.tcl region_members.tcl place_repair.tcl checks.tcl)
+CTS_INPUTS = $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl sram_clock.tcl \
+  clock_procs.tcl region_members.tcl checks.tcl)
+GRT_INPUTS = $(addprefix flow/scripts/,grt_pre.tcl grt_post.tcl region_members.tcl checks.tcl)
+ROUTE_INPUTS = $(addprefix flow/scripts/,route_post.tcl fill_post.tcl checks.tcl)
 
-$(foreach input,$(FLOW_STAGE_INPUTS),$(eval \
-  $(FLOW_RESULTS)/$(firstword $(subst :, ,$(input))): $(lastword $(subst :, ,$(input)))))
-
-$(FLOW_STAGE_RESULTS):
-	rm -f $@
+# $(1) result, $(2) previous result or -, $(3) config sections, $(4) inputs,
+# $(5) ORFS targets, $(6) own commands after them
+run_stage = cd $(FLOW_ROOT) && \
+	previous=$(if $(filter -,$(2)),-,$(FLOW_RESULTS)/$(2).sha1) && \
+	stamp=$$($(STAGE_STAMP) flow/config.mk "$(3)" $$previous $(4)) && \
+	if [ -f $(FLOW_RESULTS)/$(1) ] && [ "$$stamp" = "$$(cat $(FLOW_RESULTS)/$(1).sha1 2>/dev/null)" ]; then \
+	  echo "$(1) is current"; \
+	else \
+	  rm -f $(FLOW_RESULTS)/$(1).sha1 && \
+	  $(ORFS) $(5) && \
+	  $(6) && \
+	  echo $$stamp > $(FLOW_RESULTS)/$(1).sha1; \
+	fi
 
 # STAGES
-.PHONY: synth floorplan place check-floorplan clean-flow
+# Typical times on 8 cores at 32,000 cells: synth 1 min, floorplan 1 min,
+# place 6 min, cts 8 min, grt 10 min, route 60 min, final 10 min.
+.PHONY: synth floorplan place cts grt route final flow-vars check-floorplan \
+  layout-images clean-flow
 
-synth: $(filter $(FLOW_RESULTS)/1_%,$(FLOW_STAGE_RESULTS))
+flow-vars:
 	mkdir -p $(FLOW_WORK)
-	$(ORFS) synth vars
-	$(FLOW_TCL) $(FLOW_SCRIPTS)/synth_report.tcl
-	$(call flow_sdc_check,$(FLOW_RESULTS)/1_synth.odb)
+	$(ORFS) vars
 
-floorplan: synth $(filter $(FLOW_RESULTS)/2_%,$(FLOW_STAGE_RESULTS))
-	$(ORFS) floorplan
+synth: flow-vars
+	@$(call run_stage,1_synth.odb,-,$(SYNTH_SECTIONS),$(SYNTH_INPUTS),\
+	  do-yosys-canonicalize do-yosys do-1_synth,\
+	  $(FLOW_TCL) $(FLOW_SCRIPTS)/synth_report.tcl && \
+	  $(call flow_sdc_check,$(FLOW_RESULTS)/1_synth.odb))
 
-place: floorplan $(filter $(FLOW_RESULTS)/3_%,$(FLOW_STAGE_RESULTS))
-	$(ORFS) place
-	$(call flow_sdc_check,$(FLOW_RESULTS)/3_place.odb)
-	$(FLOW_TCL) $(FLOW_SCRIPTS)/timing_report.tcl
+floorplan: synth
+	@$(call run_stage,2_floorplan.odb,1_synth.odb,FLOORPLAN,$(FLOORPLAN_INPUTS),\
+	  do-floorplan,true)
+
+place: floorplan
+	@$(call run_stage,3_place.odb,2_floorplan.odb,PLACEMENT,$(PLACE_INPUTS),\
+	  do-place,\
+	  $(call flow_sdc_check,$(FLOW_RESULTS)/3_place.odb) && \
+	  $(FLOW_TCL) $(FLOW_SCRIPTS)/timing_report.tcl)
+
+cts: place
+	@$(call run_stage,4_cts.odb,3_place.odb,CLOCK TREE,$(CTS_INPUTS),\
+	  do-cts,$(FLOW_TCL) $(FLOW_SCRIPTS)/cts_report.tcl)
+
+grt: cts
+	@$(call run_stage,5_1_grt.odb,4_cts.odb,GLOBAL ROUTE,$(GRT_INPUTS),\
+	  do-5_1_grt,true)
+
+route: grt
+	@$(call run_stage,5_route.odb,5_1_grt.odb,DETAILED ROUTE,$(ROUTE_INPUTS),\
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,true)
+
+final: route
+	@$(call run_stage,6_final.gds,5_route.odb,FINISH,,\
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,true)
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk layout-images
 
 check-floorplan:
 	$(FLOW_TCL) $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+# LAYOUT PICTURES
+# KLayout draws the placed database and, once it exists, the routed GDS.
+layout-images:
+	$(FLOW_TCL) $(FLOW_SCRIPTS)/write_layout_def.tcl
+	cd $(FLOW_ROOT) && QT_QPA_PLATFORM=offscreen klayout -zz \
+	  -rd objects=$(FLOW_OBJECTS) -rd results=$(FLOW_RESULTS) \
+	  -rd platform=$(FLOW_HOME)/platforms/ihp-sg13g2 -rd out=$(FLOW_ROOT)/build \
+	  -r $(FLOW_SCRIPTS)/layout_image.py
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

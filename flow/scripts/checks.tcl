@@ -108,3 +108,17 @@ proc ::qff_check_constraints {} {
     utl::error FLW 935 "check_setup is not clean"
   }
 }
+
+# TIMING SUMMARY
+# Worst and total negative slack of setup and hold at each corner, in ns
+proc ::qff_timing_summary {} {
+  set lines {}
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach {kind side} {setup max hold min} {
+      lappend lines [format "%s_%s_wns %.3f" $kind $corner [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]]
+      lappend lines [format "%s_%s_tns %.3f" $kind $corner [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+    }
+  }
+  return [join $lines \n]
+}

@@ -21,3 +21,15 @@ proc ::qff_adopt_region_cells {} {
   }
   utl::info FLW 961 "$adopted cells inside the datapath regions joined their groups"
 }
+
+# Later stages call detailed_placement from the flow's own scripts, after the
+# clock tree and after each repair. The command is wrapped once per session,
+# so that every such call adopts the region cells first.
+proc ::qff_wrap_detailed_placement {} {
+  if {[info procs ::qff_detailed_placement_stock] ne ""} { return }
+  rename ::detailed_placement ::qff_detailed_placement_stock
+  proc ::detailed_placement {args} {
+    ::qff_adopt_region_cells
+    ::qff_detailed_placement_stock {*}$args
+  }
+}

@@ -1,0 +1,92 @@
+source [file join [file dirname [info script]] flow_vars.tcl]
+source $::env(QFF_SCRIPTS)/checks.tcl
+source $::env(QFF_SCRIPTS)/clock_procs.tcl
+
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+set stage_db $::env(RESULTS_DIR)/4_cts.odb
+if {[info exists ::env(CHECK_DB)]} { set stage_db $::env(CHECK_DB) }
+read_db $stage_db
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_DIR)/naivasha_qff_flow.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set lines {}
+
+# INSERTION DELAY AND SKEW AT THE REGISTERS
+foreach clock {clk pclk} {
+  dict for {corner values} [qff_register_latencies $clock] {
+    lassign $values low mean high count
+    lappend lines [format "%s_%s_insertion_min_ns %.3f" $clock $corner $low]
+    lappend lines [format "%s_%s_insertion_mean_ns %.3f" $clock $corner $mean]
+    lappend lines [format "%s_%s_insertion_max_ns %.3f" $clock $corner $high]
+    lappend lines [format "%s_%s_register_skew_ns %.3f" $clock $corner [expr {$high - $low}]]
+  }
+}
+
+# SRAM CLOCK LEAD
+# The earliest clock among each SRAM's registers less the SRAM's own clock
+dict for {name corners} [qff_sram_margins] {
+  set short [regsub -all {\\} $name ""]
+  foreach corner {slow fast} {
+    lassign [dict get $corners $corner] sram registers margin
+    lappend lines [format "sram_lead_%s_ns %-55s %.3f (SRAM %.3f, registers from %.3f)" $corner $short $margin $sram $registers]
+  }
+}
+
+# SLACK
+lappend lines [qff_timing_summary]
+
+# DELAY LINES
+# Flop to flop in u_ingress, hold at the fast corner
+set ends [find_timing_paths -path_delay min -corner fast -to [get_pins {u_ingress/*line_q*/D}] \
+  -group_path_count 10000 -endpoint_path_count 1]
+set worst ""
+foreach end $ends {
+  set slack [sta::time_sta_ui [$end slack]]
+  if {$worst eq "" || $slack < $worst} { set worst $slack }
+}
+set delayed 0
+foreach pin [get_pins {u_ingress/*line_q*/D}] {
+  set driver [get_full_name [get_cells -of_objects [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]]]
+  if {[string match hold* $driver]} { incr delayed }
+}
+lappend lines [format "delay_line_flops %d" [llength $ends]]
+lappend lines [format "delay_line_fast_hold_wns %.3f" $worst]
+lappend lines [format "delay_line_hold_buffers %d" $delayed]
+
+# HOLD BUFFERS
+set cell_area 0.0
+set hold_area 0.0
+set hold_count 0
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![string match CORE* [$master getType]] || [$master getType] eq "CORE_SPACER"} { continue }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  incr cell_count
+  if {[string match hold* [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+  }
+}
+lappend lines [format "cells %d" $cell_count]
+lappend lines [format "cell_area_um2 %.1f" $cell_area]
+lappend lines [format "hold_buffers %d" $hold_count]
+lappend lines [format "hold_buffer_area_um2 %.1f" $hold_area]
+lappend lines [format "hold_buffer_area_pct %.2f" [expr {100.0 * $hold_area / $cell_area}]]
+
+set report [open $::env(REPORTS_DIR)/4_cts_summary.txt w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/4_cts_electrical.txt

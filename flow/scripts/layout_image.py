@@ -1,0 +1,49 @@
+import os
+
+import pya
+
+# Paths come in as -rd variables: objects, results, platform, out.
+platform_dir = platform
+pdk_root = os.environ.get("PDK_ROOT", "/opt/pdk")
+sram_lef = os.path.join(pdk_root, "ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef")
+width = 1200
+
+
+def def_options():
+    options = pya.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.lef_files = [
+        os.path.join(platform_dir, "lef/sg13g2_tech.lef"),
+        os.path.join(platform_dir, "lef/sg13g2_stdcell.lef"),
+        sram_lef,
+    ]
+    config.map_files = [os.path.join(platform_dir, "sg13g2.map")]
+    config.read_lef_with_def = False
+    config.produce_cell_outlines = True
+    return options
+
+
+def save_picture(source, options, target):
+    view = pya.LayoutView()
+    if options is None:
+        view.load_layout(source, True)
+    else:
+        view.load_layout(source, options, True)
+    view.load_layer_props(os.path.join(platform_dir, "sg13g2.lyp"))
+    view.set_config("text-visible", "false")
+    view.set_config("no-stipple", "true")
+    view.set_config("cell-box-visible", "false")
+    view.set_config("background-color", "#ffffff")
+    view.max_hier()
+    view.zoom_fit()
+    box = view.active_cellview().layout().top_cell().dbbox()
+    height = int(width * box.height() / box.width())
+    view.save_image_with_options(target, width, height, 0, 1, 0, box, False)
+    print("%s: %d x %d px, %d bytes" % (target, width, height, os.path.getsize(target)))
+
+
+placed = os.path.join(results, "3_place.def")
+routed = os.path.join(results, "6_final.gds")
+save_picture(placed, def_options(), os.path.join(out, "naivasha_qff_placed.png"))
+if os.path.exists(routed):
+    save_picture(routed, None, os.path.join(out, "naivasha_qff_routed.png"))
