@@ -34,6 +34,12 @@ checks:
 	$(CHECK_TCL) scripts/targets.tcl
 	$(CHECK_TCL) scripts/eco_estimate.tcl
 
+# SIGN-OFF
+# The whole flow to GDS, the sign-off command and the own checks.
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) checks
+
 # CI
 ci: bench mutants place early check-floorplan
 

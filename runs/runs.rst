@@ -47,3 +47,21 @@ area without the SRAMs.
      - not run
      - 628,185 (synth)
      - 1cd0535
+   * - `place-04 <place-04-shared-ties.rst>`_
+     - place
+     - -0.017
+     - -0.027
+     - not read
+     - not run
+     - not run
+     - 709,987 (synth)
+     - 81d13a1
+   * - `cts-01 <cts-01-early-sram-clock.rst>`_
+     - cts
+     - -0.179
+     - -0.679
+     - +0.039
+     - not run
+     - not run
+     - 709,987 (synth)
+     - 81d13a1
