@@ -65,3 +65,12 @@ area without the SRAMs.
      - not run
      - 709,987 (synth)
      - 81d13a1
+   * - `grt-01 <grt-01-strip-congestion.rst>`_
+     - global route
+     - not read
+     - not read
+     - not read
+     - not converging
+     - not run
+     - 709,987 (synth)
+     - 81d13a1

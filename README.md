@@ -72,8 +72,11 @@ Closed:
   target script and the ECO estimate, each seen failing on a bad input
 
 Open:
-- global route, antenna repair, detailed route, fill and GDS, and with them
+- global route (it does not converge: congestion in the band strips, see run
+  grt-01), antenna repair, detailed route, fill and GDS, and with them
   every layout, decks, timing and power check of `signoff run`
+- the clock tree uses 2,994 large buffers (136,000 um2) with 2.93 ns of
+  insertion and 0.86 ns of spread at the flops
 - setup after the tree (-0.179 ns), in the decision fire fan-out into the
   sequencer and the APB response
 - floorplan utilization counted with scan flops and ties (58.25%)
