@@ -43,8 +43,10 @@ test or run that shows it closed, or says that it is still open.
      - high
      - Each SRAM's ``A_CLK`` is tapped from the trunk so that it arrives at
        least 0.85 ns (slow corner) before the registers around it.
-     - Hold report on every SRAM input at both corners after the clock tree,
-       and the hold-buffer share (open until the first full pass).
+     - Run cts-01 and the target script: every SRAM clock leads its
+       registers by 1.256 ns or more at slow, SRAM input hold slack is
+       1.229 ns (slow) and 0.616 ns (fast), hold buffers are 1.56% of cell
+       area. To be repeated on the routed database.
    * - R4
      - A band is 367.6 um tall. At 10 channels the core is about
        2400 x 1600 um and five bands need 1,838 um; at 9 channels
@@ -53,8 +55,9 @@ test or run that shows it closed, or says that it is still open.
      - Extra SRAMs take the free lower slots of the timeline column. The
        floorplan is derived for the chosen count before the outline is
        locked.
-     - The chosen count is placed and globally routed with no overflow (see
-       the integration notes for the count).
+     - Not reached at seven channels, where the fourth band holds one
+       waveform SRAM. The routed check is open (run grt-01 does not
+       converge).
    * - R5
      - A channel gets 8 timeline reads in 16 cycles. A branch, seven
        one-word pulses and the next branch need 9 reads, so APB is never

@@ -57,8 +57,10 @@ has a reset pin.
 
 ## What is closed and what is open
 
-The design is not signed off. `signoff/pending` lists every item that does
-not pass yet with its reason.
+The design is not signed off. A whole `signoff run` on a clean clone of
+`a8e5ed4` ends SIGNOFF OPEN: design, size, bench, coverage, mutants and goals
+pass, gatesim passes on the synthesized netlist, and every check that needs
+the routed database stands in `signoff/pending` with its reason.
 
 Closed:
 - specification, interface, design review table, reference model and
