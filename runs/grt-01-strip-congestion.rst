@@ -33,12 +33,24 @@ vector, the timeline read data and the branch rows. The two SRAM columns
 stand only 2 um apart, so a band's strip is the only way east below Metal5,
 and vertical wires between bands only pass in the west and datapath columns.
 
+A second attempt, on a clock tree whose SRAM branches were reworked (not
+committed), had 43,778 overflows after 5 iterations and 30,516 after 10 and
+was stopped. About 26,000 of them lie in routing cells inside the SRAMs,
+mostly vertical: nets between bands that cross an SRAM row. The largest
+sources are the top-level OR of the pairs' APB read data, which the placer
+put mid-die, the scan chain wiring, the clock trunks and the SRAM clock
+branches. With the two SRAM columns 2 um apart, such a net can pass an SRAM
+row only in the west or the datapath column.
+
 Not done in this session, and the next steps:
 
 - measure each strip's horizontal demand against its Metal3 and Metal5
   tracks, and place the prefetch registers next to the read registers in the
   strip, so that only the chosen word crosses to the datapath column,
-- open vertical channels between the two SRAM columns and check the Metal5
-  strap pitch over the SRAMs,
+- open a vertical channel of about 30 um between the timeline and waveform
+  columns (being tried: the west column then shrinks to 160 um) and keep SRAM
+  clock branches off the SRAM rows; a soft placement blockage over that
+  channel overfilled the neighbouring region (GPL-0301), so it needs another
+  way to stay free,
 - take the clock tree's 2,994 ``sg13g2_buf_16`` cells (136,000 um2) down to
   smaller drivers, which also frees strip area.
