@@ -389,9 +389,16 @@ kept in the integration notes together with the measured cell area.
 
 - West column: input registers, delay lines, aligned register and the
   broadcast root at mid height; the APB slave, bridge and reset synchronizers
-  at the north end under their pins.
+  at the north end under their pins. The ingress, broadcast (but for its
+  receive registers), APB and reset units are held to this column by a
+  placement region.
 - Timeline column, one SRAM wide: one timeline SRAM at the top of each pair
   band, pins facing south.
+- Channel, 30 um wide, between the timeline and waveform columns: the only
+  passage between bands in the middle of the core, since the SRAMs block
+  Metal2 to Metal4 and Metal5 runs west to east. It holds the clock trunk
+  and no rows where SRAMs stand on both sides, and the TopMetal1 straps of
+  the grid stand clear of it.
 - Waveform column, one SRAM wide: the even channel's SRAM at the top of the
   band with pins facing south, the odd channel's at the bottom mirrored about
   the x axis with pins facing north, both facing a logic strip that holds
@@ -399,15 +406,34 @@ kept in the integration notes together with the measured cell area.
 - Datapath column against the east edge: receive, prefetch, decision and
   output registers of the band's channels, next to their ``smp_*`` pins.
 - Bands stack from north to south, pair 0 at the top. Each band's logic strip
-  is the broadcast's corridor from the west column.
+  is the broadcast's corridor from the west column. A pair's cells stay in
+  its band: after global placement, a pair cell beyond one of its band's
+  SRAM rows returns to the band, and before each legalization a cell on an
+  SRAM moves to the side of the pins that it serves.
 - SRAMs are mirrored only about the x axis, which keeps every SRAM's supply
   pins at its east end, and no two SRAMs are closer than 2 um.
+
+Clock tree
+----------
+
+``clk`` enters on the north edge above the channel. A trunk of
+``sg13g2_buf_16`` repeaters runs south in the channel to a root at mid
+height, which drives one tap at the middle of each band through a balanced
+binary split. Every register and clock gate hangs on the tap of the band it
+stands in, and the tree builder grows one tree under each tap, one under
+each clock gate and one for ``pclk``. No tree wire crosses an SRAM row. Each
+SRAM's ``A_CLK`` gets its own branch from the trunk, routed along the strips
+and the passages, so that it leads the registers around it by at least
+0.85 ns at the slow corner.
 
 Power grid
 ----------
 
-Metal1 followpins, Metal5 horizontal straps and TopMetal1 vertical straps.
-TopMetal1 carries the block's supply pins for the chip's TopMetal2. Metal5
-straps cross each SRAM's Metal4 supply pins (``VDD``, ``VDDARRAY``, ``VSS``),
-and ``VDDARRAY`` joins ``VDD``. Signals use Metal2 to Metal5 and only Metal5
-crosses an SRAM.
+Metal1 followpins join TopMetal1 vertical straps (2.2 um, one ``VDD`` and
+one ``VSS`` strap every 75.6 um, 37.8 um apart) through via stacks. The
+straps' offset puts the channel midway between two neighbouring straps, so
+that no via stack stands in it. TopMetal1 carries the block's supply pins
+for the chip's TopMetal2. Over each SRAM, Metal5 horizontal straps every
+20 um cross its Metal4 supply pins (``VDD``, ``VDDARRAY``, ``VSS``) and join
+TopMetal1, and ``VDDARRAY`` joins ``VDD``. Signals use Metal2 to Metal5 and
+only Metal5 crosses an SRAM.

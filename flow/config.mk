@@ -76,9 +76,10 @@ export PRE_IO_PLACEMENT_TCL = $(QFF_SCRIPTS)/pins.tcl
 export ENABLE_DPO = 0
 export PRE_DETAIL_PLACE_TCL = $(QFF_SCRIPTS)/detail_place_pre.tcl
 export POST_DETAIL_PLACE_TCL = $(QFF_SCRIPTS)/place_repair.tcl
-# Each constant pin comes with a tie cell of its own. They are shared after
-# global placement, at most 8 pins to a cell.
-export POST_GLOBAL_PLACE_TCL = $(QFF_SCRIPTS)/tie_share.tcl
+# After global placement, pair cells beyond their band's SRAM rows return to
+# their band, and tie cells are shared: each constant pin comes with a tie
+# cell of its own, and they are merged to at most 8 pins a cell.
+export POST_GLOBAL_PLACE_TCL = $(QFF_SCRIPTS)/global_place_post.tcl
 export QFF_TIE_CELLS = $(TIEHI_CELL_AND_PORT) $(TIELO_CELL_AND_PORT)
 
 # CLOCK TREE
@@ -104,14 +105,22 @@ export QFF_SRAM_CLOCK_LEAD = 0.85
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(QFF_SCRIPTS)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(QFF_SCRIPTS)/grt_post.tcl
+# The last overflows sit where the strips meet the datapath column and the
+# channel, and take more rounds of rerouting than the default 30.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 # Antennas are repaired in POST_GLOBAL_ROUTE_TCL with a ratio margin.
 export SKIP_ANTENNA_REPAIR = 1
-# Setup reads about 0.6 ns worse on global route parasitics than after
-# extraction, so the tree stage's repair is kept and not redone here.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global-route parasitics show the detours around the SRAM rows that the
+# placement estimate misses (run grt-03: setup -1.26 ns and fast hold
+# -0.65 ns here against -0.72 ns and +0.025 ns after the tree), so timing
+# is repaired again on them.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # DETAILED ROUTE
 export POST_DETAIL_ROUTE_TCL = $(QFF_SCRIPTS)/route_post.tcl
 # Decap cells break rule M1.b on this kit, so the rows get plain fill.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export POST_FILLCELL_TCL = $(QFF_SCRIPTS)/fill_post.tcl
+
+# FINISH
+export POST_FINAL_REPORT_TCL = $(QFF_SCRIPTS)/final_post.tcl

@@ -36,12 +36,13 @@ SYNTH_INPUTS = $(patsubst $(FLOW_ROOT)/%,%,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.
 FLOORPLAN_INPUTS = $(addprefix flow/scripts/,floorplan_size.tcl floorplan_post.tcl \
   make_tracks.tcl fastroute.tcl macro_place.tcl regions.tcl checks.tcl tapcell.tcl \
   pdn.tcl pdn_check.tcl)
-PLACE_INPUTS = $(addprefix flow/scripts/,scan_stitch.tcl pins.tcl tie_share.tcl \
+PLACE_INPUTS = $(addprefix flow/scripts/,scan_stitch.tcl pins.tcl global_place_post.tcl band_members.tcl tie_share.tcl \
   detail_place_pre.tcl region_members.tcl place_repair.tcl checks.tcl)
 CTS_INPUTS = $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl sram_clock.tcl \
   clock_procs.tcl region_members.tcl checks.tcl)
 GRT_INPUTS = $(addprefix flow/scripts/,grt_pre.tcl grt_post.tcl region_members.tcl checks.tcl)
 ROUTE_INPUTS = $(addprefix flow/scripts/,route_post.tcl fill_post.tcl checks.tcl)
+FINAL_INPUTS = $(addprefix flow/scripts/,final_post.tcl checks.tcl)
 
 # $(1) result, $(2) previous result or -, $(3) config sections, $(4) inputs,
 # $(5) ORFS targets, $(6) own commands after them
@@ -58,8 +59,9 @@ run_stage = cd $(FLOW_ROOT) && \
 	fi
 
 # STAGES
-# Typical times on 8 cores at 32,000 cells: synth 1 min, floorplan 1 min,
-# place 6 min, cts 8 min, grt 10 min, route 60 min, final 10 min.
+# Typical times on 8 cores at 37,000 placed cells: synth 1 min, floorplan
+# 1 min, place 8 min, cts 6 min, grt 13 min (pin access 2, routing with 50
+# overflow rounds 7, antenna repair 3).
 .PHONY: synth floorplan place cts grt route final flow-vars check-floorplan \
   layout-images clean-flow
 
@@ -96,7 +98,7 @@ route: grt
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,true)
 
 final: route
-	@$(call run_stage,6_final.gds,5_route.odb,FINISH,,\
+	@$(call run_stage,6_final.gds,5_route.odb,FINISH,$(FINAL_INPUTS),\
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,true)
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk layout-images
 

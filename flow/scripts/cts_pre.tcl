@@ -16,3 +16,127 @@ foreach inst [$block getInsts] {
   incr detached
 }
 utl::info FLW 984 "$detached SRAM clock pins held off the tree"
+
+# CLOCK TRUNK
+# The SRAM rows block Metal2 to Metal4, so a tree wire between two bands can
+# run north or south only in the west column, in the channel between the SRAM
+# columns or in the datapath column. The stock tree spans the whole core from
+# one root, and global routing took its cross-band wires around the SRAM rows
+# (a two-pin clock net of 137 um half perimeter came out 1,871 um long), which
+# gave 1.4 ns of skew. clk therefore runs down the channel as a trunk of
+# repeaters to a root at mid height, which drives one tap for each band at
+# the band's middle through a balanced binary split. Each register and clock
+# gate moves from clk to the tap of the band that it sits in, and the tree
+# builder grows one tree under each tap, one under each clock gate and one
+# for pclk, none of which crosses an SRAM row.
+set ::qff_trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+set ::qff_trunk_spacing 250.0    ;# um between trunk repeaters
+set core [$block getCoreArea]
+set pairs 0
+set sram_spans {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  if {[string match *u_timeline/* [$inst getName]]} { incr pairs }
+  set box [$inst getBBox]
+  lappend sram_spans [list [$box xMin] [$box xMax]]
+}
+set sram_spans [lsort -integer -index 0 -unique $sram_spans]
+set ::qff_trunk_x [expr {([lindex $sram_spans 0 1] + [lindex $sram_spans end 0]) / 2}]
+set ::qff_band_height [expr {double([$core dy]) / $pairs}]
+set band_height $::qff_band_height
+set dbu [$block getDbUnitsPerMicron]
+proc ::qff_trunk_buffer {input_net x y name} {
+  set block [ord::get_db_block]
+  set master $::qff_trunk_master
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation [expr {round($x - [$master getWidth] / 2)}] \
+    [expr {round($y - [$master getHeight] / 2)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# A straight run of repeaters from (x, y0) to (x, y1), the last one at y1
+proc ::qff_trunk_run {input_net x y0 y1 prefix} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set length [expr {abs($y1 - $y0) / double($dbu)}]
+  set count [expr {max(1, int(ceil($length / $::qff_trunk_spacing)))}]
+  set net $input_net
+  for {set i 1} {$i <= $count} {incr i} {
+    set y [expr {round($y0 + ($y1 - $y0) * $i / double($count))}]
+    set net [::qff_trunk_buffer $net $x $y ${prefix}_$i]
+  }
+  return $net
+}
+
+set clock_net [[$block findBTerm clk] getNet]
+set sinks {}
+foreach iterm [$clock_net getITerms] { lappend sinks $iterm }
+
+# Port to root, then a binary split down to the taps at the band middles
+set first_y [expr {[$core yMax] - round(5 * $dbu)}]
+set top_net [::qff_trunk_buffer $clock_net $::qff_trunk_x $first_y clk_trunk_0]
+set root_y [expr {round([$core yMax] - $band_height * $pairs / 2.0)}]
+set root_net [::qff_trunk_run $top_net $::qff_trunk_x $first_y $root_y clk_trunk]
+
+proc ::qff_split {net y0 lo hi} {
+  # Bands lo to hi-1 hang below this net, whose driver stands at y0
+  set band_height $::qff_band_height
+  set trunk_x $::qff_trunk_x
+  set core [[ord::get_db_block] getCoreArea]
+  if {$hi - $lo == 1} {
+    set tap_y [expr {round([$core yMax] - $band_height * ($lo + 0.5))}]
+    set net [::qff_trunk_run $net $trunk_x $y0 $tap_y clk_band_${lo}_trunk]
+    return [list $lo $net]
+  }
+  set middle [expr {($lo + $hi) / 2}]
+  set taps {}
+  foreach part [list [list $lo $middle] [list $middle $hi]] {
+    lassign $part part_lo part_hi
+    set part_y [expr {round([$core yMax] - $band_height * ($part_lo + $part_hi) / 2.0)}]
+    if {$part_hi - $part_lo == 1} {
+      lappend taps {*}[::qff_split $net $y0 $part_lo $part_hi]
+    } else {
+      set part_net [::qff_trunk_run $net $trunk_x $y0 $part_y clk_split_${part_lo}_${part_hi}]
+      lappend taps {*}[::qff_split $part_net $part_y $part_lo $part_hi]
+    }
+  }
+  return $taps
+}
+set taps [::qff_split $root_net $root_y 0 $pairs]
+
+# Sinks to the tap of their band
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set band [expr {min($pairs - 1, max(0, int(([$core yMax] - $y) / $band_height)))}]
+  $iterm disconnect
+  $iterm connect [dict get $taps $band]
+  dict incr band_sinks $band
+}
+dict for {band count} $band_sinks {
+  utl::info FLW 976 "Band $band: [[dict get $taps $band] getName] drives $count clock sinks"
+}
+
+# Tree builder: one tree under each tap, each clock gate and pclk
+set tree_nets {}
+dict for {band net} $taps { lappend tree_nets [$net getName] }
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} { continue }
+  lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+}
+lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
+# The tree builder splits the list at white space and reads braces as part of
+# a name, so the names go to it as one plain string.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -clk_nets [join $tree_nets " "]]
+if {[info exists ::env(CTS_BUF_LIST)] && $::env(CTS_BUF_LIST) ne ""} {
+  lappend ::env(CTS_ARGS) -buf_list $::env(CTS_BUF_LIST)
+}
+utl::info FLW 977 "Clock trunk of [llength [dict keys $taps]] taps, [llength $tree_nets] nets for the tree builder"

@@ -56,13 +56,15 @@ foreach end $ends {
 set delayed 0
 foreach pin [get_pins {u_ingress/*line_q*/D}] {
   set driver [get_full_name [get_cells -of_objects [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]]]
-  if {[string match hold* $driver]} { incr delayed }
+  set driver_master [get_property [get_cells $driver] ref_name]
+  if {[string match sg13g2_dlygate* $driver_master]} { incr delayed }
 }
 lappend lines [format "delay_line_flops %d" [llength $ends]]
 lappend lines [format "delay_line_fast_hold_wns %.3f" $worst]
 lappend lines [format "delay_line_hold_buffers %d" $delayed]
 
 # HOLD BUFFERS
+# Hold repair on this kit inserts delay cells, which nothing else uses.
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
@@ -73,7 +75,7 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
   incr cell_count
-  if {[string match hold* [$inst getName]]} {
+  if {[string match sg13g2_dlygate* [$master getName]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
   }

@@ -24,3 +24,29 @@ set report [open $::env(REPORTS_DIR)/5_grt_timing.txt w]
 puts $report [qff_timing_summary]
 close $report
 puts [qff_timing_summary]
+
+# PATHS AND DETOURS
+# The worst setup paths, and the nets whose global route is longest against
+# their pins' half perimeter: a net whose pins lie on both sides of an SRAM
+# row detours to a passage.
+report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end \
+  > $::env(REPORTS_DIR)/5_grt_paths.txt
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3 \
+  >> $::env(REPORTS_DIR)/5_grt_paths.txt
+set rows {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} { continue }
+  set box [$net getTermBBox]
+  set half_perimeter [expr {([$box dx] + [$box dy]) / 1000.0}]
+  if {$half_perimeter < 50} { continue }
+  set length 0
+  foreach value [grt::route_layer_lengths $net] { set length [expr {$length + $value}] }
+  lappend rows [list [expr {$length / 1000.0 / $half_perimeter}] [$net getName] [$net getSigType] \
+    [expr {$length / 1000.0}] $half_perimeter]
+}
+set report [open $::env(REPORTS_DIR)/5_grt_detours.txt w]
+puts $report "ratio  net  type  routed_um  half_perimeter_um"
+foreach row [lrange [lsort -real -decreasing -index 0 $rows] 0 59] {
+  puts $report [format "%6.1f %s %s %.0f %.0f" {*}$row]
+}
+close $report

@@ -17,10 +17,15 @@ def def_options():
         os.path.join(platform_dir, "lef/sg13g2_stdcell.lef"),
         sram_lef,
     ]
-    config.map_files = [os.path.join(platform_dir, "sg13g2.map")]
+    config.map_file = os.path.join(platform_dir, "sg13g2.map")
     config.read_lef_with_def = False
     config.produce_cell_outlines = True
     return options
+
+
+# Metal1 shows the cells and the rails, Metal4 the SRAMs, Metal5 and TopMetal1
+# the grid and the upper routing. Pins, labels and outlines are left out.
+shown = {(8, 0), (50, 0), (67, 0), (126, 0)}
 
 
 def save_picture(source, options, target):
@@ -34,6 +39,12 @@ def save_picture(source, options, target):
     view.set_config("no-stipple", "true")
     view.set_config("cell-box-visible", "false")
     view.set_config("background-color", "#ffffff")
+    layer = view.begin_layers()
+    while not layer.at_end():
+        properties = layer.current()
+        properties.visible = (properties.source_layer, properties.source_datatype) in shown
+        view.set_layer_properties(layer, properties)
+        layer.next()
     view.max_hier()
     view.zoom_fit()
     box = view.active_cellview().layout().top_cell().dbbox()

@@ -37,14 +37,20 @@ set pairs [llength [array names sram *,timeline]]
 # COLUMNS
 # West column for ingress and APB, then the timeline column and the waveform
 # column, each one SRAM wide, and the datapath column against the east edge.
+# The SRAMs block Metal2 to Metal4, so a net between bands can cross an SRAM
+# row only beside the SRAM columns or between them. A 30 um channel between
+# the timeline and waveform columns gives the middle of the die a passage. With the
+# columns 2 um apart, global routing left about 23,000 vertical overflows
+# inside the SRAMs.
 set master [$sram(0,timeline) getMaster]
 set sram_width [expr {double([$master getWidth]) / $dbu}]
 set sram_height [expr {double([$master getHeight]) / $dbu}]
 set sram_gap 2.0
-set west_width 170.0
+set channel_width 30.0
+set west_width 160.0
 
 set timeline_x [snap [expr {$core_left + $west_width}] $site_width $core_left ceil]
-set wave_x [snap [expr {$timeline_x + $sram_width + $sram_gap}] $site_width $core_left ceil]
+set wave_x [snap [expr {$timeline_x + $sram_width + $channel_width}] $site_width $core_left ceil]
 puts [format "Columns: west %.1f, timeline %.1f, waveform %.1f, datapath %.1f um wide" \
   [expr {$timeline_x - $core_left}] [expr {$wave_x - $timeline_x}] $sram_width \
   [expr {$core_right - $wave_x - $sram_width}]]

@@ -9,11 +9,35 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# STRAP OFFSET
+# Each TopMetal1 strap joins the Metal1 rails through via stacks that block
+# Metal2 to Metal5 under it. The channel between the two SRAM columns is the
+# only passage between bands in the middle of the core. Straps in it took
+# vertical tracks from it, and nets through it detoured by up to 2 mm, so
+# the offset puts the channel midway between two neighbouring straps. The
+# grid puts a VSS strap's centre at the core's edge plus the offset and then
+# every pitch, and a VDD strap half a pitch after each.
+set qff_strap_pitch 75.6
+set qff_block [ord::get_db_block]
+set qff_dbu [$qff_block getDbUnitsPerMicron]
+set qff_core_left [expr {double([[$qff_block getCoreArea] xMin]) / $qff_dbu}]
+set qff_spans {}
+foreach qff_inst [$qff_block getInsts] {
+  if {![[$qff_inst getMaster] isBlock]} { continue }
+  set qff_box [$qff_inst getBBox]
+  lappend qff_spans [list [expr {double([$qff_box xMin]) / $qff_dbu}] [expr {double([$qff_box xMax]) / $qff_dbu}]]
+}
+set qff_spans [lsort -real -index 0 -unique $qff_spans]
+set qff_channel_middle [expr {([lindex $qff_spans 0 1] + [lindex $qff_spans end 0]) / 2}]
+set qff_strap_offset [expr {fmod($qff_channel_middle - $qff_strap_pitch / 4 - $qff_core_left + 10 * $qff_strap_pitch, $qff_strap_pitch)}]
+set qff_strap_offset [expr {round($qff_strap_offset * 100) / 100.0}]
+utl::info FLW 975 [format "TopMetal1 strap offset %.2f um, channel middle at %.1f um" $qff_strap_offset $qff_channel_middle]
+
 # CORE GRID
 # TopMetal1 straps carry the block's supply pins. TopMetal2 is left to the chip.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch $qff_strap_pitch -offset $qff_strap_offset
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 
 # SRAM GRID

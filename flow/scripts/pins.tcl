@@ -39,8 +39,23 @@ set_io_pin_constraint -pin_names [concat [port_names res_vld*] [port_names res_d
 # The SRAM columns reach the north edge, so these pins stay over the west
 # column, above the APB slave and the reset synchronizers.
 set_io_pin_constraint \
-  -pin_names [concat clk rst_n tbase_start pclk presetn [port_names apb_*]] \
+  -pin_names [concat rst_n tbase_start pclk presetn [port_names apb_*]] \
   -region [format "top:%.0f-%.0f" $core_left $west_right]
+
+# NORTH: CORE CLOCK
+# clk enters above the channel between the two SRAM columns, where the clock
+# trunk runs south to the bands (cts_pre.tcl).
+set sram_spans {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  lappend sram_spans [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+}
+set sram_spans [lsort -real -index 0 -unique $sram_spans]
+set channel_left [lindex $sram_spans 0 1]
+set channel_right [lindex $sram_spans end 0]
+set_io_pin_constraint -pin_names clk \
+  -region [format "top:%.0f-%.0f" [expr {ceil($channel_left) + 4}] [expr {floor($channel_right) - 4}]]
 
 # EAST: SAMPLE STREAMS
 # Each channel's pins face its own half of its pair's band, even channel above.

@@ -3,6 +3,11 @@
 # datapath column of the pair's band, east of the waveform SRAMs. Left free,
 # the placer spreads the decision cycle (branch row, bit selects, table lookup
 # and the 4:1 word choice) across the whole band, and its paths cross 1.5 mm.
+# The playback output stage (sample-1 register, output multiplexer and output
+# register) joins them, while its read register stays at the SRAM pins. Left
+# in the strip, the output stage drew all 64 decision bits out of the column
+# and back to the east pins, and global routing overflowed where the column
+# meets the strip.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -24,19 +29,49 @@ proc channel_of {name} {
   return ""
 }
 
+set timeline_left [$core xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { set timeline_left [expr {min($timeline_left, [[$inst getBBox] xMin])}] }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+proc row_snap {y origin pitch} {
+  return [expr {$origin + $pitch * round(double($y - $origin) / $pitch)}]
+}
+
 for {set pair 0} {$pair < $pairs} {incr pair} {
-  set top [expr {[$core yMax] - $pair * $band_height}]
+  set top [expr {$pair == 0 ? [$core yMax] : [row_snap [expr {[$core yMax] - $pair * $band_height}] [$core yMin] $row_height]}]
+  set bottom [expr {$pair == $pairs - 1 ? [$core yMin] : [row_snap [expr {[$core yMax] - ($pair + 1) * $band_height}] [$core yMin] $row_height]}]
   set region($pair) [odb::dbRegion_create $block "datapath_$pair"]
-  odb::dbBox_create $region($pair) $datapath_left [expr {round($top - $band_height)}] [$core xMax] [expr {round($top)}]
+  odb::dbBox_create $region($pair) $datapath_left $bottom [$core xMax] $top
   set group($pair) [odb::dbGroup_create $region($pair) "datapath_$pair"]
 }
 
-# Decide units by name, receive registers by the channel that they feed
+# WEST COLUMN
+# The SRAM rows block Metal2 to Metal4, so a net whose pins lie on both sides
+# of an SRAM row detours to the nearest passage: the west column, the channel
+# between the SRAM columns or the datapath column, up to 1.6 mm for pins
+# 140 um apart. Left free, the placer spread ingress and APB cells into the
+# strips, and global routing gave such nets 10 to 18 times their half
+# perimeter. The shared units are therefore held to the west column. Pair
+# cells are not fenced to their bands here: the placer does not see the SRAMs
+# inside a region that holds them (4,438 cells came out on SRAMs, and with
+# placement blockages over the SRAMs it diverged). They are pulled back into
+# their bands after global placement instead (band_members.tcl).
+set west_region [odb::dbRegion_create $block west]
+odb::dbBox_create $west_region [$core xMin] [$core yMin] $timeline_left [$core yMax]
+set west_group [odb::dbGroup_create $west_region west]
+
+# Decide units and output stages by name, receive registers by the channel
+# that they feed, and the shared units and the top-level logic to the west
+# column
 set members 0
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { continue }
   set name [$inst getName]
   set channel ""
   if {[string match */u_decide/* $name]} {
+    set channel [channel_of $name]
+  } elseif {[string match */u_playback/* $name] && ![string match */u_playback/read_data* $name]} {
     set channel [channel_of $name]
   } elseif {[string match u_broadcast/* $name] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
@@ -44,8 +79,18 @@ foreach inst [$block getInsts] {
       if {$channel ne ""} { break }
     }
   }
-  if {$channel eq ""} { continue }
-  $group([expr {$channel / 2}]) addInst $inst
+  if {$channel ne ""} {
+    $group([expr {$channel / 2}]) addInst $inst
+  } elseif {[string match u_* $name]} {
+    $west_group addInst $inst
+  } elseif {![regexp {^g_pair} $name] && ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    # Top-level logic: the OR of the pairs' APB read data, which feeds the
+    # APB slave. Left free, the placer put it mid-core, and every pair's
+    # read data crossed SRAM rows to reach it.
+    $west_group addInst $inst
+  } else {
+    continue
+  }
   incr members
 }
-utl::info FLW 960 "$members cells held to the datapath column in $pairs regions"
+utl::info FLW 960 "$members cells held to the west and datapath columns"

@@ -45,42 +45,47 @@ foreach inst $flops {
 }
 
 # ORDER
-# Chains 0 to 6 take the clk flops in seven vertical stripes of equal flop
-# count, west to east, and chain 7 takes the pclk flops. Each chain runs north
-# through the west half of its stripe in 20 um bands and back south through
-# the east half, so that both of its ends lie near the south edge, where the
-# scan pins are placed.
+# Chains 0 to 6 take the clk flops in seven horizontal slabs of equal flop
+# count, south to north, and chain 7 takes the pclk flops. A clk chain runs
+# through its slab in 20 um rows, east and west in turn, so that it steps from
+# row to row at the core's sides, beside the SRAM columns. The SRAMs block
+# Metal2 to Metal4, and chains in vertical stripes crossed every SRAM row
+# there. The pclk flops sit in the west column, where a chain runs north
+# through the west half of it and back south through the east half, so that
+# both of its ends lie near the south edge with the scan pins.
 set clk_chains 7
 set band_height [expr {20.0 * $dbu}]
 
-proc stripe_order {units band_height} {
-  set units [lsort -integer -index 0 $units]
-  set half [expr {[llength $units] / 2}]
+proc row_order {units band_height} {
+  set bands {}
+  foreach unit $units {
+    dict lappend bands [expr {int([lindex $unit 1] / $band_height)}] $unit
+  }
   set order {}
-  foreach side {north south} part [list [lrange $units 0 [expr {$half - 1}]] [lrange $units $half end]] {
-    set bands {}
-    foreach unit $part {
-      dict lappend bands [expr {int([lindex $unit 1] / $band_height)}] $unit
-    }
-    set band_keys [lsort -integer [dict keys $bands]]
-    if {$side eq "south"} { set band_keys [lreverse $band_keys] }
-    set eastward 1
-    foreach key $band_keys {
-      set row [lsort -integer -index 0 [dict get $bands $key]]
-      if {!$eastward} { set row [lreverse $row] }
-      lappend order {*}$row
-      set eastward [expr {!$eastward}]
-    }
+  set eastward 1
+  foreach key [lsort -integer [dict keys $bands]] {
+    set row [lsort -integer -index 0 [dict get $bands $key]]
+    if {!$eastward} { set row [lreverse $row] }
+    lappend order {*}$row
+    set eastward [expr {!$eastward}]
   }
   return $order
 }
 
-set clk_units [lsort -integer -index 0 $units(clk)]
+proc stripe_order {units band_height} {
+  set units [lsort -integer -index 0 $units]
+  set half [expr {[llength $units] / 2}]
+  set north [row_order [lrange $units 0 [expr {$half - 1}]] $band_height]
+  set south [lreverse [row_order [lrange $units $half end] $band_height]]
+  return [concat $north $south]
+}
+
+set clk_units [lsort -integer -index 1 $units(clk)]
 set per_chain [expr {double([llength $clk_units]) / $clk_chains}]
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
   set first [expr {round($chain * $per_chain)}]
   set last [expr {round(($chain + 1) * $per_chain) - 1}]
-  set chains($chain) [stripe_order [lrange $clk_units $first $last] $band_height]
+  set chains($chain) [row_order [lrange $clk_units $first $last] $band_height]
 }
 set chains(7) [stripe_order $units(pclk) $band_height]
 

@@ -2,14 +2,16 @@
 # The SRAM clock pins were left off the tree (cts_pre.tcl). Each SRAM now
 # gets a short branch of its own, taken from the ungated trunk of clk where
 # the clock arrives early enough. The branch is a chain of buffers at most
-# tap_spacing apart along an L-shaped path, which gains time over the tree's
-# own levels. The tap is the trunk net that gives the earliest estimated
+# tap_spacing apart, which gains time over the tree's own levels. It runs
+# along the strips and turns north or south only beside or between the SRAM
+# columns, because only Metal5 crosses an SRAM, and only from west to east. The tap is the trunk net that gives the earliest estimated
 # SRAM clock, the estimate being one stage delay for each buffer.
 set tap_spacing 300.0        ;# um between branch buffers
 set tap_stage_delay 0.14     ;# ns for one branch buffer and its wire, slow corner
 set tap_master sg13g2_buf_8
 set repeater_master sg13g2_buf_16
 set tap_max_fanout 8
+set tap_guard 0.2            ;# ns kept for the estimate's error
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -29,6 +31,21 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] + $keep}] [expr {[$box yMax] + $keep}]]
 }
 
+# Corridors run north to south through the middle of each gap between the
+# SRAM columns and the core's sides.
+set core [$block getCoreArea]
+set spans {}
+foreach box $sram_boxes { lappend spans [list [lindex $box 0] [lindex $box 2]] }
+set spans [lsort -integer -index 0 $spans]
+set corridors {}
+set free_from [$core xMin]
+foreach span $spans {
+  lassign $span low high
+  if {$low > $free_from} { lappend corridors [expr {($free_from + $low) / 2}] }
+  set free_from [expr {max($free_from, $high)}]
+}
+if {[$core xMax] > $free_from} { lappend corridors [expr {min($free_from + round(20 * $dbu), [$core xMax])}] }
+
 proc ::qff_blocked {x y boxes} {
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
@@ -37,26 +54,67 @@ proc ::qff_blocked {x y boxes} {
   return ""
 }
 
-# Points at equal steps along an L-shaped path, x first (axis 0) or y first
-proc ::qff_path_points {from to count first_axis} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  set step_x [expr {$x1 > $x0 ? 1 : -1}]
-  set step_y [expr {$y1 > $y0 ? 1 : -1}]
-  set first [expr {$first_axis == 0 ? abs($x1 - $x0) : abs($y1 - $y0)}]
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+# Points at equal steps along a path of corner points
+proc ::qff_path_points {corners count} {
+  set length [::qff_path_length $corners]
   set points {}
   for {set i 1} {$i <= $count} {incr i} {
     set along [expr {$length * $i / double($count)}]
-    set rest [expr {max(0.0, $along - $first)}]
-    set along [expr {min($along, $first)}]
-    if {$first_axis == 0} {
-      lappend points [list [expr {$x0 + $step_x * $along}] [expr {$y0 + $step_y * $rest}]]
-    } else {
-      lappend points [list [expr {$x0 + $step_x * $rest}] [expr {$y0 + $step_y * $along}]]
+    foreach start [lrange $corners 0 end-1] end [lrange $corners 1 end] {
+      lassign $start x0 y0
+      lassign $end x1 y1
+      set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$along <= $leg || $end eq [lindex $corners end]} {
+        set fraction [expr {$leg > 0 ? min(1.0, $along / double($leg)) : 0.0}]
+        lappend points [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+        break
+      }
+      set along [expr {$along - $leg}]
     }
   }
   return $points
+}
+
+proc ::qff_path_length {corners} {
+  set length 0.0
+  foreach start [lrange $corners 0 end-1] end [lrange $corners 1 end] {
+    lassign $start x0 y0
+    lassign $end x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+
+# Whether any leg of a path runs across an SRAM box
+proc ::qff_path_crosses {corners boxes} {
+  foreach start [lrange $corners 0 end-1] end [lrange $corners 1 end] {
+    lassign $start a_x a_y
+    lassign $end b_x b_y
+    foreach box $boxes {
+      lassign $box box_x0 box_y0 box_x1 box_y1
+      if {max($a_x, $b_x) > $box_x0 && min($a_x, $b_x) < $box_x1
+          && max($a_y, $b_y) > $box_y0 && min($a_y, $b_y) < $box_y1} { return 1 }
+    }
+  }
+  return 0
+}
+
+# The shortest path from a tap to an SRAM that crosses no SRAM: an L either
+# way, or across to a corridor, along it and back along the SRAM's strip
+proc ::qff_branch_path {from to corridors boxes} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set options [list [list $from [list $x1 $y0] $to] [list $from [list $x0 $y1] $to]]
+  foreach corridor $corridors {
+    lappend options [list $from [list $corridor $y0] [list $corridor $y1] $to]
+  }
+  set best ""
+  foreach corners $options {
+    if {[::qff_path_crosses $corners $boxes]} { continue }
+    set length [::qff_path_length $corners]
+    if {$best eq "" || $length < [lindex $best 0]} { set best [list $length $corners] }
+  }
+  return $best
 }
 
 # A point inside an SRAM box moves to the nearest side of that box
@@ -95,6 +153,7 @@ utl::info FLW 981 "[llength $trunk] nets on the ungated trunk of clk"
 
 # TAP CHOICE AND BRANCH
 set index 0
+set tapped {}
 set report [open $::env(REPORTS_DIR)/sram_clock_taps.txt w]
 foreach iterm [$detached getITerms] {
   set sram [$iterm getInst]
@@ -109,40 +168,38 @@ foreach iterm [$detached getITerms] {
     if {$latency ne "" && ($earliest eq "" || $latency < $earliest)} { set earliest $latency }
   }
 
-  set best ""
-  foreach entry $trunk {
-    lassign $entry net driver x y
-    if {[llength [$net getITerms]] > $tap_max_fanout} { continue }
-    set arrival [::qff_latency [get_pins [$driver getName]/X] slow]
-    if {$arrival eq ""} { continue }
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set stages [expr {1 + int(ceil($distance / $tap_spacing))}]
-    set estimate [expr {$arrival + $stages * $tap_stage_delay}]
-    if {$best eq "" || $estimate < [lindex $best 0]} {
-      set best [list $estimate $net $driver $x $y $stages $arrival]
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 982 "No trunk net can take a branch to $name"
-  }
-  lassign $best estimate tap_net driver tap_x tap_y stages arrival
-
   # The last buffer stands just outside the SRAM's pin edge
   set box [$sram getBBox]
   set outward [expr {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax]) ? -1 : 1}]
   set end_y [expr {$pin_y + $outward * round(8 * $dbu)}]
 
-  # The L-shaped path that crosses fewer SRAMs
-  set fewest ""
-  foreach axis {0 1} {
-    set points [::qff_path_points [list $tap_x $tap_y] [list $pin_x $end_y] [expr {$stages - 1}] $axis]
-    set blocked 0
-    foreach point $points {
-      if {[::qff_blocked {*}$point $sram_boxes] ne ""} { incr blocked }
+  set best ""
+  set best_untapped ""
+  foreach entry $trunk {
+    lassign $entry net driver x y
+    if {[llength [$net getITerms]] > $tap_max_fanout} { continue }
+    set path [::qff_branch_path [list $x $y] [list $pin_x $end_y] $corridors $sram_boxes]
+    if {$path eq ""} { continue }
+    lassign $path length corners
+    set arrival [::qff_latency [get_pins [$driver getName]/X] slow]
+    if {$arrival eq ""} { continue }
+    set stages [expr {1 + int(ceil($length / $dbu / $tap_spacing))}]
+    set estimate [expr {$arrival + $stages * $tap_stage_delay}]
+    set candidate [list $estimate $net $driver $x $y $stages $arrival $corners]
+    if {$best eq "" || $estimate < [lindex $best 0]} { set best $candidate }
+    if {![dict exists $tapped $net] && ($best_untapped eq "" || $estimate < [lindex $best_untapped 0])} {
+      set best_untapped $candidate
     }
-    if {$fewest eq "" || $blocked < [lindex $fewest 0]} { set fewest [list $blocked $points] }
   }
-  set points [concat [list [list $tap_x $tap_y]] [lindex $fewest 1]]
+  if {$best eq ""} {
+    utl::error FLW 982 "No trunk net can take a branch to $name without crossing an SRAM"
+  }
+  set target [expr {$earliest - $::env(QFF_SRAM_CLOCK_LEAD) - $tap_guard}]
+  if {$best_untapped ne "" && [lindex $best_untapped 0] <= $target} { set best $best_untapped }
+  lassign $best estimate tap_net driver tap_x tap_y stages arrival corners
+  dict set tapped $tap_net 1
+
+  set points [concat [list [list $tap_x $tap_y]] [::qff_path_points $corners [expr {$stages - 1}]]]
 
   set input_net $tap_net
   set stage 0
