@@ -35,10 +35,12 @@ checks:
 	$(CHECK_TCL) scripts/eco_estimate.tcl
 
 # SIGN-OFF
-# The whole flow to GDS, the sign-off command and the own checks.
+# The whole flow to GDS, the sign-off command, the own checks and the runs
+# table row of this build (runs/latest.rst).
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) checks
+	scripts/runs_table.py
 
 # CI
 ci: bench mutants place early check-floorplan

@@ -110,11 +110,10 @@ export POST_GLOBAL_ROUTE_TCL = $(QFF_SCRIPTS)/grt_post.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 # Antennas are repaired in POST_GLOBAL_ROUTE_TCL with a ratio margin.
 export SKIP_ANTENNA_REPAIR = 1
-# Global-route parasitics show the detours around the SRAM rows that the
-# placement estimate misses (run grt-03: setup -1.26 ns and fast hold
-# -0.65 ns here against -0.72 ns and +0.025 ns after the tree), so timing
-# is repaired again on them.
-export SKIP_INCREMENTAL_REPAIR = 0
+# Setup reads about 0.6 ns worse on global route parasitics than after
+# extraction. Repair at this stage stopped on GRT-0232 during hold repair,
+# so the tree stage's repair is the last one.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # DETAILED ROUTE
 export POST_DETAIL_ROUTE_TCL = $(QFF_SCRIPTS)/route_post.tcl

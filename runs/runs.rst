@@ -74,3 +74,21 @@ area without the SRAMs.
      - not run
      - 709,987 (synth)
      - 81d13a1
+   * - `grt-02 <grt-02-channel-zero-overflow.rst>`_
+     - global route
+     - -6.974
+     - -4,541.8
+     - -1.427
+     - 0
+     - not run
+     - 709,987 (synth)
+     - 8c10079 + flow changes
+   * - `grt-03 <grt-03-bands-and-trunk.rst>`_
+     - global route
+     - -1.261
+     - -159.9
+     - -0.647
+     - 0
+     - not run
+     - 709,987 (synth)
+     - c099ce7
