@@ -43,7 +43,7 @@ signoff: final
 	scripts/runs_table.py
 
 # CI
-ci: bench mutants place early check-floorplan
+ci: bench mutants coverage place early check-floorplan
 
 clean:
 	rm -rf build/flow build/signoff

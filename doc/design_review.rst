@@ -46,7 +46,9 @@ test or run that shows it closed, or says that it is still open.
      - Run cts-01 and the target script: every SRAM clock leads its
        registers by 1.256 ns or more at slow, SRAM input hold slack is
        1.229 ns (slow) and 0.616 ns (fast), hold buffers are 1.56% of cell
-       area. To be repeated on the routed database.
+       area. With the clock trunk of run grt-03 the leads are 1.032 ns or
+       more after the tree and hold buffers 0.72%. On the routed database:
+       the target script in run route-01.
    * - R4
      - A band is 367.6 um tall. At 10 channels the core is about
        2400 x 1600 um and five bands need 1,838 um; at 9 channels
@@ -56,8 +58,8 @@ test or run that shows it closed, or says that it is still open.
        floorplan is derived for the chosen count before the outline is
        locked.
      - Not reached at seven channels, where the fourth band holds one
-       waveform SRAM. The routed check is open (run grt-01 does not
-       converge).
+       waveform SRAM. Four bands of 371.4 um route with no global-route
+       overflow (run grt-03).
    * - R5
      - A channel gets 8 timeline reads in 16 cycles. A branch, seven
        one-word pulses and the next branch need 9 reads, so APB is never
@@ -98,8 +100,10 @@ test or run that shows it closed, or says that it is still open.
      - low
      - The lines sit under neighbouring leaves of one branch, so their hold
        is met without delay cells. Budgets use 5.8 ns.
-     - Fast-corner hold report of the delay lines after the clock tree
-       (open).
+     - Fast-corner hold of the 576 delay-line flops after the clock tree of
+       run grt-03: +0.041 ns with one delay cell (``cts_report.tcl``). After
+       routing: open, the routed hold misses are listed in the pending
+       list.
    * - R10
      - One APB write completes (``DELAY_0`` = 5, both toggles at 1). ``rst_n``
        alone clears the core's toggle copy and the delay, the ``pclk`` side

@@ -32,9 +32,10 @@ The core holds the synthesized cells (without ABC buffers) and the SRAMs at
    width     = sqrt(1.5 core_area)
    height    = width / 1.5
 
-At seven channels the cell area is 607,773 um2 and the SRAM area
-1,024,986 um2, so the core is 2170.6 x 1447.7 um (51.96%, 1.499:1), with a
-10 um margin to the die edge for the pins.
+At seven channels the synthesized cell area is 687,888 um2 without ABC's
+buffers and the SRAM area 1,024,986 um2, so the core is 2222.9 x 1485.5 um
+(51.87%, 1.496:1), with a 10 um margin to the die edge for the pins
+(``floorplan_size.txt`` of the flow).
 
 .. list-table::
    :header-rows: 1
@@ -43,26 +44,32 @@ At seven channels the cell area is 607,773 um2 and the SRAM area
      - Width (um)
      - Contents
    * - west
-     - 170.4
+     - 160.3
      - input registers, delay lines, aligned register, broadcast root; APB
-       slave, bridge and reset synchronizers at the north end
+       slave, bridge and reset synchronizers at the north end; held there
+       by a placement region with the top-level logic
    * - timeline
-     - 786.7
+     - 784.5
      - one timeline SRAM at the top of each band, pins south
+   * - channel
+     - 30.1
+     - clock trunk; no rows where SRAMs stand on both sides, no TopMetal1
+       strap
    * - waveform
      - 784.5
      - even channel's SRAM at the top of the band (pins south), odd
        channel's at the bottom, mirrored about x (pins north)
    * - datapath
-     - 429.0
-     - receive, prefetch, decision and output registers of the band's
+     - 463.5
+     - receive, prefetch, decision and output stages of the band's
        channels, held there by a placement region
 
-The core is split into four bands of 361.9 um, pair 0 at the top. Between a
-band's two waveform SRAMs a logic strip of about 122 um holds their read
-registers and address paths and carries the broadcast eastwards. SRAMs of
-neighbouring bands and of the two columns stand 2 um apart or more. Every
-SRAM is placed R0 or MX, so its supply pins stay at its east end.
+The core is split into four bands of 371.4 um, pair 0 at the top. Between a
+band's two waveform SRAMs a logic strip of about 131 um holds their read
+registers and address paths and carries the broadcast eastwards. A pair's
+cells stay in their band. SRAMs of neighbouring bands stand 2 um apart, and
+the two SRAM columns 30 um. Every SRAM is placed R0 or MX, so its supply
+pins stay at its east end.
 
 Pins
 ----
@@ -77,7 +84,8 @@ Pins
    * - east
      - ``smp_vld``, ``smp_dat``, each channel next to its band
    * - north
-     - ``clk``, ``rst_n``, ``tbase_start``, ``pclk``, ``presetn``, ``apb_*``
+     - ``rst_n``, ``tbase_start``, ``pclk``, ``presetn``, ``apb_*`` over the
+       west column; ``clk`` over the channel
    * - south
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
 
@@ -96,7 +104,9 @@ Scan chains
 -----------
 
 Eight chains are stitched by location after global placement. Chains 0 to 6
-run on ``clk`` and chain 7 on ``pclk``. In run place-03 they hold 1,210,
-1,212, 1,210, 1,209, 1,210, 1,209, 1,210 and 90 flops. No chain mixes the two
+run on ``clk`` and chain 7 on ``pclk``. In the routed database of run
+route-01 they hold 1,367, 1,368, 1,367, 1,370, 1,368, 1,368, 1,367 and 90
+flops. The ``clk`` chains take horizontal slabs of the core, south to north,
+and step from row to row at the core's sides. No chain mixes the two
 clocks or ends on a synchronizer's first stage. The flow writes the chain
 order to ``scan_chains.txt`` in its report folder.

@@ -56,7 +56,8 @@ take about 7 s of Verilator time.
 The figures of the workload run are 100% stream duty, 5 cycles of branch
 latency and 16 cycles of branch interval. Line and branch coverage of all
 runs passes the 90% bar (the only line not reached is the ``test_mode``
-branch of the reset synchronizer).
+branch of the reset synchronizer). Since the RTL freeze, CI runs the
+coverage check with the bench and the mutants (``make ci``).
 
 Mutants
 -------

@@ -116,6 +116,11 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # DETAILED ROUTE
+# In run route-01 the router came from 40,847 violations after its first
+# iteration to 133 after the fifth and 79 after the eighth, all at a few
+# crowded spots, at about 4.5 minutes an iteration. It stops after the sixth,
+# and what is left is listed at sign-off.
+export DETAILED_ROUTE_END_ITERATION = 6
 export POST_DETAIL_ROUTE_TCL = $(QFF_SCRIPTS)/route_post.tcl
 # Decap cells break rule M1.b on this kit, so the rows get plain fill.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

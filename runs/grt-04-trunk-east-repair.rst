@@ -35,3 +35,10 @@ Repair at global route (``SKIP_INCREMENTAL_REPAIR = 0``) was tried twice:
 The flow therefore keeps the tree stage's repair as the last one, and the
 first full pass goes on to detailed routing with the misses that global
 route shows (run route-01).
+
+A further experiment, not in the committed flow and not routed: the trunk
+in the channel as in grt-03, with its buffers FIRM on legal sites. At
+global route it gave setup -1.289 ns (TNS -187.2 ns), hold -0.161 ns at
+slow and -0.345 ns at fast (TNS -9.9 ns), against -0.535 and -0.647 ns for
+the routed flow, and 0.040 ns fast hold after the tree. It is the next
+change to take into the flow.

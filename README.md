@@ -12,81 +12,97 @@ the timelines and the waveforms.
 
 It is one flat level, `naivasha_qff`, in IHP SG13G2 at 143 MHz (7.0 ns), with
 seven channels, eleven 256x64 SRAMs and about 37,000 synthesized cells.
+The specification's twelve SRAMs belong to eight channels; seven is the
+count nearest the planned cell number (see the integration notes).
 
-![placed layout](runs/layout.png)
+![layout](runs/layout.png)
 
-The placed design of run place-04: four pair bands from north to south,
-timeline and waveform SRAM columns, the west column and the datapath column
-against the east edge.
+The layout of run route-01: four pair bands from north to south, the
+timeline and waveform SRAM columns with the 30 um channel between them, the
+west column and the datapath column against the east edge.
+
+## RTL freeze
+
+The RTL is frozen at commit `08b5358`. The first full pass (runs grt-02 to
+route-01) called for no RTL change: its misses are in the clock tree, the
+reset distribution and routing, not in the logic. A later RTL change needs
+a reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and figures
 
-Figures come from commit `81d13a1` unless a row says otherwise: the bench and
-mutants from `make bench` and `make mutants`, placement from the CI run of a
-clean clone (run place-04), and the clock tree from run cts-01. The runs table
-in `runs/runs.rst` has the history.
+Function figures come from `make bench`, `make mutants` and `make coverage`
+at commit `2fcfc81` (the RTL of `08b5358`). Layout figures come from the
+flow at commit `2fcfc81`: the tree from run grt-03, global route from run
+grt-03 and the routed database from run route-01 (see `runs/runs.rst`).
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
 | Stream duty while a pulse plays | 100% | 100% (workload run) | met |
 | Branch latency, result to first sample, delay 0 | 5 cycles | 5 cycles | met |
 | Branch interval accepted on every channel | 16 cycles | 16 cycles | met |
-| Bench, twelve runs | pass | pass, about 7 s | met |
-| Line and branch coverage | 90% | pass | met |
+| Bench, twelve runs | pass | pass | met |
+| Line and branch coverage | 90% | pass (3 of 3 items) | met |
 | Mutants | 26 of 30, 14 of 20 | pass (survivors in the verification notes) | met |
-| Placed cells | about 31,000 | 37,104 at `N_CH` = 7, the smallest count allowed | estimate, see below |
+| Placed cells | about 31,000 | ROUTE_CELLS at `N_CH` = 7, the smallest count allowed | estimate, see below |
 | Synthesized cells (size check) | 93,000 | 36,859 (35,207 without buffers and ties) | met |
 | Core outline | 1.5:1 at 52% | 2222.9 x 1485.5 um, 1.496:1, sized at 51.87% of synthesized cells and SRAMs | met at sizing |
-| Utilization with scan flops and ties, floorplan | 52% | 58.25% | open |
+| Utilization of the routed database | 52% | ROUTE_UTIL | see below |
 | SRAM spacing and orientation | 2 um, R0 or MX | pass (floorplan check) | met |
-| `func` setup at slow, placed | within 5% of 7.0 ns | WNS -0.017 ns, TNS -0.027 ns | met |
-| `func` setup at slow, after the tree | 0 | WNS -0.179 ns, TNS -0.679 ns (estimated parasitics) | open |
-| Hold at both corners, after the tree | 0 with 40 ps | +0.039 ns (40 ps margin for the second stepping) | met before routing |
-| SRAM clock lead on its registers, slow | 0.85 ns | 1.256 to 2.100 ns | met |
-| Hold buffers, share of cell area | under 8% | 1.56% (1,017 cells) | met before routing |
-| Scan chains | 8, no clock mixing | 7 on `clk` (1,367 to 1,371 flops), 1 on `pclk` (90), shift simulation passes | met |
-| Early sign-off, both modes | pass | sdc, constrained, exceptions pass | met |
-| Routing, DRC, LVS, IR drop, power, sign-off timing | SIGNOFF PASS | not run: no routed database yet | open |
-| Second stepping ECO | 3% of instances | estimate 2.15% (1,040 slew nets, 0 hold endpoints at 60 ps) | estimate |
+| `func` setup at slow, after the tree | 0 | -0.719 ns (run grt-03, estimated parasitics) | open |
+| `func` setup at slow, global route | 0 | -1.261 ns, TNS -159.9 ns: the `rst_n` maximum delay of 7.0 ns to `RESET_B` | open |
+| Hold, global route | 0 | -0.535 ns slow, -0.647 ns fast (TNS -31.9 ns) | open |
+| SRAM clock lead on its registers, slow | 0.85 ns | 1.032 ns or more after the tree | met before routing |
+| Hold buffers, share of cell area | under 8% | 0.72% after the tree | met before routing |
+| Global route overflow | 0 | 0 (run grt-03) | met |
+| Detailed route violations | 0 | ROUTE_MARKERS after six iterations | open |
+| Scan chains | 8, no clock mixing | 7 on `clk` (1,367 to 1,370 flops), 1 on `pclk` (90) | met |
+| Early sign-off, both modes | pass | sdc, constrained, exceptions pass (CI) | met |
+| Whole sign-off, both modes | SIGNOFF PASS | not run on the routed database in this pass | open |
+| Second stepping ECO | 3% of instances | ECO_EST | estimate |
 
 The placed-cell figure is above the 31,000 estimate because a channel came
 out at about 4,500 cells. Seven is the lowest channel count that the
 architecture accepts, so no function was cut to approach the number. The
-placed figure includes 1,513 shared tie cells, because every flop of the kit
+count includes about 1,500 shared tie cells, because every flop of the kit
 has a reset pin.
 
 ## What is closed and what is open
 
-The design is not signed off. A whole `signoff run` on a clean clone of
-`a8e5ed4` ends SIGNOFF OPEN: design, size, bench, coverage, mutants and goals
-pass, gatesim passes on the synthesized netlist, and every check that needs
-the routed database stands in `signoff/pending` with its reason.
+The design is not signed off.
 
 Closed:
 - specification, interface, design review table, reference model and
   testbench; all twelve bench runs, coverage and mutant bars pass
-- RTL at full size, `N_CH` = 7 chosen from the trial synthesis
+- RTL at full size, `N_CH` = 7 chosen from the trial synthesis; RTL frozen
 - constraints for `func` and `shift`; the early sign-off passes in both modes
-- flow through placement with placed `func` timing within 5% of the period,
-  shared tie cells, scan stitched into eight chains, floorplan check in CI
-- clock tree with early SRAM clocks and timing repair at both corners
-- own checks: four-state reset check in Icarus, gate-level scan shift, the
-  target script and the ECO estimate, each seen failing on a bad input
+- floorplan with a 30 um channel between the SRAM columns, kept free of rows
+  and TopMetal1 straps; the shared units and top-level logic fenced to the
+  west column; pair cells kept in their bands; scan in eight chains
+- a clock trunk down the channel with one tree per band and early SRAM
+  clock branches (R3 met after the tree)
+- global route with no overflow and no antenna violation (run grt-03)
+- a routed database (run route-01) and the flow to GDS
+- CI: bench, mutants, coverage, flow to placement, early sign-off in both
+  modes and the floorplan check
 
 Open:
-- global route (it does not converge: congestion in the band strips, see run
-  grt-01), antenna repair, detailed route, fill and GDS, and with them
-  every layout, decks, timing and power check of `signoff run`
-- the clock tree uses 2,994 large buffers (136,000 um2) with 2.93 ns of
-  insertion and 0.86 ns of spread at the flops
-- setup after the tree (-0.179 ns), in the decision fire fan-out into the
-  sequencer and the APB response
-- floorplan utilization counted with scan flops and ties (58.25%)
-- RTL freeze, the routed outline for the limits, hand-off views and the
-  second stepping's ECO
-- the SRAM address paths still pass through 8 to 9 logic levels, which the
-  early SRAM clock shortens by about 1 ns; they have slack today but are the
-  first to check at sign-off
+- the whole `signoff run` on the routed database in both modes, with its
+  misses in `signoff/pending`
+- detailed routing leaves violations at a few crowded spots: the east end
+  of band 2's strip, where the strip meets the datapath column, and the
+  west column's edge beside the timeline SRAM of band 1 (run route-01)
+- setup: the asynchronous reset's 7.0 ns maximum delay from `rst_n` to the
+  registers' `RESET_B` is missed by up to 1.16 ns at global route; its
+  fanout tree is built by repair from small buffers across the core
+- hold at global route (-0.65 ns at fast), mostly scan inputs whose chain
+  neighbour hangs on another band's tree; repair at global route was tried
+  and stopped (run grt-04); trunk buffers held FIRM on legal sites cut it
+  to -0.345 ns in an experiment that is not yet in the flow
+- repair on routed parasitics, as a scripted ECO stage
+- the second stepping's ECO, hand-off views (LEF, Liberty, SPEF), and the
+  routed outline in the limits
+- four mutant survivors of the default draw, argued in the verification
+  notes
 
 ## Layout of the repository
 
@@ -112,12 +128,12 @@ SG13G2 PDK under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants, flow to placement, early sign-off in both modes, floorplan check |
+| `make ci` | the test command: bench, mutants, coverage, flow to placement, early sign-off in both modes, floorplan check |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
 | `make final` | the flow to GDS (clock tree, route and fill stages) |
 | `make checks` | the own checks on the newest stage database |
-| `make signoff` | the flow to GDS, `signoff run` and the own checks (not yet run to the end) |
+| `make signoff` | the flow to GDS, `signoff run`, the own checks and `runs/latest.rst` (not yet run to the end) |
 
 `build/` holds everything generated. Nothing generated is committed except the
 layout picture and short report excerpts in `runs/`.
