@@ -34,5 +34,10 @@ The count had stopped falling (88, then 79), so the run was stopped after
 iteration 7 and run again with ``DETAILED_ROUTE_END_ITERATION = 6``, which
 leaves the last violations to the sign-off checks.
 
-Second attempt: see the figures below (filled in from the run's own
-reports).
+Second attempt (``DETAILED_ROUTE_END_ITERATION = 6``): 40,847, 16,082,
+15,616, 1,241, 254, 133 and 88 violations after iterations 0 to 6, in 36
+minutes. The flow's antenna check then found 144 violations and inserted
+375 diodes; the router's pass after them ended at 182 violations, and the
+second antenna check found 26. The session ended in the next antenna round,
+so the stage did not write ``5_route.odb``: no routed timing, DRC count,
+area or GDS comes from this run.

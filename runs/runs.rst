@@ -92,3 +92,21 @@ area without the SRAMs.
      - not run
      - 709,987 (synth)
      - c099ce7
+   * - `grt-04 <grt-04-trunk-east-repair.rst>`_
+     - global route
+     - -3.914
+     - -1,980.3
+     - -2.826
+     - 0
+     - not run
+     - 687,888 (synth)
+     - 2fcfc81 (trunk east, not kept)
+   * - `route-01 <route-01-first-routed.rst>`_
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - 0
+     - 79 after 8 iterations (first attempt)
+     - 687,888 (synth)
+     - d221bbf

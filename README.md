@@ -17,9 +17,10 @@ count nearest the planned cell number (see the integration notes).
 
 ![layout](runs/layout.png)
 
-The layout of run route-01: four pair bands from north to south, the
-timeline and waveform SRAM columns with the 30 um channel between them, the
-west column and the datapath column against the east edge.
+The placed design of run place-04 (an earlier floorplan without the
+channel): four pair bands from north to south, the timeline and waveform
+SRAM columns, the west column and the datapath column against the east edge.
+The routed picture waits for the routed database of run route-01.
 
 ## RTL freeze
 
@@ -43,10 +44,10 @@ grt-03 and the routed database from run route-01 (see `runs/runs.rst`).
 | Bench, twelve runs | pass | pass | met |
 | Line and branch coverage | 90% | pass (3 of 3 items) | met |
 | Mutants | 26 of 30, 14 of 20 | pass (survivors in the verification notes) | met |
-| Placed cells | about 31,000 | ROUTE_CELLS at `N_CH` = 7, the smallest count allowed | estimate, see below |
+| Placed cells | about 31,000 | 37,066 placed with shared ties (run grt-03) at `N_CH` = 7, the smallest count allowed | estimate, see below |
 | Synthesized cells (size check) | 93,000 | 36,859 (35,207 without buffers and ties) | met |
 | Core outline | 1.5:1 at 52% | 2222.9 x 1485.5 um, 1.496:1, sized at 51.87% of synthesized cells and SRAMs | met at sizing |
-| Utilization of the routed database | 52% | ROUTE_UTIL | see below |
+| Utilization of the routed database | 52% | not measured: the routed database of run route-01 was still in its antenna rounds at the end of this pass | open |
 | SRAM spacing and orientation | 2 um, R0 or MX | pass (floorplan check) | met |
 | `func` setup at slow, after the tree | 0 | -0.719 ns (run grt-03, estimated parasitics) | open |
 | `func` setup at slow, global route | 0 | -1.261 ns, TNS -159.9 ns: the `rst_n` maximum delay of 7.0 ns to `RESET_B` | open |
@@ -54,11 +55,11 @@ grt-03 and the routed database from run route-01 (see `runs/runs.rst`).
 | SRAM clock lead on its registers, slow | 0.85 ns | 1.032 ns or more after the tree | met before routing |
 | Hold buffers, share of cell area | under 8% | 0.72% after the tree | met before routing |
 | Global route overflow | 0 | 0 (run grt-03) | met |
-| Detailed route violations | 0 | ROUTE_MARKERS after six iterations | open |
+| Detailed route violations | 0 | 88 after six iterations, 182 after the first antenna round's reroute (run route-01) | open |
 | Scan chains | 8, no clock mixing | 7 on `clk` (1,367 to 1,370 flops), 1 on `pclk` (90) | met |
 | Early sign-off, both modes | pass | sdc, constrained, exceptions pass (CI) | met |
 | Whole sign-off, both modes | SIGNOFF PASS | not run on the routed database in this pass | open |
-| Second stepping ECO | 3% of instances | ECO_EST | estimate |
+| Second stepping ECO | 3% of instances | not estimated on the routed database yet (2.15% on the cts-01 database) | estimate |
 
 The placed-cell figure is above the 31,000 estimate because a channel came
 out at about 4,500 cells. Seven is the lowest channel count that the
@@ -81,11 +82,15 @@ Closed:
 - a clock trunk down the channel with one tree per band and early SRAM
   clock branches (R3 met after the tree)
 - global route with no overflow and no antenna violation (run grt-03)
-- a routed database (run route-01) and the flow to GDS
+- the flow to GDS: detailed route, antenna rounds, fill, final report and
+  GDS stages, capped at six router iterations
 - CI: bench, mutants, coverage, flow to placement, early sign-off in both
   modes and the floorplan check
 
 Open:
+- the routed database and GDS: run route-01 routed to 88 violations and was
+  in its post-route antenna rounds when this pass ended, so no routed
+  figure, GDS or layout picture comes from it yet
 - the whole `signoff run` on the routed database in both modes, with its
   misses in `signoff/pending`
 - detailed routing leaves violations at a few crowded spots: the east end
