@@ -125,6 +125,6 @@ area without the SRAMs.
      - -33.1 (sign-off)
      - passes (sign-off)
      - 0
-     - 189 router markers, 64 shorts at sign-off
+     - 189 router markers, 64 shorts at sign-off, 18 M2.b in the GDS
      - 1,044,349 (routed)
      - bbb355a

@@ -65,7 +65,7 @@ sign-off run on its `6_final` database (see `runs/runs.rst` and
 | Slew and capacitance | Liberty and 1.2 ns | 2,499 pins over slew at slow | open |
 | Scan chains | 8, no clock mixing | 7 on `clk` (1,367 to 1,370 flops), 1 on `pclk` (90); all shift (gate-level simulation) | met |
 | IR drop | 3% | pass (sign-off `ir`) | met |
-| Whole sign-off, both modes | SIGNOFF PASS | not passed: antenna, electrical, slack, clocks, routing and LVS fail (`runs/signoff-route-02.txt`); its DRC check was still running when this commit was made, with 18 Metal2 spacing (M2.b) errors from the finished decks | open |
+| Whole sign-off, both modes | SIGNOFF PASS | not passed: antenna, electrical, slack, clocks, routing, LVS and DRC (18 Metal2 spacing errors, M2.b) fail (`runs/signoff-route-02.txt`, `runs/signoff.csv`) | open |
 | Second stepping ECO | 3% of instances | 2.20%: no hold miss at 60 ps at either corner, 1,041 nets over 0.8 ns to resize (estimate script) | estimate met |
 
 The placed-cell figure is above the 31,000 estimate because a channel came
@@ -78,10 +78,9 @@ clock trees and hold repair add.
 ## What is closed and what is open
 
 The design is not signed off. The whole `signoff run` of run route-02 in
-both modes had finished every check but DRC when this commit was made; its
-lines are in `runs/signoff-route-02.txt`, and every failing check stands in
-`signoff/pending`. Checks that pass there and had rows from the first pass
-lost them.
+both modes (DRC included, 4,784 s for that check) gives SIGNOFF FAIL with 22
+checks passed; its lines are in `runs/signoff-route-02.txt`, its figures in
+`runs/signoff.csv`, and every failing check stands in `signoff/pending`.
 
 Closed:
 - specification, interface, design review table, reference model and
@@ -107,8 +106,9 @@ Open:
   the corners where an SRAM's pin edge ends beside the datapath column
   (bands 1 and 2) or the west column (band 1); the bands' read data, rows
   and broadcast all leave the strips there. Removing rows at those corners
-  moved the overflow to the corners' edge (run grt-05). DRC and LVS (15
-  shorts) follow from them
+  moved the overflow to the corners' edge (run grt-05). DRC (18 Metal2
+  spacing errors at the west column's edge) and LVS (15 shorts) follow
+  from them
 - setup at slow: -0.692 ns from the APB command address to the pairs'
   read-data registers and the waveform SRAM addresses
 - slew and capacitance on the long broadcast, write-data and reset fanout
