@@ -25,17 +25,23 @@ flops is part of the flow (see the runs table for the figure after it).
 Floorplan
 ---------
 
-The core holds the synthesized cells (without ABC buffers) and the SRAMs at
-52% utilization, 1.5:1, long side west to east::
+The core holds the cells of the floorplan database and the SRAMs at 52%
+utilization, 1.5:1, long side west to east::
 
    core_area = (cell_area + sram_area) / 0.52
    width     = sqrt(1.5 core_area)
    height    = width / 1.5
 
-At seven channels the synthesized cell area is 687,888 um2 without ABC's
-buffers and the SRAM area 1,024,986 um2, so the core is 2222.9 x 1485.5 um
-(51.87%, 1.496:1), with a 10 um margin to the die edge for the pins
-(``floorplan_size.txt`` of the flow).
+``cell_area`` is taken from the synthesized netlist as the floorplan will
+hold it: without ABC's buffers, which the floorplan removes, with each flop
+counted as its scan twin, which replaces it there, and with one tie cell for
+every constant pin, as the floorplan gives them (they are shared after
+global placement). At seven channels that is 898,641 um2 of cells (140,289
+um2 of it from the scan twins, 9,763 tied pins) and 1,024,986 um2 of SRAM,
+so the core is 2355.8 x 1572.5 um (51.93%, 1.498:1), with a 10 um margin to
+the die edge for the pins (``floorplan_size.txt`` of the flow). Up to run
+route-02 the core was sized from the synthesized cells alone (2222.9 x
+1485.5 um), which gave 58.25% on the floorplan database.
 
 .. list-table::
    :header-rows: 1
@@ -60,12 +66,12 @@ buffers and the SRAM area 1,024,986 um2, so the core is 2222.9 x 1485.5 um
      - even channel's SRAM at the top of the band (pins south), odd
        channel's at the bottom, mirrored about x (pins north)
    * - datapath
-     - 463.5
+     - 596.5
      - receive, prefetch, decision and output stages of the band's
        channels, held there by a placement region
 
-The core is split into four bands of 371.4 um, pair 0 at the top. Between a
-band's two waveform SRAMs a logic strip of about 131 um holds their read
+The core is split into four bands of 393.1 um, pair 0 at the top. Between a
+band's two waveform SRAMs a logic strip of about 153 um holds their read
 registers and address paths and carries the broadcast eastwards. A pair's
 cells stay in their band. SRAMs of neighbouring bands stand 2 um apart, and
 the two SRAM columns 30 um. Every SRAM is placed R0 or MX, so its supply
@@ -107,6 +113,10 @@ Eight chains are stitched by location after global placement. Chains 0 to 6
 run on ``clk`` and chain 7 on ``pclk``. In the routed database of run
 route-02 they hold 1,367, 1,368, 1,367, 1,370, 1,368, 1,368, 1,367 and 90
 flops. The ``clk`` chains take horizontal slabs of the core, south to north,
-and step from row to row at the core's sides. No chain mixes the two
+and step from row to row at the core's sides. Each ``clk`` chain begins at
+the southmost input register of its slab (a flop whose D an input port
+drives), which is a port register already and is clocked with the other
+port registers; the northmost slab has none, and chain 6 begins at its
+first row. No chain mixes the two
 clocks or ends on a synchronizer's first stage. The flow writes the chain
 order to ``scan_chains.txt`` in its report folder.

@@ -118,6 +118,10 @@ export SKIP_ANTENNA_REPAIR = 1
 # extraction. Repair at this stage stopped on GRT-0232 during hold repair,
 # so the tree stage's repair is the last one.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Slew, capacitance and fanout are repaired on the global routes instead
+# (grt_post.tcl), with these margins (percent).
+export QFF_GRT_SLEW_MARGIN = 20
+export QFF_GRT_CAP_MARGIN = 20
 
 # DETAILED ROUTE
 # In run route-01 the router came from 40,847 violations after its first
@@ -146,5 +150,7 @@ export QFF_ECO_SETUP_MARGIN = 0.1
 export QFF_ECO_HOLD_MARGIN = 0.04
 export QFF_ECO_ROUTE_ITERATIONS = $(DETAILED_ROUTE_END_ITERATION)
 export QFF_ECO_ANTENNA_MARGIN = 50
-export QFF_ECO_ANTENNA_ROUNDS = 0
+# One round of antenna repair and routing after the ECO's route: run
+# route-02 left 153 antenna nets without it.
+export QFF_ECO_ANTENNA_ROUNDS = 1
 export POST_FINAL_REPORT_TCL = $(QFF_SCRIPTS)/final_post.tcl

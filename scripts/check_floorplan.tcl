@@ -33,15 +33,23 @@ check [expr {"slow" in $::env(CORNERS) && "fast" in $::env(CORNERS)}] \
   "corners $::env(CORNERS)"
 
 # CORE SIZE
-# The core is sized from the synthesized cells without ABC's buffers and the
-# SRAMs, at 52% and 1.5:1.
-set synth_db [odb::dbDatabase_create]
-odb::read_db $synth_db $::env(RESULTS_DIR)/1_synth.odb
+# The starting utilization is read on the floorplan database, which holds
+# the scan flops and a tie cell for every constant pin: the cells and SRAMs
+# there against the core, at 52% and 1.5:1. Fill, tap, antenna and decap
+# cells are left out.
+set floorplan_db [odb::dbDatabase_create]
+if {[catch {odb::read_db $floorplan_db $::env(RESULTS_DIR)/2_floorplan.odb} message]} {
+  check 0 "2_floorplan.odb unreadable: $message"
+  set floorplan_db ""
+}
 set used_area 0.0
-foreach inst [[[$synth_db getChip] getBlock] getInsts] {
-  set master [$inst getMaster]
-  if {[string match sg13g2_buf_* [$master getName]]} { continue }
-  set used_area [expr {$used_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+if {$floorplan_db ne ""} {
+  foreach inst [[[$floorplan_db getChip] getBlock] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP} || [string match ENDCAP* [$master getType]]
+        || [string match sg13g2_fill_* [$master getName]] || [string match sg13g2_decap_* [$master getName]]} { continue }
+    set used_area [expr {$used_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
 }
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]

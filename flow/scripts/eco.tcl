@@ -28,14 +28,20 @@ set setup_margin $::env(QFF_ECO_SETUP_MARGIN)
 set hold_margin $::env(QFF_ECO_HOLD_MARGIN)
 
 # PARASITICS
-# OpenRCX with the platform's rules, one model for both corners. Sign-off
-# extracts each corner itself; the fast corner reads a few ps off here.
+# OpenRCX with the platform's rules, once for each corner. The rules are
+# nominal only, and sign-off takes the capacitance at 1.12 times nominal at
+# the slow corner and 0.88 times at the fast one. On one nominal extraction
+# for both corners, this ECO read setup -0.214 ns in run route-02 where
+# sign-off read -0.692 ns, so each corner's extraction is scaled the same way.
 proc ::qff_eco_extract {name} {
-  set spef $::env(RESULTS_DIR)/6_eco_$name.spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    set spef $::env(RESULTS_DIR)/6_eco_${name}_$corner.spef
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    write_spef $spef
+    read_spef -corner $corner $spef
+  }
 }
 
 remove_fillers

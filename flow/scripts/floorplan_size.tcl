@@ -3,8 +3,17 @@
 # 1.5:1 aspect ratio and the long side west to east:
 #   core_area = (cell_area + sram_area) / 0.52
 #   width = sqrt(1.5 * core_area), height = width / 1.5
-# ABC's buffers are left out of cell_area because the floorplan removes them
-# before anything is placed. Scan flops and repair buffers come on top.
+# cell_area is the area of the cells that the floorplan database holds, so
+# that the starting utilization measured there is 52%:
+# - ABC's buffers are left out, because the floorplan removes them before
+#   anything is placed;
+# - each flop counts as its scan twin, which replaces it at the floorplan
+#   (floorplan_post.tcl);
+# - each tie cell counts once for every pin that it ties, because the
+#   floorplan gives every constant pin a tie cell of its own (the ties are
+#   shared after global placement, tie_share.tcl).
+# Repair buffers and the clock tree come on top. Sized from the synthesized
+# cells alone, the core of run route-02 had 58.25% at the floorplan.
 set utilization 0.52
 set aspect 1.5
 
@@ -13,13 +22,34 @@ set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set sram_area 0.0
 set buffer_count 0
+set scan_added 0.0
+set tie_pins 0
+proc master_area {master dbu} {
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set name [$master getName]
+  set area [master_area $master $dbu]
   if {[$master isBlock]} {
     set sram_area [expr {$sram_area + $area}]
-  } elseif {[string match sg13g2_buf_* [$master getName]]} {
+  } elseif {[string match sg13g2_buf_* $name]} {
     incr buffer_count
+  } elseif {[string match sg13g2_df* $name]} {
+    set twin [[ord::get_db] findMaster [regsub {^sg13g2_} $name sg13g2_s]]
+    if {$twin eq "NULL"} { utl::error FLW 941 "flop $name has no scan twin" }
+    set twin_area [master_area $twin $dbu]
+    set scan_added [expr {$scan_added + $twin_area - $area}]
+    set cell_area [expr {$cell_area + $twin_area}]
+  } elseif {[string match sg13g2_tie* $name]} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} { continue }
+      incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+    incr tie_pins $loads
+    set cell_area [expr {$cell_area + $area * max($loads, 1)}]
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
@@ -51,6 +81,8 @@ set report [open $::env(REPORTS_DIR)/floorplan_size.txt w]
 puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "sram_area_um2 %.1f" $sram_area]
 puts $report "abc_buffers_left_out $buffer_count"
+puts $report [format "scan_twin_area_added_um2 %.1f" $scan_added]
+puts $report "tied_pins $tie_pins"
 puts $report [format "core_um %.2f %.2f" $width $height]
 puts $report [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $sram_area) / ($width * $height)}]]
 close $report

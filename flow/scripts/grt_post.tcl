@@ -6,6 +6,27 @@ if {[file exists $::global_route_congestion_report] && [file size $::global_rout
   utl::error FLW 986 "Global routing left overflow, see $::global_route_congestion_report"
 }
 
+# ELECTRICAL REPAIR ON THE GLOBAL ROUTE
+# The repair before routing read placement estimates, where a net runs
+# straight between its pins. A net whose pins lie on both sides of an SRAM
+# row detours to a passage, so read registers and their long loads broke the
+# slew limit once routed: 2,499 pins over 1.2 ns at slow in the sign-off of
+# run route-02, most of them on flop outputs (playback read data, the pairs'
+# APB read data) whose loads sit beyond an SRAM row. Here slew, capacitance
+# and fanout are repaired on the global routes, which follow those detours.
+# The margins leave room for the sign-off's slow extraction, whose
+# capacitance is 1.12 times the nominal. Timing repair stays in the tree
+# stage and the ECO (SKIP_INCREMENTAL_REPAIR).
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(QFF_GRT_SLEW_MARGIN) -cap_margin $::env(QFF_GRT_CAP_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+if {[file exists $::env(REPORTS_DIR)/congestion_post_repair_design.rpt] &&
+    [file size $::env(REPORTS_DIR)/congestion_post_repair_design.rpt] > 0} {
+  utl::error FLW 988 "Global routing after electrical repair left overflow, see congestion_post_repair_design.rpt"
+}
+
 # ANTENNAS
 # A ratio margin of 30% leaves room for the detailed router's own wiring.
 repair_antennas -iterations 5 -ratio_margin 30

@@ -89,6 +89,44 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
 }
 set chains(7) [stripe_order $units(pclk) $band_height]
 
+# CHAIN HEADS
+# A chain's first flop takes the scan input port and so counts as a port
+# register, which sign-off holds within 0.5 ns of the port registers' mean
+# clock arrival. In run route-02 chain 0 began at a sequencer flop at the
+# foot of the clock trunk, clocked 0.590 ns before that mean. Each clk chain
+# therefore begins at an input register of its slab (a single flop whose D
+# an input port drives), which is a port register already and is clocked
+# with the others; the southmost one is taken, and the rest of the slab
+# follows in rows.
+proc input_register {unit} {
+  set members [lindex $unit 2]
+  if {[llength $members] != 1} { return 0 }
+  set net [[lindex $members 0] findITerm D]
+  set net [$net getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return 1 }
+  }
+  return 0
+}
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+  set head -1
+  set index 0
+  foreach unit $chains($chain) {
+    if {[input_register $unit]} {
+      if {$head < 0 || [lindex $unit 1] < [lindex $chains($chain) $head 1]} { set head $index }
+    }
+    incr index
+  }
+  if {$head < 0} {
+    utl::warn FLW 953 "Scan chain $chain: no input register in its slab, the chain begins at its first row"
+    continue
+  }
+  set unit [lindex $chains($chain) $head]
+  set chains($chain) [linsert [lreplace $chains($chain) $head $head] 0 $unit]
+  utl::info FLW 954 "Scan chain $chain begins at input register [[lindex $unit 2 0] getName]"
+}
+
 # STITCH
 set scan_enable [[$block findBTerm scan_en] getNet]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
