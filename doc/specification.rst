@@ -430,9 +430,12 @@ Power grid
 ----------
 
 Metal1 followpins join TopMetal1 vertical straps (2.2 um, one ``VDD`` and
-one ``VSS`` strap every 75.6 um, 37.8 um apart) through via stacks. The
+one ``VSS`` strap every pitch, half a pitch apart) through via stacks. The
 straps' offset puts the channel midway between two neighbouring straps, so
-that no via stack stands in it. TopMetal1 carries the block's supply pins
+that no via stack stands in it, and the pitch, chosen near 75.6 um (76.84
+um at seven channels), puts the straps nearest the SRAM columns' outer
+edges about 12 um inside them, over the SRAMs, so that no via stack stands
+where the west and datapath columns meet the strips. TopMetal1 carries the block's supply pins
 for the chip's TopMetal2. Over each SRAM, Metal5 horizontal straps every
 20 um cross its Metal4 supply pins (``VDD``, ``VDDARRAY``, ``VSS``) and join
 TopMetal1, and ``VDDARRAY`` joins ``VDD``. Signals use Metal2 to Metal5 and

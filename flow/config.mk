@@ -146,9 +146,12 @@ export POST_FILLCELL_TCL = $(QFF_SCRIPTS)/fill_post.tcl
 # repair and routing settings, so the ECO takes its own.
 export POST_DENSITY_FILL_TCL = $(QFF_SCRIPTS)/eco.tcl
 export QFF_ECO_FILL_CELLS = $(FILL_CELLS)
-export QFF_ECO_SETUP_MARGIN = 0.1
+# Setup margin (ns) of the ECO's repair over its nominal extraction (eco.tcl).
+export QFF_ECO_SETUP_MARGIN = 0.5
 export QFF_ECO_HOLD_MARGIN = 0.04
-export QFF_ECO_ROUTE_ITERATIONS = $(DETAILED_ROUTE_END_ITERATION)
+# The ECO's routes were still converging at the sixth iteration in run
+# route-03 (771, 578, 448, 388 violations after the antenna round).
+export QFF_ECO_ROUTE_ITERATIONS = 10
 export QFF_ECO_ANTENNA_MARGIN = 50
 # One round of antenna repair and routing after the ECO's route: run
 # route-02 left 153 antenna nets without it.

@@ -28,20 +28,21 @@ set setup_margin $::env(QFF_ECO_SETUP_MARGIN)
 set hold_margin $::env(QFF_ECO_HOLD_MARGIN)
 
 # PARASITICS
-# OpenRCX with the platform's rules, once for each corner. The rules are
-# nominal only, and sign-off takes the capacitance at 1.12 times nominal at
-# the slow corner and 0.88 times at the fast one. On one nominal extraction
-# for both corners, this ECO read setup -0.214 ns in run route-02 where
-# sign-off read -0.692 ns, so each corner's extraction is scaled the same way.
+# OpenRCX with the platform's rules, one nominal model for both corners.
+# Sign-off takes the slow corner's capacitance at 1.12 times nominal, which
+# costs setup: 0.478 ns in run route-02 (ECO -0.214, sign-off -0.692 ns) and
+# 0.160 ns in run route-03 (-0.027 against -0.187 ns on its final database).
+# Scaling the extraction with adjust_rc overshot: 1.12 on ground and
+# coupling capacitance read -0.502 ns on route-03's final database, and two
+# scaled extractions in one session (slow, then fast) -1.082 ns. The setup
+# repair therefore reads the nominal extraction with a margin
+# (QFF_ECO_SETUP_MARGIN) that covers the larger of those gaps.
 proc ::qff_eco_extract {name} {
-  foreach {corner factor} {slow 1.12 fast 0.88} {
-    set spef $::env(RESULTS_DIR)/6_eco_${name}_$corner.spef
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    adjust_rc -cc_factor $factor -gndc_factor $factor
-    write_spef $spef
-    read_spef -corner $corner $spef
-  }
+  set spef $::env(RESULTS_DIR)/6_eco_$name.spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
 }
 
 remove_fillers

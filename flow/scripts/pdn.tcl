@@ -17,7 +17,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the offset puts the channel midway between two neighbouring straps. The
 # grid puts a VSS strap's centre at the core's edge plus the offset and then
 # every pitch, and a VDD strap half a pitch after each.
-set qff_strap_pitch 75.6
+# The SRAM columns' outer edges face the west and datapath columns, where
+# the strips' nets turn in and out past the SRAMs' last pins. With a pitch
+# of 75.6 um, a VDD strap stood 13 um outside each of those edges (run
+# route-03), and its via stacks at every row held the most of the sign-off's
+# routing shorts and spacing errors there (against VDD on Metal2 to Metal4 at
+# x 156 to 158 um). The pitch is therefore chosen near 75.6 um so that, with
+# the channel midway between two straps, the straps nearest the outer edges
+# stand about 12 um inside them, over the SRAMs (where they join only the
+# SRAMs' Metal5 grid), and the next ones about 26 um outside.
+set qff_strap_inside 12.0
 set qff_block [ord::get_db_block]
 set qff_dbu [$qff_block getDbUnitsPerMicron]
 set qff_core_left [expr {double([[$qff_block getCoreArea] xMin]) / $qff_dbu}]
@@ -29,6 +38,15 @@ foreach qff_inst [$qff_block getInsts] {
 }
 set qff_spans [lsort -real -index 0 -unique $qff_spans]
 set qff_channel_middle [expr {([lindex $qff_spans 0 1] + [lindex $qff_spans end 0]) / 2}]
+# Straps stand at a quarter pitch and then every half pitch on either side
+# of the channel's middle.
+set qff_reach [expr {$qff_channel_middle - [lindex $qff_spans 0 0] - $qff_strap_inside}]
+set qff_steps [expr {round($qff_reach / (75.6 / 2) - 0.5)}]
+set qff_strap_pitch [expr {round($qff_reach / (0.25 + $qff_steps / 2.0) / 0.02) * 0.02}]
+utl::info FLW 976 [format "TopMetal1 strap pitch %.2f um: straps %.1f um inside the west and %.1f um inside the east SRAM edge" \
+  $qff_strap_pitch \
+  [expr {$qff_channel_middle - [lindex $qff_spans 0 0] - $qff_strap_pitch * (0.25 + $qff_steps / 2.0)}] \
+  [expr {[lindex $qff_spans end 1] - $qff_channel_middle - $qff_strap_pitch * (0.25 + $qff_steps / 2.0)}]]
 set qff_strap_offset [expr {fmod($qff_channel_middle - $qff_strap_pitch / 4 - $qff_core_left + 10 * $qff_strap_pitch, $qff_strap_pitch)}]
 set qff_strap_offset [expr {round($qff_strap_offset * 100) / 100.0}]
 utl::info FLW 975 [format "TopMetal1 strap offset %.2f um, channel middle at %.1f um" $qff_strap_offset $qff_channel_middle]
