@@ -128,3 +128,39 @@ area without the SRAMs.
      - 189 router markers, 64 shorts at sign-off, 18 M2.b in the GDS
      - 1,044,349 (routed)
      - bbb355a
+   * - `route-03 <route-03-core-and-slew.rst>`_
+     - routed, ECO, sign-off
+     - -0.187 (sign-off)
+     - -1.19 (sign-off)
+     - passes (sign-off)
+     - 0
+     - 388 router markers after the ECO; sign-off routing and LVS shorts at the west column's edge (see record)
+     - 1,050,389 (tree stage)
+     - 98f9a9f
+   * - `grt-06 <grt-06-corner-capacity.rst>`_
+     - global route
+     - not read
+     - not read
+     - not read
+     - 6
+     - not run
+     - as route-03
+     - 98f9a9f + capacity lowered at SRAM corners (not kept)
+   * - `route-04 <route-04-eco-and-straps.rst>`_ A
+     - ECO on route-03's routed database
+     - -0.229 (sign-off, partial run)
+     - -1.58 (sign-off, partial run)
+     - +0.037 fast (flow)
+     - 0
+     - 108 router markers; 29 shorts at sign-off
+     - as route-03
+     - de3db02
+   * - `route-04 <route-04-eco-and-straps.rst>`_ B
+     - floorplan to the ECO
+     - -0.577 (global route)
+     - -130.5 (global route)
+     - -0.198 fast (global route)
+     - 0
+     - 63 after detailed route; ECO see record
+     - not read
+     - de3db02

@@ -17,7 +17,7 @@ count nearest the planned cell number (see the integration notes).
 
 ![layout](runs/layout.png)
 
-The routed database of run route-02 (GDS drawn by KLayout): four pair bands
+The routed database of run route-03 (GDS drawn by KLayout): four pair bands
 from north to south, the timeline and waveform SRAM columns with the channel
 between them, the west column and the datapath column against the east edge.
 
@@ -31,11 +31,12 @@ reason from a report, a review or a failing test, named in its commit.
 ## Targets and figures
 
 Function figures come from the whole `signoff run` of the routed database of
-run route-02 (RTL of `08b5358`). Layout figures come from the flow at commit
-`bbb355a`: the tree and global route of run route-02, its detailed route and
-the ECO of the finish stage, the own checks (`make checks`) and the whole
-sign-off run on its `6_final` database (see `runs/runs.rst` and
-`runs/route-02-eco.rst`).
+run route-03 (RTL of `08b5358`). Layout figures come from the flow at commit
+`98f9a9f`: floorplan to GDS of run route-03 with the ECO of its finish
+stage, the own checks (`make checks`) and the whole sign-off run on its
+`6_final` database (see `runs/runs.rst` and `runs/route-03-core-and-slew.rst`).
+Later commits change the flow (run route-04); their figures are partial and
+stand in the runs table.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -45,42 +46,45 @@ sign-off run on its `6_final` database (see `runs/runs.rst` and
 | Bench, twelve runs | pass | pass | met |
 | Line and branch coverage | 90% | pass (3 of 3 items) | met |
 | Mutants | 26 of 30, 14 of 20 | pass (survivors in the verification notes) | met |
-| Gate-level simulation, synthesized and final netlists | pass | pass (24 of 25 items; the 25th is the pending list) | met |
-| Placed cells | about 31,000 | 47,297 instances in the routed database, of them 9,700-odd buffers from repair and the trees (run route-02), at `N_CH` = 7, the smallest count allowed | estimate, see below |
+| Gate-level simulation, synthesized and final netlists | pass | pass | met |
+| Placed cells | about 31,000 | 47,713 instances in the routed database, of them about 9,900 buffers from repair and the trees (run route-03), at `N_CH` = 7, the smallest count allowed | estimate, see below |
 | Synthesized cells (size check) | 93,000 | 36,859 (35,207 without buffers and ties) | met |
-| Core outline | 1.5:1 at 52% | 2222.9 x 1485.5 um, 1.496:1, sized at 51.87% of synthesized cells and SRAMs | met at sizing |
-| Utilization of the floorplan database | 52% | 58.25% with scan flops and tie cells | open |
-| Utilization of the routed database | reported | 62.67% (cells 1,044,349 um2, SRAMs 1,024,986 um2, core 3,302,177 um2) | for the limits |
+| Core outline | 1.5:1 at 52% | 2355.8 x 1572.5 um, 1.498:1 | met |
+| Utilization of the floorplan database | 52% | 51.93% with scan flops and one tie cell per constant pin | met |
+| Utilization of the routed database | reported | 56.21% (cells 1,057,137 um2, SRAMs 1,024,986 um2, core 3,704,511 um2) | for the limits |
 | SRAM spacing and orientation | 2 um, R0 or MX | pass (floorplan check, macros check) | met |
-| `func` setup at slow, routed and extracted | 0 | -0.692 ns, 257 endpoints, TNS -33.1 ns (sign-off) | open |
+| `func` setup at slow, routed and extracted | 0 | -0.187 ns, 15 endpoints, TNS -1.19 ns (sign-off) | open |
 | Hold, recovery and removal, both modes and corners | 0 | pass (sign-off) | met |
-| SRAM clock lead on its registers, slow | 0.85 ns | 0.903 ns or more to the earliest register (target script, extracted) | met |
-| SRAM input hold, both corners | 0 | 0.691 ns or more slow, 0.306 ns or more fast (target script) | met |
-| Hold buffers, share of cell area | under 8% | 0.93% (594 cells) | met |
-| Clock skew and insertion, `clk` | reported | 2.408 ns mean at slow (1.831 to 2.737), 1.106 ns at fast | see clocks |
-| Port registers near the mean clock arrival | 0.5 ns | one of 279 at 0.590 ns (sign-off `clocks`) | open |
+| SRAM clock lead on its registers, slow | 0.85 ns | 1.151 ns or more to the earliest register (target script, extracted) | met |
+| SRAM input hold, both corners | 0 | 1.040 ns or more slow, 0.456 ns or more fast (target script) | met |
+| Hold buffers, share of cell area | under 8% | 0.96% (624 cells) | met |
+| Clock skew and insertion, `clk` | reported | 2.594 ns mean at slow (2.147 to 3.249), 1.202 ns at fast | see clocks |
+| Port registers near the mean clock arrival | 0.5 ns | pass (sign-off `clocks`) | met |
 | Global route overflow | 0 | 0 | met |
-| Detailed route violations | 0 | 189 after the ECO's route; sign-off `routing` lists 64 shorts | open |
-| Antenna | 0 | 153 nets | open |
-| Slew and capacitance | Liberty and 1.2 ns | 2,499 pins over slew at slow | open |
+| Detailed route violations | 0 | 388 after the ECO's antenna round; sign-off `routing` lists 108 shorts | open |
+| Antenna | 0 | 19 nets | open |
+| Slew and capacitance | Liberty and 1.2 ns | 783 pins over slew and 8 over capacitance at slow | open |
 | Scan chains | 8, no clock mixing | 7 on `clk` (1,367 to 1,370 flops), 1 on `pclk` (90); all shift (gate-level simulation) | met |
 | IR drop | 3% | pass (sign-off `ir`) | met |
-| Whole sign-off, both modes | SIGNOFF PASS | not passed: antenna, electrical, slack, clocks, routing, LVS and DRC (18 Metal2 spacing errors, M2.b) fail (`runs/signoff-route-02.txt`, `runs/signoff.csv`) | open |
-| Second stepping ECO | 3% of instances | 2.20%: no hold miss at 60 ps at either corner, 1,041 nets over 0.8 ns to resize (estimate script) | estimate met |
+| Whole sign-off, both modes | SIGNOFF PASS | not passed: antenna, electrical, slack, routing and LVS fail (`runs/signoff-route-03.txt`); DRC had not ended when this commit was made | open |
+| Second stepping ECO | 3% of instances | 1.40%: 5 hold misses at 60 ps at fast (-0.057 ns in all), none at slow; 661 nets over 0.8 ns to resize (estimate script) | estimate met |
 
 The placed-cell figure is above the 31,000 estimate because a channel came
 out at about 4,500 synthesized cells. Seven is the lowest channel count that
 the architecture accepts, so no function was cut to approach the number.
 The count includes about 1,500 shared tie cells, because every flop of the
-kit has a reset pin, and about 9,700 buffers that placement repair, the
+kit has a reset pin, and about 9,900 buffers that placement repair, the
 clock trees and hold repair add.
 
 ## What is closed and what is open
 
-The design is not signed off. The whole `signoff run` of run route-02 in
-both modes (DRC included, 4,784 s for that check) gives SIGNOFF FAIL with 22
-checks passed; its lines are in `runs/signoff-route-02.txt`, its figures in
-`runs/signoff.csv`, and every failing check stands in `signoff/pending`.
+The design is not signed off. The whole `signoff run` of run route-03 in
+both modes had finished every check but DRC when this commit was made
+(`runs/signoff-route-03.txt`): 21 checks pass; clocks passes all its
+items and failed only on its pending row from route-02, which is removed;
+antenna, electrical, slack, routing and LVS fail. Every failing check stands in
+`signoff/pending`; `runs/signoff.csv` still holds route-02's figures,
+since the run writes it only at its end.
 
 Closed:
 - specification, interface, design review table, reference model and
@@ -89,35 +93,45 @@ Closed:
 - RTL at full size, `N_CH` = 7 chosen from the trial synthesis; RTL frozen
 - constraints for `func` and `shift`: the sdc, constrained and exceptions
   checks pass on the routed database
-- floorplan with a 30 um channel between the SRAM columns, kept free of rows
-  and TopMetal1 straps; shared units fenced to the west column; pair cells
-  kept in their bands; scan in eight chains, each seen to shift
+- floorplan at 52% of the floorplan database (scan flops and ties counted),
+  with a 30 um channel between the SRAM columns, kept free of rows and
+  TopMetal1 straps; shared units fenced to the west column; pair cells kept
+  in their bands; scan in eight chains, each seen to shift, each clk chain
+  starting at an input register
 - a clock trunk of FIRM repeaters down the channel with one tree per band
-  and early SRAM clock branches (R3 met on the routed database)
-- the flow to GDS with a scripted timing ECO on the routed database (setup
-  -1.316 to -0.214 ns on its own extraction, hold repaired)
+  and early SRAM clock branches (R3 met on the routed database); port
+  registers within the skew bar
+- slew repair on the global routes; a scripted timing ECO on the routed
+  database
 - equivalence, RTL match, structure, crossings, placement, macros, grid,
-  parasitics, corners, power and IR drop pass on the routed database
+  parasitics, corners, clocks, power and IR drop pass on the routed database
 - CI: bench, mutants, coverage, flow to placement, early sign-off in both
   modes and the floorplan check
 
 Open:
-- routing: 189 router violations after the ECO, 64 shorts at sign-off, in
-  the corners where an SRAM's pin edge ends beside the datapath column
-  (bands 1 and 2) or the west column (band 1); the bands' read data, rows
-  and broadcast all leave the strips there. Removing rows at those corners
-  moved the overflow to the corners' edge (run grt-05). DRC (18 Metal2
-  spacing errors at the west column's edge) and LVS (15 shorts) follow
-  from them
-- setup at slow: -0.692 ns from the APB command address to the pairs'
-  read-data registers and the waveform SRAM addresses
-- slew and capacitance on the long broadcast, write-data and reset fanout
-  trees around the SRAM rows; the ECO leaves electrical repair out, since
-  repair on extracted parasitics placed buffers whose new nets it could not
-  see (run route-02)
-- 153 antenna violations after detailed routing
-- one port register 0.59 ns from the mean clock arrival (limit 0.5 ns)
-- utilization with scan flops and ties at the floorplan (58.25% against 52%)
+- routing, LVS and DRC: 388 router violations after the ECO's antenna
+  round; sign-off lists 108 shorts, LVS 29 (some to VDD), and route-02's
+  GDS had 18 Metal2 spacing errors (route-03's DRC had not ended). Most lie
+  at the west column's edge under the TopMetal1 VDD strap 13 um west of the
+  timeline SRAMs, whose via stacks block Metal2 to Metal4 at every row, and
+  at the strips' east mouths beside the waveform SRAMs, where another strap
+  stands 13 um east of them. The flow now chooses the strap pitch so that
+  those straps stand over the SRAMs, and the ECO routes ten iterations: in
+  run route-04 the detailed route left 63 violations (route-03: 97) and the
+  ECO's route 0 before its antenna round; on route-03's database the longer
+  ECO routes alone took sign-off's shorts from 108 to 29. Lowering the
+  global router's capacity in the pin corners overflowed (run grt-06)
+- setup at slow: -0.187 ns, 15 endpoints, from the pairs' read registers to
+  the timeline SRAMs' write enables. The ECO of route-03 repaired on a
+  scaled extraction that read far worse than sign-off; the flow now repairs
+  on the nominal extraction with a 0.5 ns margin, which on route-03's
+  database read +0.160 ns against -0.229 ns at sign-off (run route-04): the
+  gap between the flow's extraction and sign-off's is not yet understood
+- 783 slew and 8 capacitance pins at slow: nets that the detailed route and
+  the ECO's reroute lengthened after the repair on the global routes
+- 19 antenna nets after the ECO's antenna round
+- clk register skew of 1.10 ns at slow on the larger core (gated prefetch
+  registers of pair 1 come latest)
 - the second stepping's ECO, hand-off views (LEF, Liberty, SPEF), and the
   routed outline in the limits
 - four mutant survivors of the default draw, argued in the verification
