@@ -115,7 +115,7 @@ Whole run, both modes, ``runs/signoff-route-03.txt``:
    routing     sign-off's checks: 54 Metal2, 70 Metal3, 53 Metal4 shorts and
                55 spacing errors, most of them against VDD at x 156 to 158 um
    lvs         29 shorts, among them signal nets shorted to VDD
-   drc         had not ended when the record was written
+   drc         39 spacing errors: M2.b 29, M4.b 7, M3.b 2, M5.b 1 (6,856 s)
 
 The shorts against VDD lie under the TopMetal1 VDD strap that stands 13 um
 west of the timeline SRAMs' edge (x 157.2 um): its via stacks to the

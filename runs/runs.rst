@@ -134,7 +134,7 @@ area without the SRAMs.
      - -1.19 (sign-off)
      - passes (sign-off)
      - 0
-     - 388 router markers after the ECO; sign-off routing and LVS shorts at the west column's edge (see record)
+     - 388 router markers after the ECO; 108 shorts at sign-off, 39 spacing errors in the GDS
      - 1,050,389 (tree stage)
      - 98f9a9f
    * - `grt-06 <grt-06-corner-capacity.rst>`_

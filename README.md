@@ -66,7 +66,7 @@ stand in the runs table.
 | Slew and capacitance | Liberty and 1.2 ns | 783 pins over slew and 8 over capacitance at slow | open |
 | Scan chains | 8, no clock mixing | 7 on `clk` (1,367 to 1,370 flops), 1 on `pclk` (90); all shift (gate-level simulation) | met |
 | IR drop | 3% | pass (sign-off `ir`) | met |
-| Whole sign-off, both modes | SIGNOFF PASS | not passed: antenna, electrical, slack, routing and LVS fail (`runs/signoff-route-03.txt`); DRC had not ended when this commit was made | open |
+| Whole sign-off, both modes | SIGNOFF PASS | not passed: antenna, electrical, slack, routing, LVS and DRC (39 spacing errors) fail (`runs/signoff-route-03.txt`, `runs/signoff.csv`) | open |
 | Second stepping ECO | 3% of instances | 1.40%: 5 hold misses at 60 ps at fast (-0.057 ns in all), none at slow; 661 nets over 0.8 ns to resize (estimate script) | estimate met |
 
 The placed-cell figure is above the 31,000 estimate because a channel came
@@ -79,12 +79,11 @@ clock trees and hold repair add.
 ## What is closed and what is open
 
 The design is not signed off. The whole `signoff run` of run route-03 in
-both modes had finished every check but DRC when this commit was made
-(`runs/signoff-route-03.txt`): 21 checks pass; clocks passes all its
-items and failed only on its pending row from route-02, which is removed;
-antenna, electrical, slack, routing and LVS fail. Every failing check stands in
-`signoff/pending`; `runs/signoff.csv` still holds route-02's figures,
-since the run writes it only at its end.
+both modes (`runs/signoff-route-03.txt`, figures in `runs/signoff.csv`)
+gives SIGNOFF FAIL: 22 checks pass; clocks passes all its items and failed
+only on its pending row from route-02, which is removed; antenna,
+electrical, slack, routing, LVS and DRC fail, and each stands in
+`signoff/pending`.
 
 Closed:
 - specification, interface, design review table, reference model and
@@ -110,8 +109,8 @@ Closed:
 
 Open:
 - routing, LVS and DRC: 388 router violations after the ECO's antenna
-  round; sign-off lists 108 shorts, LVS 29 (some to VDD), and route-02's
-  GDS had 18 Metal2 spacing errors (route-03's DRC had not ended). Most lie
+  round; sign-off lists 108 shorts, LVS 29 (some to VDD), DRC 39 spacing
+  errors (29 of them M2.b). Most lie
   at the west column's edge under the TopMetal1 VDD strap 13 um west of the
   timeline SRAMs, whose via stacks block Metal2 to Metal4 at every row, and
   at the strips' east mouths beside the waveform SRAMs, where another strap
