@@ -69,4 +69,14 @@ x 150 to 200, y 600 to 650 um) and at the east corner of band 1's upper
 waveform SRAM (12). None of the router's markers names a supply net, where
 one of route-03's did.
 
-The ECO of this trial was still running when this record was written.
+ECO of this trial (not finished when this record was written):
+
+.. code-block:: text
+
+   ECO route: 37,626, 14,306, 12,854, 1,219, 362, 119, 32, 23, 23, 0
+   antenna round: 11,262, 1,615, 1,376, 239, 157, 115, 111, 89, 72 (still
+   running)
+
+The ECO's own route ended with no violation, the first in this project;
+the antenna round's route then brought violations back, as in route-03 and
+trial A. The trial has no extracted timing, GDS or sign-off yet.
