@@ -114,6 +114,17 @@ export QFF_SETUP_MARGIN = 0.3
 # Each SRAM clock leads the registers around it by at least this much (ns,
 # slow corner), which keeps the SRAM input hold out of the repair.
 export QFF_SRAM_CLOCK_LEAD = 0.85
+# Clock leaves (leaf_place.tcl): a leaf buffer with a sink beyond
+# QFF_LEAF_MOVE um moves to its sinks, a register sink still beyond
+# QFF_LEAF_SPLIT um of its clock buffer gets a buffer of its own, and no
+# clock buffer drives more than QFF_CLOCK_FANOUT loads (the Liberty limit).
+export QFF_LEAF_MOVE = 100
+export QFF_LEAF_SPLIT = 400
+export QFF_CLOCK_FANOUT = 8
+# SRAM outputs (sram_outputs.tcl): a load beyond QFF_SRAM_OUT_REACH um of
+# its A_DOUT pin is moved beside the pin, or gets a buffer of this cell there.
+export QFF_SRAM_OUT_REACH = 100
+export QFF_SRAM_OUT_BUFFER = sg13g2_buf_4
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(QFF_SCRIPTS)/grt_pre.tcl
@@ -123,9 +134,8 @@ export POST_GLOBAL_ROUTE_TCL = $(QFF_SCRIPTS)/grt_post.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 # Antennas are repaired in POST_GLOBAL_ROUTE_TCL with a ratio margin.
 export SKIP_ANTENNA_REPAIR = 1
-# Setup reads about 0.6 ns worse on global route parasitics than after
-# extraction. Repair at this stage stopped on GRT-0232 during hold repair,
-# so the tree stage's repair is the last one.
+# The stock repair at this stage stopped on GRT-0232 during hold repair;
+# grt_post.tcl repairs setup only.
 export SKIP_INCREMENTAL_REPAIR = 1
 # Slew, capacitance and fanout are repaired on the global routes instead
 # (grt_post.tcl), with these margins (percent).
@@ -133,6 +143,10 @@ export QFF_GRT_SLEW_MARGIN = 20
 export QFF_GRT_CAP_MARGIN = 20
 # Longest wire (um) that the repair on the global routes leaves unbuffered
 export QFF_MAX_WIRE_LENGTH = 600
+# Setup repair on the global routes (grt_post.tcl) aims this far (ns) past
+# zero: on run route-06 the routed wires read 0.59 ns worse than the global
+# routes.
+export QFF_GRT_SETUP_MARGIN = 0.5
 
 # DETAILED ROUTE
 # In run route-01 the router came from 40,847 violations after its first
@@ -160,7 +174,12 @@ export QFF_ECO_FILL_CELLS = $(FILL_CELLS)
 # Setup margin (ns) of the ECO's repair. Its extraction now reads the
 # sign-off's figures (eco.tcl, PARASITICS); the margin covers the change of
 # the wires when the ECO routes the block again.
-export QFF_ECO_SETUP_MARGIN = 0.1
+# In run route-06 the reroute of the whole block after the repair cost
+# 0.37 ns (-0.085 at the repair, -0.457 ns after), so the margin is 0.4.
+export QFF_ECO_SETUP_MARGIN = 0.4
+# Drivers of pins at or over this share of the 1.2 ns slew limit are sized up.
+export QFF_ECO_SLEW_TARGET = 0.9
+export QFF_ECO_SLEW_BUFFER = sg13g2_buf_4
 export QFF_ECO_HOLD_MARGIN = 0.04
 # The ECO's routes were still converging at the sixth iteration in run
 # route-03 (771, 578, 448, 388 violations after the antenna round).
@@ -170,4 +189,7 @@ export QFF_ECO_ANTENNA_MARGIN = 50
 # antenna or router violations are left: run route-02 left 153 antenna nets
 # without one, and one round left 72 router violations in route-04 B.
 export QFF_ECO_ANTENNA_ROUNDS = 3
+# Ratio margin (percent) of the repair in those rounds: in run route-06 one
+# clock net was left at 203.95 against 200 after the third.
+export QFF_ECO_ROUND_ANTENNA_MARGIN = 10
 export POST_FINAL_REPORT_TCL = $(QFF_SCRIPTS)/final_post.tcl

@@ -38,7 +38,7 @@ FLOORPLAN_INPUTS = $(addprefix flow/scripts/,floorplan_size.tcl floorplan_post.t
   pdn.tcl pdn_check.tcl layer_rc.tcl)
 PLACE_INPUTS = $(addprefix flow/scripts/,scan_stitch.tcl pins.tcl global_place_post.tcl band_members.tcl tie_share.tcl \
   detail_place_pre.tcl region_members.tcl place_repair.tcl checks.tcl)
-CTS_INPUTS = $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl sram_clock.tcl \
+CTS_INPUTS = $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl leaf_place.tcl sram_outputs.tcl sram_clock.tcl \
   buffer_chains.tcl clock_procs.tcl region_members.tcl checks.tcl)
 GRT_INPUTS = $(addprefix flow/scripts/,grt_pre.tcl grt_post.tcl region_members.tcl checks.tcl)
 ROUTE_INPUTS = $(addprefix flow/scripts/,route_post.tcl fill_post.tcl checks.tcl)

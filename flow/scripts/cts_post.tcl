@@ -7,6 +7,12 @@ set ::clock_tree_built 1
 source $::env(QFF_FLOW_SDC)
 estimate_parasitics -placement
 
+# Leaf buffers beside their sinks, far sinks and wide clock nets split
+# (leaf_place.tcl); SRAM outputs with a buffer beside the pin
+# (sram_outputs.tcl).
+source $::env(QFF_SCRIPTS)/leaf_place.tcl
+source $::env(QFF_SCRIPTS)/sram_outputs.tcl
+
 source $::env(QFF_SCRIPTS)/sram_clock.tcl
 detailed_placement
 estimate_parasitics -placement

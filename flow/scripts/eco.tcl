@@ -103,6 +103,85 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose \
   -skip_buffering -skip_buffer_removal -skip_gate_cloning
 set chain_cells [qff_remove_buffer_chains 4]
+
+# SLEW BY SIZING
+# In run route-06 the sign-off read 98 pins over the 1.2 ns slew limit at
+# slow, each on a net of a size-1 gate inside a sequencer or between the
+# decision unit and the sequencer (worst 1.46 ns). The driver of every pin
+# over QFF_ECO_SLEW_TARGET of its limit is given the next larger cell of its
+# kind, in rounds while such pins are left. A driver that is already the
+# largest of its kind (a22oi, nand3 and nand4 come in one size) gets a
+# buffer beside it; the new net has no extracted parasitics until the
+# extraction after routing.
+proc ::qff_larger_cell {master_name} {
+  if {![regexp {^(.*)_([0-9]+)$} $master_name -> stem drive]} { return "" }
+  set best ""
+  foreach cell [get_lib_cells -quiet */${stem}_*] {
+    set name [get_property $cell name]
+    if {![regexp {_([0-9]+)$} $name -> size] || $name ne "${stem}_$size"} { continue }
+    if {$name in $::qff_dont_use} { continue }
+    if {$size > $drive && ($best eq "" || $size < [lindex $best 0])} { set best [list $size $name] }
+  }
+  return [lindex $best 1]
+}
+set ::qff_dont_use {}
+foreach pattern $::env(DONT_USE_CELLS) {
+  foreach cell [get_lib_cells -quiet */$pattern] { lappend ::qff_dont_use [get_property $cell name] }
+}
+set ::qff_slew_buffered {}
+proc ::qff_size_for_slew {target rounds} {
+  set resized 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    sta::worst_slack_cmd max
+    set drivers {}
+    set over 0
+    foreach pin [get_pins -hierarchical *] {
+      if {[get_property $pin direction] ne "input"} { continue }
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew < $target} { continue }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} { continue }
+      incr over
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_cells -of_objects $driver]
+      }
+    }
+    set changed 0
+    set buffered 0
+    dict for {name cell} $drivers {
+      if {[string match clkbuf_* $name] || [get_property $cell is_macro]} { continue }
+      set larger [qff_larger_cell [get_property $cell ref_name]]
+      if {$larger ne ""} {
+        replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+        incr changed
+        continue
+      }
+      # The largest cell of its kind: a buffer beside it takes the load.
+      # The driver's net keeps its extracted wire until the extraction after
+      # routing, so a driver is buffered once.
+      if {[dict exists $::qff_slew_buffered $name]} { continue }
+      dict set ::qff_slew_buffered $name 1
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      if {[llength $output] != 1} { continue }
+      set net [get_nets -of_objects $output]
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      if {![llength $loads] || [llength [get_ports -quiet -of_objects $net]]} { continue }
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+      insert_buffer -buffer_cell $::env(QFF_ECO_SLEW_BUFFER) -net $net -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_slew_buffer_${round}_$buffered -net_name eco_slew_net_${round}_$buffered
+      incr changed
+      incr buffered
+    }
+    qff_eco_note "slew round $round: $over input pins at or over $target ns, [expr {$changed - $buffered}] drivers resized, $buffered buffered"
+    incr resized $changed
+    if {!$changed} { break }
+  }
+  return $resized
+}
+set slew_target [expr {1.2 * $::env(QFF_ECO_SLEW_TARGET)}]
+qff_size_for_slew $slew_target 3
 repair_timing -hold -hold_margin $hold_margin -verbose
 qff_eco_note "rebuffer cells in chains removed: $chain_cells"
 
@@ -208,12 +287,15 @@ proc ::qff_eco_markers {} {
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
   -droute_end_iter $::env(QFF_ECO_ROUTE_ITERATIONS) -or_seed $::env(OR_SEED) -verbose 1]
 detailed_route {*}$route_args
+# In run route-06 the router's 18 violations stood through all three
+# rounds while the antenna nets went 102, 7, 1: a round is run only while
+# antenna violations are left, and its repair keeps a ratio margin.
 for {set round 1} {$round <= $::env(QFF_ECO_ANTENNA_ROUNDS)} {incr round} {
   set antenna_nets [check_antennas]
   set markers [qff_eco_markers]
   qff_eco_note "before round $round: routing violations $markers, nets with antenna violations $antenna_nets"
-  if {!$antenna_nets && !$markers} { break }
-  if {$antenna_nets} { repair_antennas }
+  if {!$antenna_nets} { break }
+  repair_antennas -ratio_margin $::env(QFF_ECO_ROUND_ANTENNA_MARGIN)
   detailed_route {*}$route_args
 }
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]

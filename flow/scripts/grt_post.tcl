@@ -15,8 +15,8 @@ if {[file exists $::global_route_congestion_report] && [file size $::global_rout
 # APB read data) whose loads sit beyond an SRAM row. Here slew, capacitance
 # and fanout are repaired on the global routes, which follow those detours.
 # The margins leave room for the sign-off's slow extraction, whose
-# capacitance is 1.12 times the nominal. Timing repair stays in the tree
-# stage and the ECO (SKIP_INCREMENTAL_REPAIR).
+# capacitance is 1.12 times the nominal. The stock incremental repair is
+# off (SKIP_INCREMENTAL_REPAIR); setup is repaired below.
 # Long nets are broken by repeaters every QFF_MAX_WIRE_LENGTH um. In run
 # route-03 the sign-off's antenna misses were long single-driver nets (worst
 # a channel's fire count bit into the APB block, ratio 540 against 200 on
@@ -31,6 +31,28 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 if {[file exists $::env(REPORTS_DIR)/congestion_post_repair_design.rpt] &&
     [file size $::env(REPORTS_DIR)/congestion_post_repair_design.rpt] > 0} {
   utl::error FLW 988 "Global routing after electrical repair left overflow, see congestion_post_repair_design.rpt"
+}
+
+# SETUP REPAIR ON THE GLOBAL ROUTES
+# The repair of the tree stage reads placement estimates, and the repeaters
+# on long nets above come after it: in run route-06 setup read -0.118 ns at
+# the tree stage and -1.160 ns (TNS -143.6 ns) on the global routes, and
+# -1.745 ns on the routed wires before the ECO, whose reroute of the whole
+# block then lost 0.37 ns of what its sizing had gained. Setup is repaired
+# here, before detailed routing, with a margin for the detailed router's
+# detours (QFF_GRT_SETUP_MARGIN). Hold is left to the ECO: the stock
+# incremental repair here stopped on GRT-0232 during hold repair. On
+# route-06's global route this took 32 s: setup -1.160 -> -0.225 ns, TNS
+# -125.4 -> -0.66 ns (662 cells upsized, 177 buffers).
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(QFF_GRT_SETUP_MARGIN) \
+  -skip_buffer_removal -skip_gate_cloning -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+if {[file exists $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt] &&
+    [file size $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt] > 0} {
+  utl::error FLW 939 "Global routing after setup repair left overflow, see congestion_post_repair_timing.rpt"
 }
 
 # ANTENNAS

@@ -4,14 +4,18 @@
 # the clock arrives early enough. The branch is a chain of buffers at most
 # tap_spacing apart, which gains time over the tree's own levels. It runs
 # along the strips and turns north or south only beside or between the SRAM
-# columns, because only Metal5 crosses an SRAM, and only from west to east. The tap is the trunk net that gives the earliest estimated
-# SRAM clock, the estimate being one stage delay for each buffer.
+# columns, because only Metal5 crosses an SRAM, and only from west to east.
+# The tap is the trunk net whose estimated SRAM clock comes latest while
+# still leading the SRAM's registers by QFF_SRAM_CLOCK_LEAD, the estimate
+# being one stage delay for each buffer.
 set tap_spacing 300.0        ;# um between branch buffers
 set tap_stage_delay 0.14     ;# ns for one branch buffer and its wire, slow corner
 set tap_master sg13g2_buf_8
 set repeater_master sg13g2_buf_16
 set tap_max_fanout 8
 set tap_guard 0.2            ;# ns kept for the estimate's error
+set delay_master sg13g2_buf_4
+set delay_stage_delay 0.16   ;# ns planned for one delay buffer, above its own
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -174,7 +178,7 @@ foreach iterm [$detached getITerms] {
   set end_y [expr {$pin_y + $outward * round(8 * $dbu)}]
 
   set best ""
-  set best_untapped ""
+  set candidates {}
   foreach entry $trunk {
     lassign $entry net driver x y
     if {[llength [$net getITerms]] > $tap_max_fanout} { continue }
@@ -187,25 +191,44 @@ foreach iterm [$detached getITerms] {
     set estimate [expr {$arrival + $stages * $tap_stage_delay}]
     set candidate [list $estimate $net $driver $x $y $stages $arrival $corners]
     if {$best eq "" || $estimate < [lindex $best 0]} { set best $candidate }
-    if {![dict exists $tapped $net] && ($best_untapped eq "" || $estimate < [lindex $best_untapped 0])} {
-      set best_untapped $candidate
-    }
+    lappend candidates $candidate
   }
   if {$best eq ""} {
     utl::error FLW 982 "No trunk net can take a branch to $name without crossing an SRAM"
   }
+  # The tap whose estimate comes latest while still leading the earliest
+  # register by the lead and the guard, an untapped trunk net first. A lead
+  # beyond that only takes time from the paths into the SRAM: in run
+  # route-06 the earliest taps gave leads of 1.1 to 1.9 ns, and the worst
+  # path after the ECO ran into pair 3's timeline SRAM's A_WEN with its
+  # clock 2.37 ns ahead of the launching register's. Where no tap meets the
+  # target, the earliest one serves.
   set target [expr {$earliest - $::env(QFF_SRAM_CLOCK_LEAD) - $tap_guard}]
-  if {$best_untapped ne "" && [lindex $best_untapped 0] <= $target} { set best $best_untapped }
+  foreach untapped_only {1 0} {
+    set latest ""
+    foreach candidate $candidates {
+      if {[lindex $candidate 0] > $target} { continue }
+      if {$untapped_only && [dict exists $tapped [lindex $candidate 1]]} { continue }
+      if {$latest eq "" || [lindex $candidate 0] > [lindex $latest 0]} { set latest $candidate }
+    }
+    if {$latest ne ""} { set best $latest; break }
+  }
   lassign $best estimate tap_net driver tap_x tap_y stages arrival corners
   dict set tapped $tap_net 1
 
   set points [concat [list [list $tap_x $tap_y]] [::qff_path_points $corners [expr {$stages - 1}]]]
+  # Where even the latest tap leads by more than the target, delay buffers
+  # at the branch's end take up the rest, planned at a stage delay above
+  # theirs so that the lead stays at or above the target.
+  set delays [expr {max(0, int(floor(($target - $estimate) / $delay_stage_delay)))}]
+  for {set i 0} {$i < $delays} {incr i} { lappend points [lindex $points end] }
 
   set input_net $tap_net
   set stage 0
   foreach point $points {
     lassign [::qff_clear_point $point $sram_boxes] x y
-    set master [[ord::get_db] findMaster [expr {$stage == 0 ? $tap_master : $repeater_master}]]
+    set master [[ord::get_db] findMaster [expr {$stage == 0 ? $tap_master :
+      ($stage >= [llength $points] - $delays ? $delay_master : $repeater_master)}]]
     set buffer [odb::dbInst_create $block $master "sram_clk_${index}_$stage"]
     set output_net [odb::dbNet_create $block "sram_clk_${index}_net_$stage"]
     $output_net setSigType CLOCK
@@ -219,8 +242,8 @@ foreach iterm [$detached getITerms] {
   $iterm disconnect
   $iterm connect $input_net
 
-  puts $report [format "%-55s tap %-40s trunk %.3f ns, %d buffers, estimate %.3f ns, registers from %.3f ns" \
-    $name [$driver getName] $arrival $stage $estimate $earliest]
+  puts $report [format "%-55s tap %-40s trunk %.3f ns, %d buffers (%d for delay), estimate %.3f ns, registers from %.3f ns" \
+    $name [$driver getName] $arrival $stage $delays [expr {$estimate + $delays * $delay_stage_delay}] $earliest]
   incr index
 }
 close $report
