@@ -64,4 +64,6 @@ pin-table: $(VIEWS_OUT)/pin_order.rst
 
 $(VIEWS_OUT)/pin_order.rst: $(VIEWS_DB) scripts/pin_table.tcl
 	mkdir -p $(@D)
-	PIN_TABLE_DB=$(VIEWS_DB) PIN_TABLE_OUT=$@ openroad -no_init -no_splash -exit -threads 3 scripts/pin_table.tcl
+	PIN_TABLE_DB=$(VIEWS_DB) PIN_TABLE_OUT=$@ \
+	  PIN_TABLE_LEFS="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef" \
+	  openroad -no_init -no_splash -exit -threads 3 scripts/pin_table.tcl

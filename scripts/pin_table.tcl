@@ -30,6 +30,40 @@ proc section {heading header rows} {
   return $lines
 }
 
+# ANTENNA AREAS
+# Gate and diffusion areas of each cell pin from the LEFs (PIN_TABLE_LEFS),
+# summed over the pins that a port's net reaches inside the block.
+set pin_areas {}
+foreach lef $::env(PIN_TABLE_LEFS) {
+  set file [open $lef]
+  set macro ""
+  set pin ""
+  foreach line [split [read $file] \n] {
+    set line [string trim $line]
+    if {[regexp {^MACRO\s+(\S+)} $line -> macro]} {
+      set pin ""
+    } elseif {$macro ne "" && [regexp {^PIN\s+(\S+)} $line -> pin]} {
+    } elseif {$pin ne "" && [regexp {^ANTENNA(GATE|DIFF)AREA\s+([0-9.eE+-]+)} $line -> kind area]} {
+      dict set pin_areas $macro/$pin $kind [expr {[dict exists $pin_areas $macro/$pin $kind] ?
+        max([dict get $pin_areas $macro/$pin $kind], $area) : $area}]
+    }
+  }
+  close $file
+}
+if {![dict size $pin_areas]} { error "No antenna areas read from $::env(PIN_TABLE_LEFS)" }
+
+proc net_areas {net} {
+  global pin_areas
+  set gate 0.0
+  set diff 0.0
+  foreach iterm [$net getITerms] {
+    set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    if {[dict exists $pin_areas $key GATE]} { set gate [expr {$gate + [dict get $pin_areas $key GATE]}] }
+    if {[dict exists $pin_areas $key DIFF]} { set diff [expr {$diff + [dict get $pin_areas $key DIFF]}] }
+  }
+  return [list [format %.3f $gate] [format %.3f $diff]]
+}
+
 # PINS BY EDGE
 # A pin belongs to the die edge that its shapes come closest to.
 set edges {west east north south}
@@ -64,7 +98,7 @@ foreach bterm [$block getBTerms] {
     [expr {[$die yMax] - $top}] [expr {$bottom - [$die yMin]}]]
   set edge [lindex $edges [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]]
   dict lappend pins $edge [list $name [string tolower [$bterm getIoType]] [join $layers /] \
-    [expr {($left + $right) / 2.0}] [expr {($bottom + $top) / 2.0}]]
+    [expr {($left + $right) / 2.0}] [expr {($bottom + $top) / 2.0}] {*}[net_areas [$bterm getNet]]]
 }
 
 set title "Pin order of [$block getName]"
@@ -73,7 +107,9 @@ set text [list \
   "" $title [string repeat = [string length $title]] "" \
   "The die is [um [$die dx]] x [um [$die dy]] um, origin at its lower left corner.\
    Positions are the centres of the pin shapes. West and east pins are counted\
-   north to south, north and south pins west to east."]
+   north to south, north and south pins west to east. Gate and diffusion\
+   areas are the LEF antenna areas of the cell pins that the port's net\
+   reaches inside the block, diodes included."]
 
 foreach edge $edges {
   if {![dict exists $pins $edge]} { continue }
@@ -85,11 +121,11 @@ foreach edge $edges {
   set rows {}
   set order 0
   foreach pin $sorted {
-    lassign $pin name direction layer x y
-    lappend rows [list [incr order] $name $direction $layer [um $x] [um $y]]
+    lassign $pin name direction layer x y gate diff
+    lappend rows [list [incr order] $name $direction $layer [um $x] [um $y] $gate $diff]
   }
   lappend text {*}[section "[string totitle $edge] ([llength $rows] pins)" \
-    {Order Pin Direction Layer {X (um)} {Y (um)}} $rows]
+    {Order Pin Direction Layer {X (um)} {Y (um)} {Gate (um2)} {Diffusion (um2)}} $rows]
 }
 
 # SUPPLY PINS

@@ -23,9 +23,10 @@ def def_options():
     return options
 
 
-# Metal1 shows the cells and the rails, Metal4 the SRAMs, Metal5 and TopMetal1
-# the grid and the upper routing. Pins, labels and outlines are left out.
-shown = {(8, 0), (50, 0), (67, 0), (126, 0)}
+# Metal4 shows the SRAMs, Metal5 the routing along the strips and Metal2 the
+# cell areas. Metal1 rails and the TopMetal1 straps cover the whole core and
+# hide the bands, so they are left out, as are pins, labels and outlines.
+shown = {(10, 0), (50, 0), (67, 0)}
 
 
 def save_picture(source, options, target):
