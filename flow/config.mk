@@ -180,6 +180,11 @@ export QFF_ECO_SETUP_MARGIN = 0.4
 # Drivers of pins at or over this share of the 1.2 ns slew limit are sized up.
 export QFF_ECO_SLEW_TARGET = 0.9
 export QFF_ECO_SLEW_BUFFER = sg13g2_buf_4
+# SRAM inputs: 0.9 of their 0.5952 ns limit at slow
+export QFF_ECO_MACRO_SLEW = 0.53
+# Output slew (ns) above which a driver on a setup path that cannot be
+# sized up gets a buffer
+export QFF_ECO_WEAK_SLEW = 0.5
 export QFF_ECO_HOLD_MARGIN = 0.04
 # The ECO's routes were still converging at the sixth iteration in run
 # route-03 (771, 578, 448, 388 violations after the antenna round).

@@ -200,3 +200,12 @@ area without the SRAMs.
      - 18 router markers after the ECO; sign-off routing passes; DRC not run
      - 1,068,792 (tree stage)
      - c03796a
+   * - `route-07 <route-07-leaves-and-grt-repair.rst>`_
+     - routed, ECO, partial sign-off
+     - -0.180 (sign-off, partial run; flow equal)
+     - -0.266 (sign-off, partial run)
+     - +0.031 fast (sign-off, partial run)
+     - 0
+     - 9 router markers after the ECO; sign-off routing 2 Metal2 spacing; DRC not run
+     - not read
+     - 21b348d

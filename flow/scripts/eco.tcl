@@ -129,16 +129,44 @@ foreach pattern $::env(DONT_USE_CELLS) {
   foreach cell [get_lib_cells -quiet */$pattern] { lappend ::qff_dont_use [get_property $cell name] }
 }
 set ::qff_slew_buffered {}
+
+# A buffer beside a driver that takes all its loads, once per driver. The
+# driver's net keeps its extracted wire until the extraction after routing.
+proc ::qff_buffer_driver {cell name} {
+  if {[dict exists $::qff_slew_buffered [get_full_name $cell]]} { return 0 }
+  dict set ::qff_slew_buffered [get_full_name $cell] 1
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  if {[llength $output] != 1} { return 0 }
+  set net [get_nets -of_objects $output]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {![llength $loads] || [llength [get_ports -quiet -of_objects $net]]} { return 0 }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+  insert_buffer -buffer_cell $::env(QFF_ECO_SLEW_BUFFER) -net $net -load_pins $loads \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name ${name}_buffer -net_name ${name}_net
+  return 1
+}
+
 proc ::qff_size_for_slew {target rounds} {
   set resized 0
   for {set round 1} {$round <= $rounds} {incr round} {
     sta::worst_slack_cmd max
     set drivers {}
+    set macro_pins {}
     set over 0
     foreach pin [get_pins -hierarchical *] {
       if {[get_property $pin direction] ne "input"} { continue }
       set slew [get_property $pin slew_max]
-      if {$slew eq "" || $slew < $target} { continue }
+      if {$slew eq ""} { continue }
+      if {[get_property [get_cells -of_objects $pin] is_macro]} {
+        if {$slew >= $::env(QFF_ECO_MACRO_SLEW)} {
+          lappend macro_pins $pin
+          incr over
+        }
+        continue
+      }
+      if {$slew < $target} { continue }
       set net [get_nets -quiet -of_objects $pin]
       if {$net eq ""} { continue }
       incr over
@@ -157,20 +185,26 @@ proc ::qff_size_for_slew {target rounds} {
         continue
       }
       # The largest cell of its kind: a buffer beside it takes the load.
-      # The driver's net keeps its extracted wire until the extraction after
-      # routing, so a driver is buffered once.
-      if {[dict exists $::qff_slew_buffered $name]} { continue }
-      dict set ::qff_slew_buffered $name 1
-      set output [get_pins -of_objects $cell -filter "direction == output"]
-      if {[llength $output] != 1} { continue }
-      set net [get_nets -of_objects $output]
-      set loads [get_pins -of_objects $net -filter "direction == input"]
-      if {![llength $loads] || [llength [get_ports -quiet -of_objects $net]]} { continue }
+      if {[qff_buffer_driver $cell eco_slew_${round}_$buffered]} {
+        incr changed
+        incr buffered
+      }
+    }
+
+    # SRAM inputs have their own limit (0.5952 ns at slow). A buffer beside
+    # the SRAM pin takes the far wire off it.
+    foreach pin $macro_pins {
+      if {[dict exists $::qff_slew_buffered [get_full_name $pin]]} { continue }
+      dict set ::qff_slew_buffered [get_full_name $pin] 1
+      set net [get_nets -of_objects $pin]
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] found x y
+      set box [[$iterm getInst] getBBox]
       set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-      lassign [[sta::sta_to_db_inst $cell] getLocation] x y
-      insert_buffer -buffer_cell $::env(QFF_ECO_SLEW_BUFFER) -net $net -load_pins $loads \
+      set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - 3 * $dbu : [$box yMax] + 3 * $dbu}]
+      insert_buffer -buffer_cell $::env(QFF_ECO_SLEW_BUFFER) -net $net -load_pins [list $pin] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name eco_slew_buffer_${round}_$buffered -net_name eco_slew_net_${round}_$buffered
+        -buffer_name eco_sram_in_${round}_$buffered -net_name eco_sram_in_net_${round}_$buffered
       incr changed
       incr buffered
     }
@@ -182,6 +216,33 @@ proc ::qff_size_for_slew {target rounds} {
 }
 set slew_target [expr {1.2 * $::env(QFF_ECO_SLEW_TARGET)}]
 qff_size_for_slew $slew_target 3
+
+# WEAK DRIVERS ON SETUP PATHS
+# Sizing alone left pair 3's timeline write enable at -0.055 ns in run
+# route-07, and -0.180 ns after the reroute: on that path a nor3_2 and a
+# nand4_1, the largest of their kinds, drove 78 and 53 fF of wire to the
+# first repeater (0.64 and 0.83 ns). A driver on a path under the setup
+# margin whose output slew exceeds QFF_ECO_WEAK_SLEW and that has no larger
+# cell gets a buffer beside it.
+set weak {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max $setup_margin] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} { continue }
+    if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} { continue }
+    if {[get_property $cell is_macro] || [string match clkbuf_* [get_full_name $cell]]} { continue }
+    if {[get_property $pin slew_max] <= $::env(QFF_ECO_WEAK_SLEW)} { continue }
+    if {[qff_larger_cell [get_property $cell ref_name]] ne ""} { continue }
+    dict set weak [get_full_name $cell] $cell
+  }
+}
+set weak_buffers 0
+set index 0
+dict for {name cell} $weak {
+  incr weak_buffers [qff_buffer_driver $cell eco_weak_[incr index]]
+}
+qff_eco_note "weak drivers on paths under the setup margin: $weak_buffers buffered"
 repair_timing -hold -hold_margin $hold_margin -verbose
 qff_eco_note "rebuffer cells in chains removed: $chain_cells"
 
@@ -256,6 +317,19 @@ foreach net [$block getNets] {
   }
 }
 qff_eco_note "signal wires removed before routing: $removed_wires"
+
+# The tree's root nets carry the tree builder's non-default rule. In run
+# route-07 the sign-off found two Metal2 spacing errors between such a net
+# and a signal net that the router's own check did not report, so the
+# reroute holds every net to the LEF's rules, as the sign-off does.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+qff_eco_note "non-default rules taken off $ndr_nets nets"
 
 # ANTENNAS ON THE GLOBAL ROUTE
 # In run route-02, repair on the global route with a ratio margin of 30%
