@@ -185,7 +185,13 @@ export QFF_ECO_MACRO_SLEW = 0.53
 # Output slew (ns) above which a driver on a setup path that cannot be
 # sized up gets a buffer
 export QFF_ECO_WEAK_SLEW = 0.5
-export QFF_ECO_HOLD_MARGIN = 0.04
+# In run route-08 the reroute after the repair took seven scan shift paths
+# (flop output straight to the next flop's SCD) from the 0.04 ns margin to
+# as low as -0.056 ns at fast, so hold is repaired 0.1 ns beyond the SDC.
+# (Route-08 also took the tree's non-default rules off before the reroute;
+# the clock skew rose from 0.953 to 1.241 ns and the port registers' skew
+# to 0.527 ns against 0.5, so the rules stay.)
+export QFF_ECO_HOLD_MARGIN = 0.1
 # The ECO's routes were still converging at the sixth iteration in run
 # route-03 (771, 578, 448, 388 violations after the antenna round).
 export QFF_ECO_ROUTE_ITERATIONS = 10

@@ -209,3 +209,12 @@ area without the SRAMs.
      - 9 router markers after the ECO; sign-off routing 2 Metal2 spacing; DRC not run
      - not read
      - 21b348d
+   * - `route-08 <route-08-eco-weak-drivers.rst>`_
+     - ECO on route-07's route, partial sign-off
+     - +0.052 (sign-off, partial run)
+     - 0 (sign-off, partial run)
+     - -0.056 fast (sign-off, partial run)
+     - 0
+     - 0 router markers; sign-off routing passes; DRC not run
+     - not read
+     - 3484956

@@ -318,19 +318,6 @@ foreach net [$block getNets] {
 }
 qff_eco_note "signal wires removed before routing: $removed_wires"
 
-# The tree's root nets carry the tree builder's non-default rule. In run
-# route-07 the sign-off found two Metal2 spacing errors between such a net
-# and a signal net that the router's own check did not report, so the
-# reroute holds every net to the LEF's rules, as the sign-off does.
-set ndr_nets 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr ndr_nets
-  }
-}
-qff_eco_note "non-default rules taken off $ndr_nets nets"
-
 # ANTENNAS ON THE GLOBAL ROUTE
 # In run route-02, repair on the global route with a ratio margin of 30%
 # left 153 antenna violations after detailed routing, and a round of repair
