@@ -177,11 +177,13 @@ export QFF_ECO_FILL_CELLS = $(FILL_CELLS)
 # In run route-06 the reroute of the whole block after the repair cost
 # 0.37 ns (-0.085 at the repair, -0.457 ns after), so the margin is 0.4.
 export QFF_ECO_SETUP_MARGIN = 0.4
-# Drivers of pins at or over this share of the 1.2 ns slew limit are sized up.
-export QFF_ECO_SLEW_TARGET = 0.9
+# Drivers of pins at or over this share of the 1.2 ns slew limit are sized
+# up. At 0.9, route-07 and route-08 still had 13 and 11 pins over the limit
+# after the reroute (up to 1.344 ns), so the share is 0.75.
+export QFF_ECO_SLEW_TARGET = 0.75
 export QFF_ECO_SLEW_BUFFER = sg13g2_buf_4
-# SRAM inputs: 0.9 of their 0.5952 ns limit at slow
-export QFF_ECO_MACRO_SLEW = 0.53
+# SRAM inputs: 0.75 of their 0.5952 ns limit at slow
+export QFF_ECO_MACRO_SLEW = 0.45
 # Output slew (ns) above which a driver on a setup path that cannot be
 # sized up gets a buffer
 export QFF_ECO_WEAK_SLEW = 0.5
