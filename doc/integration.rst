@@ -115,10 +115,153 @@ runs down it as a trunk of repeaters to a root at mid height, then through
 a binary split to one tap per band. From each band tap, four lines of five
 repeaters run along the band to a tap in the middle of each column (x 80,
 563, 1377 and 2078 um), and the tree builder grows one tree under each of
-these 16 taps, one under each clock gate and one for ``pclk``. Each SRAM
-has its own early branch from the ungated trunk. Both resets are asserted asynchronously and must be held
-low for at least 60 ns. In ``shift`` both clocks run at 40 ns with
+these 16 taps, one under each clock gate and one for ``pclk``. After the
+tree is built, each leaf buffer moves next to its sinks and far sinks get
+a buffer of their own, which keeps the clock pins under 150 ps of slew at
+typical. Each SRAM has its own branch from the ungated trunk, which leads
+the registers around it by at least 0.85 ns at slow, so that the SRAM
+input hold needs no repair.
+
+The chip's tree drives ``clk`` and ``pclk`` at the pins and balances them
+against the insertion delays below (from the pin to the register clock
+pins, run route-09, extracted).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean (ns)
+     - Earliest to latest (ns)
+   * - ``clk``
+     - slow
+     - 2.730
+     - 2.197 to 3.155
+   * - ``clk``
+     - fast
+     - 1.191
+     - 0.960 to 1.372
+   * - ``pclk``
+     - slow
+     - 0.450
+     - 0.445 to 0.456
+   * - ``pclk``
+     - fast
+     - 0.194
+     - 0.191 to 0.199
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum low time
+     - Release
+   * - ``rst_n``
+     - ``clk``
+     - 60 ns
+     - two-flop synchronizer on ``clk``
+   * - ``presetn``
+     - ``pclk``
+     - 60 ns
+     - two-flop synchronizer on ``pclk``
+
+Both resets are asserted asynchronously. The APB bridge has its own reset
+in each domain, the AND of both inputs, so either reset restarts it. In
+``test_mode`` every reset synchronizer is bypassed, and the tester drives
+the resets directly. In ``shift`` both clocks run at 40 ns with
 ``scan_en`` and ``test_mode`` high.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the block's registers, so
+the chip sees them relative to the insertion delays above. Inputs are
+driven by a ``sg13g2_buf_4`` and outputs see 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block, max (ns)
+     - Min (ns)
+   * - ``res_vld``, ``res_dat``, ``tbase_start``
+     - ``clk``
+     - 3.2 of 7.0 (input)
+     - 0
+   * - ``smp_vld``, ``smp_dat``
+     - ``clk``
+     - 2.8 of 7.0 (output)
+     - 0
+   * - ``scan_in[0:6]``, ``scan_out[0:6]``
+     - ``clk``
+     - 1.75 of 7.0
+     - 0
+   * - ``apb_*`` inputs and outputs
+     - ``pclk``
+     - 9.0 of 20
+     - 0
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 5.0 of 20
+     - 0
+   * - ``rst_n``, ``presetn``
+     - asynchronous
+     - 7.0 to every register (max delay)
+     - no hold check
+
+Power grid, IR drop and power
+-----------------------------
+
+Metal1 follow-pin rails are strapped by TopMetal1 stripes of 2.2 um, which
+are also the block's supply pins (30 of ``VDD`` and 31 of ``VSS``, listed
+in the pin table). Each SRAM gets Metal5 stripes every 20 um, tied down to
+its Metal4 supply pins and up to the TopMetal1 straps. The straps leave the
+30 um channel between the SRAM columns free. TopMetal2 is left to the chip,
+which should cross every TopMetal1 strap of the block with its own mesh.
+
+The sign-off's static IR drop on run route-09, with ideal supplies at the
+TopMetal1 pin shapes, is 2.30 mV on ``VDD`` (0.19% of 1.2 V, 30 shapes) and
+1.76 mV on ``VSS`` (0.15%, 31 shapes), against the 3% that the chip gives
+the block. The power check of the same run reads 92.3 mW for the final
+netlist with its parasitics, on the simulated workload of the sign-off
+at 143 MHz. Its activity comes from a simulation without
+cell delays, so glitch power is left out.
+
+Antennas at the ports
+---------------------
+
+Every input port drives one buffer, and every output port is driven by
+one, so a chip net that ends at a port sees few cell pins of the block. The
+pin table (below, from run route-09) gives each port's gate and diffusion
+area inside the block. The 102 input ports see 0.181 to 1.451 um2 of gate,
+and four of them (``apb_paddr[12]``, ``apb_pwdata[3]``, ``apb_pwdata[10]``,
+``apb_pwdata[17]``) have an antenna diode inside the block (2.015 um2 of
+diffusion). The chip must keep its own wire into every other input port
+within the antenna rule for that gate area, or put a diode at the port.
+The 273 output ports are driven with 0.709 to 2.827 um2 of diffusion.
+
+Keep-outs
+---------
+
+- The chip routes nothing over the block below TopMetal2. The block uses
+  Metal1 to Metal5 for signals and TopMetal1 for its grid.
+- The pins sit on the die edge, on Metal2 and Metal3, with the core 10 um
+  inside it. The chip's wires reach them from outside the die.
+- Inside the block, the 30 um channel between the SRAM columns has no rows
+  and no TopMetal1 strap, and 20 um edge channels along the SRAM columns'
+  outer edges have no cells. These are the block's own and need nothing
+  from the chip.
+
+SRAM test pins
+--------------
+
+The SRAMs' BIST port is not used. ``A_BIST_EN``, ``A_BIST_CLK``,
+``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``,
+``A_BIST_DIN`` and ``A_BIST_BM`` are tied low inside the block, and
+``A_DLY`` is tied high as the SRAM datasheet asks. None of them reaches a
+block pin.
 
 Scan chains
 -----------
@@ -134,3 +277,14 @@ port registers; the northmost slab has none, and chain 6 begins at its
 first row. No chain mixes the two
 clocks or ends on a synchronizer's first stage. The flow writes the chain
 order to ``scan_chains.txt`` in its report folder.
+
+Pin order
+---------
+
+The pin table is written from the final database by
+``scripts/pin_table.tcl`` (``make pin-table``) and is given in full in
+the document "Pin order of naivasha_qff", from run route-09. It lists every
+pin by edge with its order, layer and position: the readout result links
+on the west edge, the sample streams for the DAC interface on the east
+edge, the APB, clocks and resets on the north edge and scan on the south
+edge.

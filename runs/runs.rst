@@ -218,3 +218,12 @@ area without the SRAMs.
      - 0 router markers; sign-off routing passes; DRC not run
      - not read
      - 3484956
+   * - `route-09 <route-09-slew-and-hold-margins.rst>`_
+     - ECO on route-07's route, whole sign-off
+     - +0.004 (sign-off)
+     - 0 (sign-off)
+     - +0.087 fast (sign-off)
+     - 0
+     - 26 router markers; sign-off routing passes
+     - 1,123,224 (routed database)
+     - b8d3ee9

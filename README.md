@@ -17,142 +17,99 @@ count nearest the planned cell number (see the integration notes).
 
 ![layout](runs/layout.png)
 
-The routed database of run route-06 (GDS drawn by KLayout; the 20 um edge channels show beside the SRAM columns): four pair bands
-from north to south, the timeline and waveform SRAM columns with the channel
-between them, the west column and the datapath column against the east edge.
+The routed database of run route-09 (GDS drawn by KLayout with Metal2,
+Metal4 and Metal5; Metal1 and the TopMetal1 straps are left out): four pair
+bands from north to south, the timeline and waveform SRAM columns (green)
+with the 30 um channel between them, the west column and the datapath
+column against the east edge, and the strips' Metal5 routing (yellow).
 
 ## RTL freeze
 
-The RTL is frozen at commit `08b5358`. The first full pass (runs grt-02 to
-route-02) called for no RTL change: its misses are in the clock tree, the
-fanout trees and routing, not in the logic. A later RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+The RTL is frozen at commit `08b5358`. No run since has called for an RTL
+change: the misses were in the clock tree, the repair and the routing. A
+later RTL change needs a reason from a report, a review or a failing test,
+named in its commit.
 
 ## Targets and figures
 
-Function figures come from the whole `signoff run` of the routed database of
-run route-03 (RTL of `08b5358`). Layout figures come from the flow at commit
-`98f9a9f`: floorplan to GDS of run route-03 with the ECO of its finish
-stage, the own checks (`make checks`) and the whole sign-off run on its
-`6_final` database (see `runs/runs.rst` and `runs/route-03-core-and-slew.rst`).
-Later commits change the flow (runs route-04 to route-06, flow commit
-`c03796a`); no whole sign-off of them has been run yet, and their partial
-figures stand in the runs table and the records named below.
+Figures come from run route-09: the flow of commit `b8d3ee9` (8 threads),
+whose clock tree, global and detailed route are run route-07's and whose
+finish-stage ECO is route-09's, the whole `signoff run` on its final
+database (`runs/signoff-route-09.txt`, figures in `runs/signoff.csv`) and
+the own checks (`make checks`). See `runs/runs.rst` and the run records.
 
-| Target | Limit | Measured | Status |
+| Target | Limit | Measured (route-09) | Status |
 |---|---|---|---|
 | Stream duty while a pulse plays | 100% | 100% (workload run) | met |
 | Branch latency, result to first sample, delay 0 | 5 cycles | 5 cycles | met |
 | Branch interval accepted on every channel | 16 cycles | 16 cycles | met |
-| Bench, twelve runs | pass | pass | met |
-| Line and branch coverage | 90% | pass (3 of 3 items) | met |
-| Mutants | 26 of 30, 14 of 20 | pass (survivors in the verification notes) | met |
-| Gate-level simulation, synthesized and final netlists | pass | pass | met |
-| Placed cells | about 31,000 | 47,713 instances in the routed database, of them about 9,900 buffers from repair and the trees (run route-03), at `N_CH` = 7, the smallest count allowed | estimate, see below |
-| Synthesized cells (size check) | 93,000 | 36,859 (35,207 without buffers and ties) | met |
-| Core outline | 1.5:1 at 52% | 2355.8 x 1572.5 um, 1.498:1 | met |
-| Utilization of the floorplan database | 52% | 51.93% with scan flops and one tie cell per constant pin | met |
-| Utilization of the routed database | reported | 56.21% (cells 1,057,137 um2, SRAMs 1,024,986 um2, core 3,704,511 um2) | for the limits |
-| SRAM spacing and orientation | 2 um, R0 or MX | pass (floorplan check, macros check) | met |
-| `func` setup at slow, routed and extracted | 0 | -0.187 ns, 15 endpoints, TNS -1.19 ns (sign-off) | open |
-| Hold, recovery and removal, both modes and corners | 0 | pass (sign-off) | met |
-| SRAM clock lead on its registers, slow | 0.85 ns | 1.151 ns or more to the earliest register (target script, extracted) | met |
-| SRAM input hold, both corners | 0 | 1.040 ns or more slow, 0.456 ns or more fast (target script) | met |
-| Hold buffers, share of cell area | under 8% | 0.96% (624 cells) | met |
-| Clock skew and insertion, `clk` | reported | 2.594 ns mean at slow (2.147 to 3.249), 1.202 ns at fast | see clocks |
-| Port registers near the mean clock arrival | 0.5 ns | pass (sign-off `clocks`) | met |
-| Global route overflow | 0 | 0 | met |
-| Detailed route violations | 0 | 388 after the ECO's antenna round; sign-off `routing` lists 108 shorts | open |
-| Antenna | 0 | 19 nets | open |
-| Slew and capacitance | Liberty and 1.2 ns | 783 pins over slew and 8 over capacitance at slow | open |
-| Scan chains | 8, no clock mixing | 7 on `clk` (1,367 to 1,370 flops), 1 on `pclk` (90); all shift (gate-level simulation) | met |
-| IR drop | 3% | pass (sign-off `ir`) | met |
-| Whole sign-off, both modes | SIGNOFF PASS | not passed: antenna, electrical, slack, routing, LVS and DRC (39 spacing errors) fail (`runs/signoff-route-03.txt`, `runs/signoff.csv`) | open |
-| Second stepping ECO | 3% of instances | 1.40%: 5 hold misses at 60 ps at fast (-0.057 ns in all), none at slow; 661 nets over 0.8 ns to resize (estimate script). The ECO stage (`make eco`) touched 2.31% on route-03's database, but its route did not finish (`eco/README.md`) | open |
-| Outline in the limits | die area at most 3,800,000 um2 | 3,790,100 um2 (sign-off of route-03) | met |
+| Bench, coverage, gate-level simulation | pass | pass | met |
+| Mutants | 26 of 30, 14 of 20 | pass (four survivors of the draw, argued in the verification notes) | met |
+| Placed cells | about 31,000 | 50,592 instances in the routed database, with about 1,500 shared tie cells and the repair and tree buffers, at `N_CH` = 7, the smallest count allowed | estimate, see below |
+| Synthesized cells (size check) | 93,000 | 36,859 | met |
+| Core outline | 1.5:1 at 52% | 2355.8 x 1572.5 um, 1.498:1, 51.93% | met |
+| Die area (limits) | at most 3,800,000 um2 | 3,790,100 um2 | met |
+| `func` setup at slow, routed and extracted | 0 | +0.004 ns | met |
+| Hold, recovery and removal, both modes and corners | 0 | +0.087 ns at fast | met |
+| Slew and capacitance | Liberty and 1.2 ns | 1 pin: an SRAM `A_DIN` at 0.710 ns against its 0.5952 ns limit; capacitance and fanout pass | open |
+| Antenna | 0 | pass | met |
+| Routing (sign-off check) | 0 | pass | met |
+| Clock slew at typical | 150 ps | pass | met |
+| Port registers near the mean clock arrival | 0.5 ns | pass | met |
+| Clock insertion, `clk` | reported | 2.730 ns mean at slow (2.197 to 3.155), 1.191 ns at fast | see integration notes |
+| Register spread, `clk` | aim about 0.4 ns | 0.959 ns at slow, 0.412 ns at fast | aim missed |
+| SRAM clock lead on its registers, slow | 0.85 ns | 0.970 ns or more to the earliest register | met |
+| SRAM input hold, both corners | 0 | 0.786 ns or more slow, 0.333 ns or more fast | met |
+| Hold buffers, share of cell area | under 8% | 0.90% (622 cells) | met |
+| IR drop | 3% | 0.19% on VDD, 0.15% on VSS | met |
+| Power on the sign-off workload | reported | 92.3 mW | reported |
+| LVS, DRC | pass | see `runs/signoff-route-09.txt` (route-06's GDS passed both) | see there |
+| Whole sign-off, both modes | SIGNOFF PASS | not passed: electrical (1 pin) | open |
+| Second stepping ECO | 3% of instances, SIGNOFF PASS | estimate 0.34% on route-09 (173 nets over 0.8 ns, no hold miss at 60 ps); the ECO stage's route did not yet converge (`eco/README.md`) | open |
 
 The placed-cell figure is above the 31,000 estimate because a channel came
 out at about 4,500 synthesized cells. Seven is the lowest channel count that
 the architecture accepts, so no function was cut to approach the number.
-The count includes about 1,500 shared tie cells, because every flop of the
-kit has a reset pin, and about 9,900 buffers that placement repair, the
-clock trees and hold repair add.
 
 ## What is closed and what is open
 
-The design is not signed off. The whole `signoff run` of run route-03 in
-both modes (`runs/signoff-route-03.txt`, figures in `runs/signoff.csv`)
-gives SIGNOFF FAIL: 22 checks pass; clocks passes all its items and failed
-only on its pending row from route-02, which is removed; antenna,
-electrical, slack, routing, LVS and DRC fail, and each stands in
-`signoff/pending`.
+The design is not signed off. In the whole sign-off of run route-09 every
+check that has reported passes except electrical, where one SRAM input
+pin is 0.115 ns over its slew limit. The item stands in `signoff/pending`.
 
-Closed:
-- specification, interface, design review table, reference model and
-  testbench; all bench runs, coverage and mutant bars pass; gate-level
-  simulation of the synthesized and final netlists passes
-- RTL at full size, `N_CH` = 7 chosen from the trial synthesis; RTL frozen
-- constraints for `func` and `shift`: the sdc, constrained and exceptions
-  checks pass on the routed database
-- floorplan at 52% of the floorplan database (scan flops and ties counted),
-  with a 30 um channel between the SRAM columns, kept free of rows and
-  TopMetal1 straps; shared units fenced to the west column; pair cells kept
-  in their bands; scan in eight chains, each seen to shift, each clk chain
-  starting at an input register
-- a clock trunk of FIRM repeaters down the channel with one tree per band
-  and early SRAM clock branches (R3 met on the routed database); port
-  registers within the skew bar
-- slew repair on the global routes; a scripted timing ECO on the routed
-  database
-- equivalence, RTL match, structure, crossings, placement, macros, grid,
-  parasitics, corners, clocks, power and IR drop pass on the routed database
-- CI: bench, mutants, coverage, flow to placement, early sign-off in both
-  modes and the floorplan check
+Closed since route-03 (records in `runs/`):
+- parasitics (rc-01): the flow's extraction equals the sign-off's, so the
+  ECO repairs on the sign-off's figures (route-06: -0.457 against -0.45749
+  ns; route-09's +0.004 ns is the sign-off's too)
+- routing, LVS and DRC (route-05, route-06): 20 um cell-free channels along
+  the SRAM columns' outer edges; the sign-off's routing check and LVS pass
+  on route-06 to route-09, DRC passes on route-06's GDS
+- clock tree (cts-02, route-07): one tap per column in each band; leaf
+  buffers beside their sinks, far sinks split and the pclk root split to
+  the fanout limit, which took the clock pins at typical under 150 ps
+- SRAM outputs buffered beside the pin (route-07): no capacitance miss
+- setup (route-07 to route-09): repair on the global routes (-1.160 to
+  -0.029 ns before detailed routing), SRAM clock leads cut to what the
+  input hold needs, buffers beside weak drivers on setup paths
+- antenna (route-07): rounds while antenna nets are left, none at the end
+- hold: repaired 0.1 ns beyond the SDC before the ECO's reroute (route-08
+  showed 0.04 ns was not enough)
 
-Work since route-03 (flow commit `c03796a`, records in `runs/`):
-- rc-01: the flow's extraction now equals the sign-off's. The platform's
-  parasitics file gave the cut layers a tenth of the LEF's resistance, and
-  the sign-off scales capacitance by 1.12 at slow and 0.88 at fast; with
-  both, the flow read route-03's sign-off slack to under 1 ps (was +0.160
-  against -0.229 ns in route-04 A).
-- route-05: 20 um cell-free channels along the SRAM columns' outer edges
-  left no router violation at the west column's edge, where route-03's
-  shorts stood. Stage-5 violations rose to 408, now at the middle
-  channel's mouths in band 1 and at the east mouths.
-- cts-02: one clock tap per column in each band took the tree stage from
-  setup -1.577 to -0.118 ns and hold buffers from 2.20% to 0.40%, with the
-  register spread at 1.078 ns (aim about 0.4).
-- route-06: the ECO's sizing on the sign-off's parasitics took setup from
-  -1.745 to -0.085 ns, and the reroute after it ended at -0.457 ns. A
-  partial sign-off run on its final database (`runs/signoff-route-06-partial.txt`)
-  passes routing (route-03: 108 shorts), finds 1 antenna net (19), 98 slew
-  pins (783), 1 capacitance pin (8), setup -0.457 ns at 13 endpoints
-  (-0.187 at 15), hold met, and two new misses: the pclk tree's root at
-  fanout 16 and 12 clock pins over 150 ps of slew at typical. The flow's
-  figures equal the sign-off's on this database too. LVS passes on
-  route-06's GDS (`signoff run --only lvs`, 502 s; route-03: 29 shorts).
-  DRC and the rest of the sign-off were not run on route-06. The own
-  checks (`make checks`) pass on route-06's final database: hold buffers
-  0.40% (271 cells), SRAM input hold at least 0.808 ns slow and 0.327 ns
-  fast, SRAM clock lead at least 1.079 ns at slow, clk insertion 2.758 ns
-  mean at slow with the registers spread 0.942 ns (0.407 ns at fast), ECO
-  estimate 0.89% (444 nets over 0.8 ns, one hold miss of 1 ps).
-
-Open (`signoff/pending` gives route-06's figures where they exist):
-- DRC: route-03's GDS has 39 spacing errors; route-06's GDS, whose routing
-  and LVS checks pass, has not been through the DRC deck
-- setup at slow: -0.457 ns in route-06 (13 endpoints), on 17-gate paths
-  inside the sequencers; the reroute of the whole block after the ECO's
-  repair cost 0.37 ns, more than its 0.1 ns margin
-- 98 slew pins, 1 SRAM output over its capacitance limit and the pclk root
-  at fanout 16 (route-06); 1 antenna net at ratio 203.95 against 200
-- clock slew at typical on 12 clock pins, and the clk register spread of
-  1.078 ns at the tree stage (aim about 0.4 ns)
-- the layout picture still draws TopMetal1 at full strength
-- the second stepping ECO (first version in `eco/`, route not converged),
-  its sign-off, and the release
-- four mutant survivors of the default draw, argued in the verification
-  notes
+Open:
+- electrical: one slew pin, pair 0 channel 1's waveform SRAM `A_DIN[9]`,
+  whose write-data net runs round the SRAM; it crosses the ECO's trigger
+  only after the reroute. A repair after the reroute, or a buffer beside
+  every SRAM input whose net leaves the SRAM's side, is the next step.
+- setup margin: +0.004 ns, on the same path into pair 3's timeline SRAM's
+  write enable that limited every run
+- register spread: 0.959 ns at slow against the aim of about 0.4 ns; the
+  middle bands' timeline and waveform trees spread 0.6 to 0.84 ns inside
+  themselves
+- the router's checker leaves 26 markers after the ECO, which the sign-off's
+  routing check does not find
+- the second stepping ECO: its route on a routed database from guides is
+  being brought to a clean end (`eco/README.md`), then its sign-off,
+  the views of both databases and release 1.0
 
 ## Layout of the repository
 
