@@ -157,33 +157,40 @@ test or run that shows it closed, or says that it is still open.
        for the grid; straps stand clear of it.
      - Run route-05: no stage-5 router violation within x 145 to 200 um
        (route-03: most of them there); hot routing cells at that edge 187
-       to 126. Run route-06: the sign-off's routing check passes (partial
-       run), and LVS passes. Open: DRC of route-06 not run.
+       to 126. Run route-06: the sign-off's routing check and LVS pass,
+       and DRC passes on its GDS (run of its own, 3,778 s). Runs route-07
+       to route-09: routing and LVS pass.
    * - C3
      - 783 pins over 1.2 ns at slow after routing (route-03), on nets that
        the routes lengthened after the repair on the global routes.
      - medium
      - Repeaters on nets over 600 um at global route, with the sign-off's
-       capacitance factor in the estimates.
-     - Run route-06 (partial sign-off): 98 slew pins, 1 capacitance pin.
-       Open.
+       capacitance factor in the estimates; a buffer beside each far-loaded
+       SRAM output; the ECO sizes drivers for slew from 0.9 ns and buffers
+       those that have no larger cell.
+     - Run route-06: 98 slew pins, 1 capacitance pin. Run route-09 (whole
+       sign-off): capacitance and fanout pass, 1 slew pin left (an SRAM
+       ``A_DIN`` at 0.710 ns against 0.5952 ns). Open.
    * - C4
      - 19 antenna nets after the ECO's antenna round (route-03), long
        single-driver nets into the APB block.
      - medium
-     - The same repeaters; the ECO repeats antenna repair and routing while
-       either is left, up to three rounds.
-     - Run route-06 (partial sign-off): 1 net at ratio 203.95. Open.
+     - The same repeaters; the ECO repeats antenna repair, with a 10%
+       ratio margin, and routing while antenna nets are left, up to three
+       rounds.
+     - Run route-06: 1 net at ratio 203.95. Runs route-07 to route-09: the
+       sign-off's antenna check passes.
    * - C5
      - Setup at slow -0.187 ns into the timeline SRAMs' write enables
        (route-03); in route-06 the routed database read -1.745 ns before
        the ECO, on a 17-gate sequencer path of size-1 cells.
      - high
-     - The ECO's sizing on the sign-off's parasitics (margin 0.1 ns)
-       reached -0.085 ns with 236 cells upsized (route-06). No structural
-       change yet.
-     - Run route-06 (partial sign-off): -0.457 ns after the ECO's reroute.
-       Open.
+     - Setup repair on the global routes before detailed routing, SRAM
+       clock leads cut to what the input hold needs, the ECO's margin at
+       0.4 ns and a buffer beside each weak driver on a setup path.
+     - Run route-07: global route -1.160 to -0.029 ns. Run route-09 (whole
+       sign-off): +0.004 ns, hold +0.087 ns. The margin is thin on the path
+       into pair 3's timeline SRAM's write enable.
    * - C6
      - The registers of clk spread 1.27 ns at slow after the tree
        (route-05), the middle bands' datapath columns latest, and hold
@@ -191,4 +198,5 @@ test or run that shows it closed, or says that it is still open.
      - high
      - One tap per column in each band, fed by equal lines of repeaters.
      - Run cts-02: spread 1.078 ns, setup after the tree -1.577 to -0.118
-       ns, hold buffers 2.20% to 0.40%. Open: the 0.4 ns aim.
+       ns, hold buffers 2.20% to 0.40%. Run route-09: 0.959 ns at slow,
+       0.412 ns at fast. Open: the 0.4 ns aim at slow.
