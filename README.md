@@ -63,8 +63,8 @@ the own checks (`make checks`). See `runs/runs.rst` and the run records.
 | Hold buffers, share of cell area | under 8% | 0.90% (622 cells) | met |
 | IR drop | 3% | 0.19% on VDD, 0.15% on VSS | met |
 | Power on the sign-off workload | reported | 92.3 mW | reported |
-| LVS, DRC | pass | see `runs/signoff-route-09.txt` (route-06's GDS passed both) | see there |
-| Whole sign-off, both modes | SIGNOFF PASS | not passed: electrical (1 pin) | open |
+| LVS, DRC | pass | pass (DRC 4,962 s; the sign-off notes that density was not checked) | met |
+| Whole sign-off, both modes | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, electrical open (1 pin) | open |
 | Second stepping ECO | 3% of instances, SIGNOFF PASS | estimate 0.34% on route-09 (173 nets over 0.8 ns, no hold miss at 60 ps); the ECO stage's route did not yet converge (`eco/README.md`) | open |
 
 The placed-cell figure is above the 31,000 estimate because a channel came
@@ -73,17 +73,19 @@ the architecture accepts, so no function was cut to approach the number.
 
 ## What is closed and what is open
 
-The design is not signed off. In the whole sign-off of run route-09 every
-check that has reported passes except electrical, where one SRAM input
-pin is 0.115 ns over its slew limit. The item stands in `signoff/pending`.
+The design is not signed off. The whole sign-off of run route-09 gives
+SIGNOFF OPEN: 28 checks pass, DRC and LVS among them, and electrical is
+open, because one SRAM input pin is 0.115 ns over its slew limit. The
+item stands in `signoff/pending`. DRC density was not checked by the
+sign-off.
 
 Closed since route-03 (records in `runs/`):
 - parasitics (rc-01): the flow's extraction equals the sign-off's, so the
   ECO repairs on the sign-off's figures (route-06: -0.457 against -0.45749
   ns; route-09's +0.004 ns is the sign-off's too)
-- routing, LVS and DRC (route-05, route-06): 20 um cell-free channels along
+- routing, LVS and DRC (route-05 to route-09): 20 um cell-free channels along
   the SRAM columns' outer edges; the sign-off's routing check and LVS pass
-  on route-06 to route-09, DRC passes on route-06's GDS
+  on route-06 to route-09, DRC on route-06 and route-09
 - clock tree (cts-02, route-07): one tap per column in each band; leaf
   buffers beside their sinks, far sinks split and the pclk root split to
   the fanout limit, which took the clock pins at typical under 150 ps
