@@ -85,7 +85,7 @@ Closed since route-03 (records in `runs/`):
   ns; route-09's +0.004 ns is the sign-off's too)
 - routing, LVS and DRC (route-05 to route-09): 20 um cell-free channels along
   the SRAM columns' outer edges; the sign-off's routing check and LVS pass
-  on route-06 to route-09, DRC on route-06 and route-09
+  on route-06 to route-09, and DRC passes on route-06 and route-09
 - clock tree (cts-02, route-07): one tap per column in each band; leaf
   buffers beside their sinks, far sinks split and the pclk root split to
   the fanout limit, which took the clock pins at typical under 150 ps
