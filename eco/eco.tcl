@@ -83,18 +83,10 @@ foreach net [$block getNets] {
   dict set base_pins [$net getName] [net_pins $net]
 }
 
-# GLOBAL ROUTE
+# FILLERS
 remove_fillers
-set_global_routing_layer_adjustment Metal2 0.25
-foreach layer {Metal3 Metal4 Metal5} {
-  set_global_routing_layer_adjustment $layer 0.0
-}
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-# The incremental route may end with overflow, which is left to the detailed
-# router: in a trial on route-03 the maze router ran 20 minutes into a crash
-# (GRT-0183).
-global_route -start_incremental -allow_congestion -congestion_iterations 10 -verbose
 
+# ESTIMATES
 # Nets that the repair touches are estimated from placement, all others keep
 # the extraction. The guides stored in the database miss the pins of the
 # antenna diodes, so estimates from the global route stop the resizer
@@ -125,26 +117,26 @@ foreach corner {slow fast} {
 # clock net.
 set clock_nets {}
 set clock_cells {}
+set held_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} { continue }
   dict set clock_nets [$net getName] [net_pins $net]
-  set_dont_touch [sta::find_net [$net getName]]
+  lappend held_nets [sta::find_net [$net getName]]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { dict set clock_cells [[$iterm getInst] getName] 1 }
   }
 }
-set held 0
+set_dont_touch $held_nets
+set held_cells {}
 foreach name [dict keys $clock_cells] {
   set tree_cell 1
   foreach iterm [[$block findInst $name] getITerms] {
     if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK")} { set tree_cell 0 }
   }
-  if {$tree_cell} {
-    set_dont_touch [sta::find_instance $name]
-    incr held
-  }
+  if {$tree_cell} { lappend held_cells [sta::find_instance $name] }
 }
-note "clock nets held: [dict size $clock_nets], clock tree cells held: $held of [dict size $clock_cells]"
+set_dont_touch $held_cells
+note "clock nets held: [dict size $clock_nets], clock tree cells held: [llength $held_cells] of [dict size $clock_cells]"
 
 # SLEW
 # Antenna diodes count as loads, so some nets read over the Liberty fanout of
@@ -170,8 +162,7 @@ set_dont_touch $diode_nets
 
 # A buf_1 that repair_design put on a reset net came out with 3.5 ns of slew
 # once routed, so the weakest buffer is left out. Flops, latches and clock
-# gates keep their size: a resized flop moves its clock pin, and its leaf net
-# of the clock tree would be routed again.
+# gates keep their size, as sinks and gates of the frozen clock tree.
 set_dont_use {sg13g2_buf_1 sg13g2_df* sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1}
 repair_design -verbose
 unset_dont_touch $diode_nets
@@ -249,26 +240,47 @@ dict for {name fields} $base_cells {
 }
 
 # CLOCK TREE CHECK
-set changed {}
-dict for {name pins} $clock_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [net_pins $net] ne $pins} { lappend changed "net $name" }
-}
-foreach name [dict keys $clock_cells] {
-  set inst [$block findInst $name]
-  lassign [dict get $base_cells $name] master location orient
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
-    lappend changed "cell $name"
+# Clock nets and the cells that drive them, against the base. Diodes that
+# antenna repair puts on a clock net are counted, not judged.
+proc clock_tree_changes {} {
+  global block clock_nets clock_cells base_cells
+  set ::clock_diodes 0
+  set changed {}
+  dict for {name pins} $clock_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      lappend changed "net $name"
+      continue
+    }
+    set kept {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {$pin ni $pins && [[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+        incr ::clock_diodes
+      } else {
+        lappend kept $pin
+      }
+    }
+    foreach bterm [$net getBTerms] { lappend kept [$bterm getName] }
+    if {[lsort $kept] ne $pins} { lappend changed "net $name" }
   }
+  foreach name [dict keys $clock_cells] {
+    set inst [$block findInst $name]
+    lassign [dict get $base_cells $name] master location
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
+      lappend changed "cell $name"
+    }
+  }
+  return $changed
 }
+set changed [clock_tree_changes]
 if {[llength $changed]} {
   note "clock tree changed: [join [lrange $changed 0 20] {, }]"
   exit 1
 }
 
-# WIRES
-# The wires of each net whose pins were added, removed, resized or moved go,
-# so that the incremental route gives it a new guide.
+# NETS WITH NEW PINS
 set nets {}
 foreach inst $touched {
   foreach iterm [$inst getITerms] {
@@ -283,61 +295,113 @@ foreach net [$block getNets] {
     dict set nets $name $net
   }
 }
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental -congestion_report_file $out/congestion.rpt
 
-# The detailed router reads some kept wires with point extensions as
-# non-orthogonal and stops (DRT-1010 on 51 untouched nets of route-03's
-# database), so every net with a point extension is routed again too, from
-# its stored guide. Removed before the end of the incremental global route,
-# these wires sent 2,000 more nets through its maze router.
-set extended 0
-set decoder [odb::dbWireDecoder]
+# GLOBAL ROUTE
+# Every signal wire is removed and the whole block is routed again, clock
+# nets included. The detailed router could not build on the base's wires: on
+# route-03's database it stopped on kept wires with point extensions
+# (DRT-1010), and with those routed again its first iteration left 524,411
+# violations. The global route starts afresh too, because the incremental one
+# that the flow's ECO runs stopped on route-06's database in its 3D maze
+# router (GRT-0183, heap underflow) on a net that the repair had added.
+set removed_wires 0
 foreach net [$block getNets] {
+  if {[$net isSpecial]} { continue }
   set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL"} { continue }
-  $decoder begin $wire
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
-      odb::dbWire_destroy $wire
-      incr extended
-      break
-    }
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr removed_wires
   }
 }
+set_global_routing_layer_adjustment Metal2 0.25
+foreach layer {Metal3 Metal4 Metal5} {
+  set_global_routing_layer_adjustment $layer 0.0
+}
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
+
+# The clock tree is released once checked, because repair_antennas stops on a
+# held net that needs a diode (ODB-0373).
+unset_dont_touch $held_nets
+unset_dont_touch $held_cells
+
+# ANTENNAS ON THE GLOBAL ROUTE
+# Diodes and jumpers go in on the global route first, as in the flow's ECO,
+# with a margin of half the ratio. In a trial on route-06's database without
+# them, the rounds after detailed routing found 146, 5 and 2 nets and left 1.
+proc antenna_cells {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} { incr count }
+  }
+  return $count
+}
+
+# Every placed cell is locked while repair_antennas legalizes its diodes, so
+# that only the diodes move. On the global route its legalization took in
+# all cells and moved the clock buffer clkbuf_4_4_0_pclk.
+proc repair_antennas_locked {args} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  repair_antennas {*}$args
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
+set diodes_before [antenna_cells]
+repair_antennas_locked -iterations 5 -ratio_margin 50
+set global_diodes [expr {[antenna_cells] - $diodes_before}]
 
 set touched_count [expr {$added + $resized + $moved}]
 note "\nTOUCHED"
 note [format "instances of the base: %d" $base_count]
 note [format "added %d, resized %d, moved %d, removed %d: %d touched, %.2f%% of the base" \
   $added $resized $moved $removed $touched_count [expr {100.0 * $touched_count / $base_count}]]
-note "nets routed again: [dict size $nets], and $extended for their point extensions"
+note "nets whose pins changed: [dict size $nets], signal wires removed: $removed_wires"
+note "antenna diodes added on the global route: $global_diodes"
 
 # DETAILED ROUTE
-set route_args [list -output_drc $out/route_drc.rpt -droute_end_iter 20 -or_seed 1 -verbose 1]
+# The router stops at the first iteration without violations. In trials on
+# route-06's database the first route needed 16 and 22 of them, so up to 30
+# are allowed.
+set route_args [list -output_drc $out/route_drc.rpt -droute_end_iter 30 -or_seed 1 -verbose 1]
 detailed_route {*}$route_args
 set violations [detailed_route_num_drvs]
 note "\nROUTE\nrouter violations: $violations"
 
-# Each round of antenna repair reroutes the nets it touches.
-for {set round 1} {$round <= 3} {incr round} {
+# ANTENNA ROUNDS
+# A round runs only while antenna nets are left. In the flow's ECO on route-06
+# the router's violations stood through every round, so routing again without
+# a repair gains nothing. Up to five rounds run. On route-06's database three
+# left one clock net at a Metal2 ratio of 203 against 200, and five left the
+# same net.
+for {set round 1} {$round <= 5} {incr round} {
   set antenna_nets [check_antennas]
   note "round $round: router violations $violations, antenna nets $antenna_nets"
-  if {!$antenna_nets && !$violations} { break }
-  if {$antenna_nets} { repair_antennas }
+  if {!$antenna_nets} { break }
+  repair_antennas_locked -ratio_margin 10
   detailed_route {*}$route_args
   set violations [detailed_route_num_drvs]
 }
 set antenna_nets [check_antennas -report_file $out/antennas.txt]
 note "after the antenna rounds: router violations $violations, antenna nets $antenna_nets"
 
+# Clock tree after the repairs
+set changed [clock_tree_changes]
+note "antenna diodes added on clock nets: $clock_diodes"
+if {[llength $changed]} {
+  note "clock tree changed in routing: [join [lrange $changed 0 20] {, }]"
+  exit 1
+}
+
 # FILL AND WRITE
 # The database is written before the extraction, which drops the router's
 # patches.
-filler_placement sg13g2_fill_1 sg13g2_fill_2
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 write_db $out/6_final.odb
 write_def $out/6_final.def
@@ -353,18 +417,26 @@ foreach corner {slow fast} {
   note "pins over their slew limit at $corner: [slew_pins $corner $out/final_slew_$corner.txt]"
 }
 
-# Antenna diodes of the antenna rounds count as added cells too.
+# Antenna diodes count as added cells too, and cells are counted as moved
+# again after the antenna repairs.
 set diodes 0
 set added_final 0
+set moved_final 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[dict exists $base_cells [$inst getName]] || [$master isFiller] || [$master getType] eq "CORE_SPACER"} { continue }
+  if {[$master isFiller] || [$master getType] eq "CORE_SPACER"} { continue }
+  set name [$inst getName]
+  if {[dict exists $base_cells $name]} {
+    lassign [dict get $base_cells $name] base_master location orient
+    if {$base_master eq [$master getName] && ($location ne [$inst getLocation] || $orient ne [$inst getOrient])} { incr moved_final }
+    continue
+  }
   incr added_final
   if {[$master getType] eq "CORE_ANTENNACELL"} { incr diodes }
 }
-set touched_count [expr {$added_final + $resized + $moved}]
-note [format "with the antenna rounds: added %d (%d antenna diodes): %d touched, %.2f%% of the base" \
-  $added_final $diodes $touched_count [expr {100.0 * $touched_count / $base_count}]]
+set touched_count [expr {$added_final + $resized + $moved_final}]
+note [format "with the antenna repairs: added %d (%d antenna diodes), moved %d: %d touched, %.2f%% of the base" \
+  $added_final $diodes $moved_final $touched_count [expr {100.0 * $touched_count / $base_count}]]
 
 # Hold buffers are named hold<n> by the resizer.
 set cell_area 0.0

@@ -32,30 +32,58 @@ netlist).
 1. Extraction with the flow's `layer_rc.tcl`, a copy per corner at the
    sign-off's capacitance factor (slow 1.12, fast 0.88); the functional ECO
    SDC read again once the clocks propagate.
-2. Fillers removed, incremental global route started. Nets that the repair
-   touches are estimated from placement (the stored guides miss the antenna
-   diodes' pins); the others keep the extraction.
+2. Fillers removed. Nets that the repair touches are estimated from
+   placement (the stored guides miss the antenna diodes' pins), and the
+   others keep the extraction.
 3. Slew repair to 0.8 ns (`repair_design`) without `sg13g2_buf_1`. Nets over
    the fanout of 8 only by their antenna diodes are held.
 4. Setup repair by upsizing alone, then hold repair with scan enable and
    test mode released, so that the shift paths are repaired too.
-5. Unchanged cells locked for `detailed_placement`; the wires of every net
-   whose pins changed or moved are removed; incremental global route ended.
-   Nets with point extensions in their wires are routed again from their
-   stored guides, since the detailed router misreads those wires (DRT-1010).
-6. `detailed_route`, then up to three rounds of antenna repair and routing
-   while antenna nets or router violations are left; fill, `global_connect`,
-   database and DEF written, extraction again for the report.
+5. Unchanged cells locked for `detailed_placement`. The script stops here if
+   a clock net or a cell driving one has changed.
+6. Every signal wire is removed, the clock nets' too, and the block is
+   routed globally afresh. The incremental global route that the flow's ECO
+   runs is not used, because it stopped with GRT-0183 (heap underflow) on
+   route-06's database. Antenna diodes and jumpers then go in on the global
+   route with a ratio margin of 50.
+7. `detailed_route` of the whole block from these guides, then up to five
+   antenna rounds. A round runs only while antenna nets are left, and it
+   repairs with `repair_antennas -ratio_margin 10` and routes again. The
+   clock tree is released for the antenna repairs, since a diode on a held
+   net stops them (ODB-0373), and every placed cell is locked while they
+   legalize their diodes. Diodes on clock nets are counted, and any other
+   change of the clock tree stops the script.
+8. Fill, `global_connect`, database and DEF written, extraction again for
+   the report.
 
 The script fails when the clock tree changed or the route is not clean.
 A failed run leaves `6_final-failed.odb`.
 
 ## Open
 
-On run route-03's database the repair touched 1,104 instances (2.31% of
-47,713: 872 buffers added, 232 cells resized, none moved), but the route
-did not finish. Kept wires with point extensions stopped the detailed
-router (DRT-1010 on 51 untouched nets); routed again, they left 524,411
-violations after its first iteration (shorts on Metal3, minimum area on
-Metal2), so routing only the touched nets on a database written by this
-flow is not yet shown to converge.
+Routing only the touched nets did not converge on run route-03's database,
+because kept wires with point extensions stopped the detailed router
+(DRT-1010) and, routed again, left 524,411 violations. The whole block is
+therefore routed again now.
+
+A trial on run route-06's database routed clean but did not finish. The
+repair touched 484 of the base's 50,039 instances, which is 0.97%, with 354
+buffers added, 130 cells resized and none moved. With the 186 antenna diodes
+of the antenna repairs it touched 670 instances, or 1.34%. The global route
+had no overflow. The detailed route went from 47,337 violations after its
+first iteration to none after its 22nd, in 1 h 58 min on four threads. The
+antenna rounds found 82, 4, 2, 1 and 1 nets, and the route of each round
+ended without violations. One net is left, the clock leaf net
+`clknet_5_1__leaf_clk_band_0_timeline_5_net_regs` at the clock pin of
+`g_pair[0].u_pair/mem_rdata[25]$_DFF_PN0_`, with a Metal2 ratio of 203.15
+against 200. The base has the same violation at 203.95. Each round put a
+diode on the net, and none of them joined the violating Metal2 piece. The
+script therefore stopped as not clean, and no GDS was written.
+
+Extracted after the ECO, setup at slow is -0.375 ns with a total of
+-0.543 ns, against -0.457 ns and -1.811 ns before. Hold is +0.123 ns at slow
+and +0.009 ns at fast, and setup at fast is +2.907 ns. At slow, 470 pins are
+still over the 0.8 ns slew limit, the worst at 1.35 ns, against 2,106 before.
+At fast, 1 pin is over. Why the slew repair on placement estimates falls
+short after routing was not examined. The trial took 3 h 21 min, and the
+sign-off was not run on it.
