@@ -65,7 +65,7 @@ the own checks (`make checks`). See `runs/runs.rst` and the run records.
 | Power on the sign-off workload | reported | 92.3 mW | reported |
 | LVS, DRC | pass | pass (DRC 4,962 s; the sign-off notes that density was not checked) | met |
 | Whole sign-off, both modes | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, electrical open (1 pin) | open |
-| Second stepping ECO | 3% of instances, SIGNOFF PASS | estimate 0.34% on route-09 (173 nets over 0.8 ns, no hold miss at 60 ps); the ECO stage's route did not yet converge (`eco/README.md`) | open |
+| Second stepping ECO | 3% of instances, SIGNOFF PASS | estimate 0.34% on route-09 (173 nets over 0.8 ns, no hold miss at 60 ps); the ECO stage's trial on route-06's database routed clean at 0.97% touched but left one antenna net, setup -0.375 ns and 470 pins over 0.8 ns (`eco/README.md`) | open |
 
 The placed-cell figure is above the 31,000 estimate because a channel came
 out at about 4,500 synthesized cells. Seven is the lowest channel count that
@@ -109,9 +109,10 @@ Open:
   themselves
 - the router's checker leaves 26 markers after the ECO, which the sign-off's
   routing check does not find
-- the second stepping ECO: its route on a routed database from guides is
-  being brought to a clean end (`eco/README.md`), then its sign-off,
-  the views of both databases and release 1.0
+- the second stepping ECO: its route from a fresh global route is clean,
+  but one clock antenna net, setup and the 0.8 ns slew target are left
+  (`eco/README.md`); then its sign-off, the views of both databases and
+  release 1.0
 
 ## Layout of the repository
 
