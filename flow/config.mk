@@ -182,8 +182,12 @@ export QFF_ECO_SETUP_MARGIN = 0.4
 # after the reroute (up to 1.344 ns), so the share is 0.75.
 export QFF_ECO_SLEW_TARGET = 0.75
 export QFF_ECO_SLEW_BUFFER = sg13g2_buf_4
-# SRAM inputs: 0.75 of their 0.5952 ns limit at slow
-export QFF_ECO_MACRO_SLEW = 0.45
+# Touch-up after the reroute (touch_up.tcl): SRAM inputs at or over
+# QFF_TOUCH_MACRO_SLEW (0.92 of their 0.5952 ns limit at slow) and core
+# inputs at or over QFF_TOUCH_SLEW (0.92 of 1.2 ns) are mended on the final
+# wires. Run route-09 left one SRAM input at 0.710 ns.
+export QFF_TOUCH_MACRO_SLEW = 0.55
+export QFF_TOUCH_SLEW = 1.1
 # Output slew (ns) above which a driver on a setup path that cannot be
 # sized up gets a buffer
 export QFF_ECO_WEAK_SLEW = 0.5

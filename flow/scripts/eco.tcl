@@ -148,24 +148,27 @@ proc ::qff_buffer_driver {cell name} {
   return 1
 }
 
+# SRAM inputs have their own limit (0.5952 ns at slow). They are judged on
+# the final wires by the touch-up after the reroute (touch_up.tcl); here every
+# input pin is judged against the core target. Until run route-09 a branch
+# here was meant to buffer SRAM inputs over QFF_ECO_MACRO_SLEW, but it never
+# fired: OpenSTA's is_macro property reads 0 for the SRAM instances, so those
+# pins were judged against the core target all along. Macros are told from
+# the master's block type in the database (qff_is_macro).
+proc ::qff_is_macro {cell} {
+  return [[[sta::sta_to_db_inst $cell] getMaster] isBlock]
+}
+
 proc ::qff_size_for_slew {target rounds} {
   set resized 0
   for {set round 1} {$round <= $rounds} {incr round} {
     sta::worst_slack_cmd max
     set drivers {}
-    set macro_pins {}
     set over 0
     foreach pin [get_pins -hierarchical *] {
       if {[get_property $pin direction] ne "input"} { continue }
       set slew [get_property $pin slew_max]
       if {$slew eq ""} { continue }
-      if {[get_property [get_cells -of_objects $pin] is_macro]} {
-        if {$slew >= $::env(QFF_ECO_MACRO_SLEW)} {
-          lappend macro_pins $pin
-          incr over
-        }
-        continue
-      }
       if {$slew < $target} { continue }
       set net [get_nets -quiet -of_objects $pin]
       if {$net eq ""} { continue }
@@ -177,7 +180,7 @@ proc ::qff_size_for_slew {target rounds} {
     set changed 0
     set buffered 0
     dict for {name cell} $drivers {
-      if {[string match clkbuf_* $name] || [get_property $cell is_macro]} { continue }
+      if {[string match clkbuf_* $name] || [qff_is_macro $cell]} { continue }
       set larger [qff_larger_cell [get_property $cell ref_name]]
       if {$larger ne ""} {
         replace_cell $cell [lindex [get_lib_cells */$larger] 0]
@@ -191,23 +194,6 @@ proc ::qff_size_for_slew {target rounds} {
       }
     }
 
-    # SRAM inputs have their own limit (0.5952 ns at slow). A buffer beside
-    # the SRAM pin takes the far wire off it.
-    foreach pin $macro_pins {
-      if {[dict exists $::qff_slew_buffered [get_full_name $pin]]} { continue }
-      dict set ::qff_slew_buffered [get_full_name $pin] 1
-      set net [get_nets -of_objects $pin]
-      set iterm [sta::sta_to_db_pin $pin]
-      lassign [$iterm getAvgXY] found x y
-      set box [[$iterm getInst] getBBox]
-      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-      set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - 3 * $dbu : [$box yMax] + 3 * $dbu}]
-      insert_buffer -buffer_cell $::env(QFF_ECO_SLEW_BUFFER) -net $net -load_pins [list $pin] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name eco_sram_in_${round}_$buffered -net_name eco_sram_in_net_${round}_$buffered
-      incr changed
-      incr buffered
-    }
     qff_eco_note "slew round $round: $over input pins at or over $target ns, [expr {$changed - $buffered}] drivers resized, $buffered buffered"
     incr resized $changed
     if {!$changed} { break }
@@ -231,7 +217,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpo
     set pin [get_property $point pin]
     if {[get_property $pin direction] ne "output"} { continue }
     if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} { continue }
-    if {[get_property $cell is_macro] || [string match clkbuf_* [get_full_name $cell]]} { continue }
+    if {[qff_is_macro $cell] || [string match clkbuf_* [get_full_name $cell]]} { continue }
     if {[get_property $pin slew_max] <= $::env(QFF_ECO_WEAK_SLEW)} { continue }
     if {[qff_larger_cell [get_property $cell ref_name]] ne ""} { continue }
     dict set weak [get_full_name $cell] $cell
@@ -376,5 +362,21 @@ orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 qff_eco_extract after
 qff_eco_note "after the ECO (routed, extracted):\n[qff_timing_summary]"
+
+# TOUCH-UP
+# Input pins still near their limits on the new wires are mended, and only
+# their nets are routed again (touch_up.tcl); the database and the parasitics
+# are then written again.
+source $::env(QFF_SCRIPTS)/touch_up.tcl
+if {[qff_touch_up]} {
+  qff_check_supplies
+  qff_check_placement
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  qff_eco_extract after
+  set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]
+  qff_eco_note "after the touch-up (routed, extracted): routing violations [qff_eco_markers], nets with antenna violations $antenna_nets\n[qff_timing_summary]"
+}
+lassign [qff_touch_pins] macro_pins core_pins
+qff_eco_note "input pins left at or over the touch-up's levels: [llength $macro_pins] SRAM, [llength $core_pins] core"
 close $report
 set ::qff_eco_report ""
