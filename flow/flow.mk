@@ -5,6 +5,7 @@ FLOW_SCRIPTS = $(FLOW_ROOT)/flow/scripts
 FLOW_WORK = $(FLOW_ROOT)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/naivasha_qff/base
 FLOW_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/naivasha_qff/base
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/naivasha_qff/base
 
 # ABC can hang when TMPDIR is a long path, so the flow gets a short one.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
@@ -42,7 +43,7 @@ CTS_INPUTS = $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl leaf_place.tcl s
   buffer_chains.tcl clock_procs.tcl region_members.tcl checks.tcl)
 GRT_INPUTS = $(addprefix flow/scripts/,grt_pre.tcl grt_post.tcl region_members.tcl checks.tcl)
 ROUTE_INPUTS = $(addprefix flow/scripts/,route_post.tcl fill_post.tcl checks.tcl)
-FINAL_INPUTS = $(addprefix flow/scripts/,eco.tcl touch_up.tcl buffer_chains.tcl final_post.tcl checks.tcl)
+FINAL_INPUTS = $(addprefix flow/scripts/,eco.tcl eco_procs.tcl touch_up.tcl buffer_chains.tcl final_post.tcl checks.tcl)
 
 # $(1) result, $(2) previous result or -, $(3) config sections, $(4) inputs,
 # $(5) ORFS targets, $(6) own commands after them
@@ -99,7 +100,10 @@ route: grt
 
 final: route
 	@$(call run_stage,6_final.gds,5_route.odb,FINISH,$(FINAL_INPUTS),\
-	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,true)
+	  do-6_1_fill do-6_1_fill.sdc,\
+	  { FLOW_HOME=$(FLOW_HOME) $(FLOW_TCL) $(FLOW_SCRIPTS)/touch_up.tcl > $(FLOW_LOGS)/6_1_touch_up.log 2>&1 \
+	    || { tail -40 $(FLOW_LOGS)/6_1_touch_up.log; false; }; } && \
+	  $(ORFS) do-6_final.sdc do-6_report do-gds)
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk layout-images
 
 check-floorplan:

@@ -46,6 +46,12 @@ of route-07, route-08 and route-09, and below the ECO's 0.45 ns trigger
 before them, so the ECO never buffered it. A fix has to act after the
 reroute, or buffer every SRAM input whose net leaves the SRAM's side.
 
+Correction (route-10): the ECO's SRAM-input branch could not have fired at
+any level. It told SRAMs by OpenSTA's ``is_macro`` property, which reads 0
+for the SRAM instances, so every SRAM input was judged against the core
+target of 0.9 ns instead. Whatever the pin read before the reroute, that
+branch did not buffer it, and the reason given above does not hold.
+
 The setup margin of +0.004 ns is thin: the reroute took the repair's
 result from about -0.055 ns (the same structural path into pair 3's
 timeline SRAM) to +0.004 ns here, and to -0.180 ns in route-07.

@@ -10,15 +10,11 @@
 # (slow) and -0.647 ns (fast); the routed wires are what sign-off extracts.
 source $::env(QFF_SCRIPTS)/checks.tcl
 source $::env(QFF_SCRIPTS)/buffer_chains.tcl
+source $::env(QFF_SCRIPTS)/eco_procs.tcl
 
 set block [ord::get_db_block]
 set report_file $::env(REPORTS_DIR)/6_eco.txt
 set report [open $report_file w]
-proc ::qff_eco_note {text} {
-  puts $::qff_eco_report $text
-  flush $::qff_eco_report
-  utl::info FLW 960 $text
-}
 set ::qff_eco_report $report
 
 # The final stage's variables leave out those of the repair and routing
@@ -27,25 +23,6 @@ set fill_cells $::env(QFF_ECO_FILL_CELLS)
 set setup_margin $::env(QFF_ECO_SETUP_MARGIN)
 set hold_margin $::env(QFF_ECO_HOLD_MARGIN)
 
-# PARASITICS
-# OpenRCX with the platform's rules and the technology LEF's cut resistance
-# (layer_rc.tcl), written once; the slow corner reads it with its
-# capacitance times QFF_RC_SCALE_SLOW and the fast corner times
-# QFF_RC_SCALE_FAST, by the SPEF's C_UNIT, as the sign-off's parasitics do.
-# On run route-03's final database this read setup -0.187 ns and hold
-# +0.157 ns at slow and +0.016 ns at fast, the sign-off's figures. Before,
-# the extraction ran with the platform's cut resistance of 2 ohm (the LEF's
-# is 20) and no corner scaling, and read setup +0.160 ns where the sign-off
-# read -0.229 ns (route-04 A).
-proc ::qff_eco_extract {name} {
-  set spef $::env(RESULTS_DIR)/6_eco_$name.spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner [qff_corner_spef $spef $corner $::env(RESULTS_DIR)/6_eco_${name}_$corner.spef]
-  }
-}
 
 remove_fillers
 set_propagated_clock [all_clocks]
@@ -58,14 +35,6 @@ qff_eco_note "before the ECO (routed, extracted):\n[qff_timing_summary]"
 # REPAIR
 # Cells and net pins as they stand, to find afterwards what the repair added,
 # resized, moved or reconnected.
-proc ::qff_net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
-  return [lsort $pins]
-}
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
@@ -113,52 +82,6 @@ set chain_cells [qff_remove_buffer_chains 4]
 # largest of its kind (a22oi, nand3 and nand4 come in one size) gets a
 # buffer beside it; the new net has no extracted parasitics until the
 # extraction after routing.
-proc ::qff_larger_cell {master_name} {
-  if {![regexp {^(.*)_([0-9]+)$} $master_name -> stem drive]} { return "" }
-  set best ""
-  foreach cell [get_lib_cells -quiet */${stem}_*] {
-    set name [get_property $cell name]
-    if {![regexp {_([0-9]+)$} $name -> size] || $name ne "${stem}_$size"} { continue }
-    if {$name in $::qff_dont_use} { continue }
-    if {$size > $drive && ($best eq "" || $size < [lindex $best 0])} { set best [list $size $name] }
-  }
-  return [lindex $best 1]
-}
-set ::qff_dont_use {}
-foreach pattern $::env(DONT_USE_CELLS) {
-  foreach cell [get_lib_cells -quiet */$pattern] { lappend ::qff_dont_use [get_property $cell name] }
-}
-set ::qff_slew_buffered {}
-
-# A buffer beside a driver that takes all its loads, once per driver. The
-# driver's net keeps its extracted wire until the extraction after routing.
-proc ::qff_buffer_driver {cell name} {
-  if {[dict exists $::qff_slew_buffered [get_full_name $cell]]} { return 0 }
-  dict set ::qff_slew_buffered [get_full_name $cell] 1
-  set output [get_pins -of_objects $cell -filter "direction == output"]
-  if {[llength $output] != 1} { return 0 }
-  set net [get_nets -of_objects $output]
-  set loads [get_pins -of_objects $net -filter "direction == input"]
-  if {![llength $loads] || [llength [get_ports -quiet -of_objects $net]]} { return 0 }
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [[sta::sta_to_db_inst $cell] getLocation] x y
-  insert_buffer -buffer_cell $::env(QFF_ECO_SLEW_BUFFER) -net $net -load_pins $loads \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name ${name}_buffer -net_name ${name}_net
-  return 1
-}
-
-# SRAM inputs have their own limit (0.5952 ns at slow). They are judged on
-# the final wires by the touch-up after the reroute (touch_up.tcl); here every
-# input pin is judged against the core target. Until run route-09 a branch
-# here was meant to buffer SRAM inputs over QFF_ECO_MACRO_SLEW, but it never
-# fired: OpenSTA's is_macro property reads 0 for the SRAM instances, so those
-# pins were judged against the core target all along. Macros are told from
-# the master's block type in the database (qff_is_macro).
-proc ::qff_is_macro {cell} {
-  return [[[sta::sta_to_db_inst $cell] getMaster] isBlock]
-}
-
 proc ::qff_size_for_slew {target rounds} {
   set resized 0
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -320,17 +243,6 @@ repair_antennas -iterations 5 -ratio_margin $::env(QFF_ECO_ANTENNA_MARGIN)
 # eighth iteration. A round therefore follows while antenna violations or
 # router violations are left, up to QFF_ECO_ANTENNA_ROUNDS; a round with no
 # antenna violation only routes again.
-proc ::qff_eco_markers {} {
-  set markers 0
-  if {[file exists $::env(REPORTS_DIR)/6_eco_drc.rpt]} {
-    set file [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
-    foreach line [split [read $file] \n] {
-      if {[string match "violation type:*" [string trim $line]]} { incr markers }
-    }
-    close $file
-  }
-  return $markers
-}
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
   -droute_end_iter $::env(QFF_ECO_ROUTE_ITERATIONS) -or_seed $::env(OR_SEED) -verbose 1]
 detailed_route {*}$route_args
@@ -363,20 +275,5 @@ orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 qff_eco_extract after
 qff_eco_note "after the ECO (routed, extracted):\n[qff_timing_summary]"
 
-# TOUCH-UP
-# Input pins still near their limits on the new wires are mended, and only
-# their nets are routed again (touch_up.tcl); the database and the parasitics
-# are then written again.
-source $::env(QFF_SCRIPTS)/touch_up.tcl
-if {[qff_touch_up]} {
-  qff_check_supplies
-  qff_check_placement
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  qff_eco_extract after
-  set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]
-  qff_eco_note "after the touch-up (routed, extracted): routing violations [qff_eco_markers], nets with antenna violations $antenna_nets\n[qff_timing_summary]"
-}
-lassign [qff_touch_pins] macro_pins core_pins
-qff_eco_note "input pins left at or over the touch-up's levels: [llength $macro_pins] SRAM, [llength $core_pins] core"
 close $report
 set ::qff_eco_report ""
