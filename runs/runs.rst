@@ -227,3 +227,12 @@ area without the SRAMs.
      - 26 router markers; sign-off routing passes
      - 1,123,224 (routed database)
      - b8d3ee9
+   * - `route-10 <route-10-touch-up.rst>`_
+     - route-09's ECO and a touch-up, whole sign-off: SIGNOFF PASS
+     - +0.005 (sign-off)
+     - 0 (sign-off)
+     - +0.085 fast (sign-off)
+     - 0
+     - 0 router markers; sign-off routing, LVS and DRC pass
+     - 1,124,800 (sign-off's cell area)
+     - af48433
