@@ -105,9 +105,11 @@ test or run that shows it closed, or says that it is still open.
        is met without delay cells. Budgets use 5.8 ns.
      - Fast-corner hold of the 576 delay-line flops after the clock tree of
        run route-06 (column taps): +0.062 ns with 2 delay cells
-       (``cts_report.tcl``; grt-03: +0.041 ns with one). After routing:
-       route-06's final figure is in its run record; no whole sign-off of
-       route-06 has been run.
+       (``cts_report.tcl``; grt-03: +0.041 ns with one). After routing,
+       run route-10 (whole sign-off, SIGNOFF PASS): hold is met at both
+       corners in both modes, worst +0.085 ns at fast over all endpoints,
+       the delay-line flops among them; their own worst figure was not
+       read out.
    * - R10
      - One APB write completes (``DELAY_0`` = 5, both toggles at 1). ``rst_n``
        alone clears the core's toggle copy and the delay, the ``pclk`` side
@@ -159,7 +161,9 @@ test or run that shows it closed, or says that it is still open.
        (route-03: most of them there); hot routing cells at that edge 187
        to 126. Run route-06: the sign-off's routing check and LVS pass,
        and DRC passes on its GDS (run of its own, 3,778 s). Runs route-07
-       to route-09: routing and LVS pass.
+       to route-09: routing and LVS pass. Run route-10 (whole sign-off):
+       routing, LVS and DRC pass (DRC 3,998 s; density not checked by the
+       sign-off).
    * - C3
      - 783 pins over 1.2 ns at slow after routing (route-03), on nets that
        the routes lengthened after the repair on the global routes.
@@ -170,7 +174,12 @@ test or run that shows it closed, or says that it is still open.
        those that have no larger cell.
      - Run route-06: 98 slew pins, 1 capacitance pin. Run route-09 (whole
        sign-off): capacitance and fanout pass, 1 slew pin left (an SRAM
-       ``A_DIN`` at 0.710 ns against 0.5952 ns). Open.
+       ``A_DIN`` at 0.710 ns against 0.5952 ns); the ECO's SRAM-input
+       branch had never fired (OpenSTA's ``is_macro`` reads 0 for the
+       SRAMs). Run route-10: a touch-up after the ECO's reroute buffers
+       SRAM inputs and sizes drivers still near their limits on the final
+       wires; the whole sign-off's electrical check passes (worst SRAM
+       input 0.496 ns against 0.5952 ns).
    * - C4
      - 19 antenna nets after the ECO's antenna round (route-03), long
        single-driver nets into the APB block.
@@ -178,7 +187,7 @@ test or run that shows it closed, or says that it is still open.
      - The same repeaters; the ECO repeats antenna repair, with a 10%
        ratio margin, and routing while antenna nets are left, up to three
        rounds.
-     - Run route-06: 1 net at ratio 203.95. Runs route-07 to route-09: the
+     - Run route-06: 1 net at ratio 203.95. Runs route-07 to route-10: the
        sign-off's antenna check passes.
    * - C5
      - Setup at slow -0.187 ns into the timeline SRAMs' write enables
@@ -189,8 +198,8 @@ test or run that shows it closed, or says that it is still open.
        clock leads cut to what the input hold needs, the ECO's margin at
        0.4 ns and a buffer beside each weak driver on a setup path.
      - Run route-07: global route -1.160 to -0.029 ns. Run route-09 (whole
-       sign-off): +0.004 ns, hold +0.087 ns. The margin is thin on the path
-       into pair 3's timeline SRAM's write enable.
+       sign-off): +0.004 ns, hold +0.087 ns. Run route-10 (whole sign-off):
+       +0.005 ns, hold +0.085 ns. The margin stays thin.
    * - C6
      - The registers of clk spread 1.27 ns at slow after the tree
        (route-05), the middle bands' datapath columns latest, and hold
@@ -199,4 +208,5 @@ test or run that shows it closed, or says that it is still open.
      - One tap per column in each band, fed by equal lines of repeaters.
      - Run cts-02: spread 1.078 ns, setup after the tree -1.577 to -0.118
        ns, hold buffers 2.20% to 0.40%. Run route-09: 0.959 ns at slow,
-       0.412 ns at fast. Open: the 0.4 ns aim at slow.
+       0.412 ns at fast. Run route-10: 0.955 ns at slow, 0.411 ns at fast.
+       Open: the 0.4 ns aim at slow.

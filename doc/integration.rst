@@ -124,7 +124,7 @@ input hold needs no repair.
 
 The chip's tree drives ``clk`` and ``pclk`` at the pins and balances them
 against the insertion delays below (from the pin to the register clock
-pins, run route-09, extracted).
+pins, run route-10, extracted).
 
 .. list-table::
    :header-rows: 1
@@ -135,19 +135,19 @@ pins, run route-09, extracted).
      - Earliest to latest (ns)
    * - ``clk``
      - slow
-     - 2.730
-     - 2.197 to 3.155
+     - 2.731
+     - 2.198 to 3.152
    * - ``clk``
      - fast
-     - 1.191
-     - 0.960 to 1.372
+     - 1.192
+     - 0.961 to 1.371
    * - ``pclk``
      - slow
-     - 0.450
-     - 0.445 to 0.456
+     - 0.451
+     - 0.445 to 0.455
    * - ``pclk``
      - fast
-     - 0.194
+     - 0.195
      - 0.191 to 0.199
 
 .. list-table::
@@ -221,10 +221,10 @@ its Metal4 supply pins and up to the TopMetal1 straps. The straps leave the
 30 um channel between the SRAM columns free. TopMetal2 is left to the chip,
 which should cross every TopMetal1 strap of the block with its own mesh.
 
-The sign-off's static IR drop on run route-09, with ideal supplies at the
-TopMetal1 pin shapes, is 2.30 mV on ``VDD`` (0.19% of 1.2 V, 30 shapes) and
+The sign-off's static IR drop on run route-10, with ideal supplies at the
+TopMetal1 pin shapes, is 2.31 mV on ``VDD`` (0.19% of 1.2 V, 30 shapes) and
 1.76 mV on ``VSS`` (0.15%, 31 shapes), against the 3% that the chip gives
-the block. The power check of the same run reads 92.3 mW for the final
+the block. The power check of the same run reads 92.35 mW for the final
 netlist with its parasitics, on the simulated workload of the sign-off
 at 143 MHz. Its activity comes from a simulation without
 cell delays, so glitch power is left out.
@@ -234,7 +234,7 @@ Antennas at the ports
 
 Every input port drives one buffer, and every output port is driven by
 one, so a chip net that ends at a port sees few cell pins of the block. The
-pin table (below, from run route-09) gives each port's gate and diffusion
+pin table (below, from run route-10) gives each port's gate and diffusion
 area inside the block. The 102 input ports see 0.181 to 1.451 um2 of gate,
 and four of them (``apb_paddr[12]``, ``apb_pwdata[3]``, ``apb_pwdata[10]``,
 ``apb_pwdata[17]``) have an antenna diode inside the block (2.015 um2 of
@@ -283,7 +283,7 @@ Pin order
 
 The pin table is written from the final database by
 ``scripts/pin_table.tcl`` (``make pin-table``) and is given in full in
-the document "Pin order of naivasha_qff", from run route-09. It lists every
+the document "Pin order of naivasha_qff", from run route-10. It lists every
 pin by edge with its order, layer and position: the readout result links
 on the west edge, the sample streams for the DAC interface on the east
 edge, the APB, clocks and resets on the north edge and scan on the south
