@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/naivasha_qff.toml
 SIGNOFF_JOBS   ?= 8
 
-.PHONY: all bench mutants coverage early checks check-floorplan ci signoff clean
+.PHONY: all bench mutants coverage early checks eco-checks check-floorplan ci signoff views clean
 
 all: place
 
@@ -14,7 +14,21 @@ all: place
 # database, and its pin table (views.mk)
 include views.mk
 include eco/eco.mk
-views pin-table: final
+
+# Views and pin tables of the base (build/views/base) and of the second
+# stepping's database (build/views/eco). Their pin orders must agree: edge,
+# order, name, direction, layer and position of every pin (the antenna areas
+# may differ).
+views: final eco
+	$(MAKE) --no-print-directory view-files pin-table
+	$(MAKE) --no-print-directory view-files pin-table VIEWS_DB=$(ECO_OUT)/6_final.odb VIEWS_NAME=eco
+	for name in base eco; do \
+	  awk 'NR > 1 && NF >= 6 { print $$1, $$2, $$3, $$4, $$5, $$6 } NR > 1 && NF < 6' \
+	    build/views/$$name/pin_order.rst > build/views/$$name/pin_order.cmp || exit 1; \
+	done
+	cmp build/views/base/pin_order.cmp build/views/eco/pin_order.cmp \
+	  || { echo "pin orders of the base and the ECO differ"; exit 1; }
+pin-table: final
 
 # FUNCTION
 bench:
@@ -46,14 +60,26 @@ checks:
 	exit $$status
 
 # SIGN-OFF
-# The whole flow to GDS, the sign-off command, the own checks and the runs
-# table row of this build (runs/latest.rst).
-signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
-	status=0; $(MAKE) checks || status=1; scripts/runs_table.py || status=1; exit $$status
+# The whole flow to GDS, the second stepping's ECO, the sign-off command on
+# both configurations, the own checks of both and the runs table row of this
+# build (runs/latest.rst). Every step runs even when one before it fails; the
+# target fails at the end if any did.
+ECO_SIGNOFF_CONFIG := signoff/naivasha_qff_eco.toml
+
+eco-checks: eco
+	$(CHECK_TCL) scripts/eco_targets.tcl
+
+signoff: final eco
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(CHECK_TCL) scripts/eco_targets.tcl || status=1; \
+	scripts/runs_table.py || status=1; \
+	exit $$status
 
 # CI
 ci: bench mutants coverage place early check-floorplan
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/eco build/views

@@ -21,9 +21,9 @@ VIEWS_FILES = $(addprefix $(VIEWS_OUT)/naivasha_qff,.gds .lef .v _pg.v \
   $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(VIEWS_MODES),_$(mode).sdc))
 
-.PHONY: views pin-table
+.PHONY: view-files pin-table
 
-views: $(VIEWS_FILES)
+view-files: $(VIEWS_FILES)
 
 # GDS, abstract and netlists
 $(VIEWS_OUT)/naivasha_qff.gds: $(VIEWS_GDS)

@@ -1,7 +1,8 @@
 # SECOND STEPPING ECO
 ECO_BASE_DB ?= build/flow/results/ihp-sg13g2/naivasha_qff/base/6_final.odb
 ECO_OUT ?= build/eco
-ECO_THREADS ?= 4
+# Runs repeat exactly only at one thread count, so it is pinned.
+ECO_THREADS = 4
 
 FLOW_HOME ?= /opt/orfs/flow
 ECO_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -24,13 +25,13 @@ eco: $(ECO_OUT)/6_final.gds
 
 # A run that fails leaves its database as 6_final-failed.odb, so that make
 # does not take it for a finished one.
-$(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.def &: $(ECO_BASE_DB) eco/eco.tcl \
+$(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.def &: $(ECO_BASE_DB) eco/run.tcl eco/eco.tcl eco/extract.tcl \
     eco/naivasha_qff_eco_func.sdc constraints/naivasha_qff_func.sdc flow/scripts/layer_rc.tcl
 	mkdir -p $(ECO_OUT)
 	rm -f $(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.def $(ECO_OUT)/6_final.gds
-	$(ECO_RC) ECO_BASE_DB=$(ECO_BASE_DB) ECO_OUT=$(ECO_OUT) \
-	  openroad -no_init -no_splash -exit -threads $(ECO_THREADS) -log $(ECO_OUT)/eco.log eco/eco.tcl \
-	  || { for file in $(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.def; do \
+	$(ECO_RC) ECO_BASE_DB=$(ECO_BASE_DB) ECO_OUT=$(ECO_OUT) ECO_THREADS=$(ECO_THREADS) ECO_LOG=$(ECO_OUT)/eco.log \
+	  openroad -no_init -no_splash -exit -threads $(ECO_THREADS) eco/run.tcl > $(ECO_OUT)/eco.log 2>&1 \
+	  || { tail -20 $(ECO_OUT)/eco.log; for file in $(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.def; do \
 	         [ ! -f $$file ] || mv $$file $${file%.*}-failed.$${file##*.}; done; exit 1; }
 
 # GDS as ORFS streams it (do-klayout, do-gds-merged): the technology's LEF

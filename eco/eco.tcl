@@ -1,3 +1,12 @@
+# SECOND STEPPING TIMING ECO
+# On the base's routed database (ECO_BASE_DB): the aging rules' 60 ps of hold
+# uncertainty and 0.8 ns slew limit on core nets (naivasha_qff_eco_func.sdc)
+# are repaired with the clock tree held, on parasitics extracted from the
+# base's wires with the sign-off's corner factors. Only new and resized cells
+# are legalized, and only the nets that they touch are routed again; every
+# other wire of the base stays. Rounds of repair, routing and extraction run
+# until the extracted database meets the rules (ECO_ROUNDS). The database,
+# its DEF and eco_report.txt go to ECO_OUT.
 set root [file normalize [file join [file dirname [info script]] ..]]
 set base_db $root/build/flow/results/ihp-sg13g2/naivasha_qff/base/6_final.odb
 if {[info exists ::env(ECO_BASE_DB)]} { set base_db $::env(ECO_BASE_DB) }
@@ -43,21 +52,26 @@ foreach corner {slow fast} {
 read_db $base_db
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set threads [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 4}]
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 note "base database: $base_db"
 
 # PARASITICS
-# One extraction, copied for each corner with the sign-off's capacitance
-# factor. The copies are read after the placement estimate below.
+# Wire and cut values of the flow (layer_rc.tcl) for the estimates. The
+# extraction runs in a session of its own (extract.tcl) on a written
+# database, because it drops the router's patches from the wires it reads,
+# and this session goes on routing; its SPEF is copied for each corner with
+# the sign-off's capacitance factor and read.
 source $root/flow/scripts/layer_rc.tcl
-define_process_corner -ext_model_index 0 X
-proc extract {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::out/$name.spef
+proc extract {name db} {
+  set ::env(EXTRACT_DB) $db
+  set ::env(EXTRACT_SPEF) $::out/$name.spef
+  exec openroad -no_init -no_splash -exit -threads $::threads $::root/eco/extract.tcl \
+    > $::out/extract_$name.log 2>@1
   foreach corner {slow fast} {
-    qff_corner_spef $::out/$name.spef $corner $::out/${name}_$corner.spef
+    read_spef -corner $corner [qff_corner_spef $::out/$name.spef $corner $::out/${name}_$corner.spef]
   }
 }
-extract base
 
 # BASE STATE
 set base_cells {}
@@ -77,24 +91,16 @@ proc net_pins {net} {
   foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
   return [lsort $pins]
 }
-set base_pins {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} { continue }
-  dict set base_pins [$net getName] [net_pins $net]
-}
 
 # FILLERS
 remove_fillers
 
 # ESTIMATES
-# Nets that the repair touches are estimated from placement, all others keep
-# the extraction. The guides stored in the database miss the pins of the
-# antenna diodes, so estimates from the global route stop the resizer
-# (RSZ-0074); the estimate comes first because it overwrites every net.
+# Nets that the repair adds or changes are estimated from placement, all
+# others keep the extraction. The estimate comes first because it
+# overwrites every net.
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/base_$corner.spef
-}
+extract base $base_db
 
 # CONSTRAINTS
 # Port budgets follow the propagated clocks, so the SDC is read again once
@@ -104,11 +110,22 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_sdc $sdc
 
-note "\nBEFORE (func, extracted)"
-timing_summary
-foreach corner {slow fast} {
-  note "pins over their slew limit at $corner: [slew_pins $corner $out/base_slew_$corner.txt]"
+# Pins over their slew limit, endpoints under zero setup and hold slack
+proc measure {title} {
+  note "\n$title"
+  timing_summary
+  set clean 1
+  foreach corner {slow fast} {
+    set pins [slew_pins $corner $::out/[string map {" " _} [string tolower $title]]_slew_$corner.txt]
+    note "pins over their slew limit at $corner: $pins"
+    if {$pins} { set clean 0 }
+    set scene [sta::find_scene $corner]
+    if {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < 0} { set clean 0 }
+  }
+  if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < 0} { set clean 0 }
+  return $clean
 }
+measure "BEFORE (func, extracted)"
 
 # CLOCK TREE
 # Clock nets and the buffers and inverters between them are held. A held
@@ -126,7 +143,6 @@ foreach net [$block getNets] {
     if {[$iterm isOutputSignal]} { dict set clock_cells [[$iterm getInst] getName] 1 }
   }
 }
-set_dont_touch $held_nets
 set held_cells {}
 foreach name [dict keys $clock_cells] {
   set tree_cell 1
@@ -135,111 +151,21 @@ foreach name [dict keys $clock_cells] {
   }
   if {$tree_cell} { lappend held_cells [sta::find_instance $name] }
 }
-set_dont_touch $held_cells
+proc hold_clock_tree {} {
+  set_dont_touch $::held_nets
+  set_dont_touch $::held_cells
+}
+# repair_antennas stops on a held net that needs a diode (ODB-0373), so the
+# tree is released while it runs.
+proc release_clock_tree {} {
+  unset_dont_touch $::held_nets
+  unset_dont_touch $::held_cells
+}
+set held_cell_names {}
+foreach cell $held_cells { lappend held_cell_names [get_full_name $cell] }
+hold_clock_tree
 note "clock nets held: [dict size $clock_nets], clock tree cells held: [llength $held_cells] of [dict size $clock_cells]"
 
-# SLEW
-# Antenna diodes count as loads, so some nets read over the Liberty fanout of
-# 8 with fewer real loads. Fanout repair put a chain of three buf_2 on one of
-# them and cost its path 0.7 ns, so nets whose real loads are within 8 are
-# held while repair_design runs.
-set diode_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} { continue }
-  set loads [llength [$net getBTerms]]
-  set diodes 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { continue }
-    incr loads
-    if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} { incr diodes }
-  }
-  if {$loads > 8 && $loads - $diodes <= 8} {
-    lappend diode_nets [sta::find_net [$net getName]]
-  }
-}
-note "nets over fanout 8 only by their antenna diodes: [llength $diode_nets]"
-set_dont_touch $diode_nets
-
-# A buf_1 that repair_design put on a reset net came out with 3.5 ns of slew
-# once routed, so the weakest buffer is left out. Flops, latches and clock
-# gates keep their size, as sinks and gates of the frozen clock tree.
-set_dont_use {sg13g2_buf_1 sg13g2_df* sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1}
-repair_design -verbose
-unset_dont_touch $diode_nets
-
-# SETUP
-repair_timing -setup -setup_margin 0.02 -sequence sizeup -skip_pin_swap -skip_gate_cloning \
-  -skip_buffering -skip_buffer_removal -skip_last_gasp -skip_vt_swap -verbose
-
-# HOLD
-# Scan enable and test mode are released, as in the flow's SDC, so that the
-# shift paths get the 60 ps as well; both are static in every mode.
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -hold -from [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 0.02 -verbose
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-
-# TOUCHED CELLS
-set touched {}
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $base_cells $name]} {
-    incr added
-    lappend touched $inst
-    continue
-  }
-  lassign [dict get $base_cells $name] master location orient status
-  if {$master ne [[$inst getMaster] getName]} {
-    incr resized
-    lappend touched $inst
-  } elseif {$status eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-
-# LEGALIZATION
-set placed {}
-foreach inst $touched {
-  dict set placed [$inst getName] [$inst getLocation]
-}
-detailed_placement
-set far 0
-set farthest 0.0
-dict for {name location} $placed {
-  lassign $location x y
-  lassign [[$block findInst $name] getLocation] legal_x legal_y
-  set distance [expr {(abs($legal_x - $x) + abs($legal_y - $y)) / double($dbu)}]
-  if {$distance > 20.0} { incr far }
-  set farthest [expr {max($farthest, $distance)}]
-}
-note [format "legalization: %d new or resized cells moved over 20 um, farthest %.1f um" $far $farthest]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $base_cells $name] && [$inst getPlacementStatus] eq "LOCKED"
-      && [lindex [dict get $base_cells $name] 3] eq "PLACED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement
-
-set moved 0
-set removed 0
-dict for {name fields} $base_cells {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    if {![[[ord::get_db] findMaster [lindex $fields 0]] isFiller]} { incr removed }
-    continue
-  }
-  lassign $fields master location orient
-  if {$master eq [[$inst getMaster] getName] && ($location ne [$inst getLocation] || $orient ne [$inst getOrient])} {
-    incr moved
-    lappend touched $inst
-  }
-}
-
-# CLOCK TREE CHECK
 # Clock nets and the cells that drive them, against the base. Diodes that
 # antenna repair puts on a clock net are counted, not judged.
 proc clock_tree_changes {} {
@@ -274,67 +200,150 @@ proc clock_tree_changes {} {
   }
   return $changed
 }
-set changed [clock_tree_changes]
-if {[llength $changed]} {
-  note "clock tree changed: [join [lrange $changed 0 20] {, }]"
-  exit 1
-}
 
-# NETS WITH NEW PINS
-set nets {}
-foreach inst $touched {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+# REPAIR
+# A buf_1 that repair_design put on a reset net came out with 3.5 ns of slew
+# once routed, so the weakest buffer is left out. Flops, latches and clock
+# gates keep their size, as sinks and gates of the frozen clock tree.
+set_dont_use {sg13g2_buf_1 sg13g2_df* sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1}
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+set sram_slew [expr {[info exists ::env(ECO_SRAM_SLEW)] ? $::env(ECO_SRAM_SLEW) : 0.55}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.03}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.03}]
+
+# SLEW ON THE READ PARASITICS
+# repair_design left pins over the limit that the extraction shows: in the
+# first trial, 69 pins after the first round, the worst 1.86 ns on scan
+# flops' Q nets that run 300 um to a fanout buffer. Each pin still over
+# (1 - ECO_SLEW_MARGIN %) of 0.8 ns, or an SRAM input over ECO_SRAM_SLEW,
+# is mended where it stands: its driver gets the next larger cell of its
+# kind, or, where there is none that may be used (flops keep their size), a
+# buf_4 beside it takes its loads; an SRAM input gets a buf_4 beside the pin.
+set eco_dont_use {sg13g2_buf_1 sg13g2_df* sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
+proc larger_cell {master_name} {
+  if {![regexp {^(.*)_([0-9]+)$} $master_name -> stem drive]} { return "" }
+  set best ""
+  foreach cell [get_lib_cells -quiet */${stem}_*] {
+    set name [get_property $cell name]
+    if {![regexp {_([0-9]+)$} $name -> size] || $name ne "${stem}_$size"} { continue }
+    set barred 0
+    foreach pattern $::eco_dont_use { if {[string match $pattern $name]} { set barred 1 } }
+    if {$barred} { continue }
+    if {$size > $drive && ($best eq "" || $size < [lindex $best 0])} { set best [list $size $name] }
   }
+  return [lindex $best 1]
 }
-foreach net [$block getNets] {
-  if {[$net isSpecial]} { continue }
-  set name [$net getName]
-  if {![dict exists $base_pins $name] || [dict get $base_pins $name] ne [net_pins $net]} {
-    dict set nets $name $net
+
+proc mend_slew {round} {
+  global block dbu
+  sta::worst_slack_cmd max
+  set core_limit [expr {0.8 * (1.0 - $::slew_margin / 100.0)}]
+  set sram_pins {}
+  set drivers {}
+  foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} { continue }
+    set cell [get_cells -of_objects $pin]
+    set macro [[[sta::sta_to_db_inst $cell] getMaster] isBlock]
+    if {$macro} {
+      if {[get_property $pin direction] eq "input" && $slew > $::sram_slew} { lappend sram_pins $pin }
+      continue
+    }
+    if {$slew <= $core_limit} { continue }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} { continue }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] $driver
+    }
   }
-}
-
-# GLOBAL ROUTE
-# Every signal wire is removed and the whole block is routed again, clock
-# nets included. The detailed router could not build on the base's wires: on
-# route-03's database it stopped on kept wires with point extensions
-# (DRT-1010), and with those routed again its first iteration left 524,411
-# violations. The global route starts afresh too, because the incremental one
-# that the flow's ECO runs stopped on route-06's database in its 3D maze
-# router (GRT-0183, heap underflow) on a net that the repair had added.
-set removed_wires 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} { continue }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr removed_wires
+  set resized 0
+  set buffered 0
+  dict for {name driver} $drivers {
+    set cell [get_cells -of_objects $driver]
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock] || [$inst getName] in $::held_cell_names} { continue }
+    set larger [larger_cell [get_property $cell ref_name]]
+    if {$larger ne ""} {
+      replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+      incr resized
+      continue
+    }
+    set net [get_nets -of_objects $driver]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {![llength $loads] || [llength [get_ports -quiet -of_objects $net]]} { continue }
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_slew_${round}_[incr buffered] -net_name eco_slew_net_${round}_$buffered
   }
+  foreach pin $sram_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    set box [[$iterm getInst] getBBox]
+    set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - 3 * $dbu : [$box yMax] + 3 * $dbu}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_sram_${round}_[incr buffered] -net_name eco_sram_net_${round}_$buffered
+  }
+  note "round $round: slew mended on the read parasitics: $resized drivers resized, $buffered buffers ([llength $sram_pins] at SRAM inputs)"
 }
-set_global_routing_layer_adjustment Metal2 0.25
-foreach layer {Metal3 Metal4 Metal5} {
-  set_global_routing_layer_adjustment $layer 0.0
+
+proc repair {round} {
+  global block
+  # Antenna diodes count as loads, so some nets read over the Liberty fanout
+  # of 8 with fewer real loads. Fanout repair put a chain of three buf_2 on
+  # one of them and cost its path 0.7 ns, so nets whose real loads are
+  # within 8 are held while repair_design runs.
+  set diode_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} { continue }
+    set loads [llength [$net getBTerms]]
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      incr loads
+      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} { incr diodes }
+    }
+    if {$loads > 8 && $loads - $diodes <= 8} {
+      lappend diode_nets [sta::find_net [$net getName]]
+    }
+  }
+  note "nets over fanout 8 only by their antenna diodes: [llength $diode_nets]"
+  # Mended first, while every unchanged net's slew is the extraction's.
+  # After repair_design the nets that it had looked at read its estimates:
+  # mended after it, the first round on route-10's base changed 16 drivers,
+  # while the trial's first round had left 69 pins over the limit once
+  # routed and extracted.
+  mend_slew $round
+  if {[llength $diode_nets]} { set_dont_touch $diode_nets }
+  repair_design -slew_margin $::slew_margin -verbose
+  if {[llength $diode_nets]} { unset_dont_touch $diode_nets }
+
+  # Setup by upsizing alone
+  repair_timing -setup -setup_margin $::setup_margin -sequence sizeup -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -skip_last_gasp -skip_vt_swap -verbose
+
+  # Hold. Scan enable and test mode are released, as in the flow's SDC, so
+  # that the shift paths get the 60 ps as well; both are static in every
+  # mode.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_false_path -hold -from [get_ports {scan_en test_mode}]
+  repair_timing -hold -hold_margin $::hold_margin -verbose
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
 
-# The clock tree is released once checked, because repair_antennas stops on a
-# held net that needs a diode (ODB-0373).
-unset_dont_touch $held_nets
-unset_dont_touch $held_cells
-
-# ANTENNAS ON THE GLOBAL ROUTE
-# Diodes and jumpers go in on the global route first, as in the flow's ECO,
-# with a margin of half the ratio. In a trial on route-06's database without
-# them, the rounds after detailed routing found 146, 5 and 2 nets and left 1.
-proc antenna_cells {} {
-  set count 0
+# Cells and net pins as they stand before a round
+proc snapshot {} {
+  set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} { incr count }
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
   }
-  return $count
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} { continue }
+    dict set pins [$net getName] [net_pins $net]
+  }
+  return [list $cells $pins]
 }
 
 # Every placed cell is locked while repair_antennas legalizes its diodes, so
@@ -352,43 +361,152 @@ proc repair_antennas_locked {args} {
   foreach inst $locked { $inst setPlacementStatus PLACED }
 }
 
-set diodes_before [antenna_cells]
-repair_antennas_locked -iterations 5 -ratio_margin 50
-set global_diodes [expr {[antenna_cells] - $diodes_before}]
-
-set touched_count [expr {$added + $resized + $moved}]
-note "\nTOUCHED"
-note [format "instances of the base: %d" $base_count]
-note [format "added %d, resized %d, moved %d, removed %d: %d touched, %.2f%% of the base" \
-  $added $resized $moved $removed $touched_count [expr {100.0 * $touched_count / $base_count}]]
-note "nets whose pins changed: [dict size $nets], signal wires removed: $removed_wires"
-note "antenna diodes added on the global route: $global_diodes"
-
-# DETAILED ROUTE
-# The router stops at the first iteration without violations. In trials on
-# route-06's database the first route needed 16 and 22 of them, so up to 30
-# are allowed.
-set route_args [list -output_drc $out/route_drc.rpt -droute_end_iter 30 -or_seed 1 -verbose 1]
-detailed_route {*}$route_args
-set violations [detailed_route_num_drvs]
-note "\nROUTE\nrouter violations: $violations"
-
-# ANTENNA ROUNDS
-# A round runs only while antenna nets are left. In the flow's ECO on route-06
-# the router's violations stood through every round, so routing again without
-# a repair gains nothing. Up to five rounds run. On route-06's database three
-# left one clock net at a Metal2 ratio of 203 against 200, and five left the
-# same net.
-for {set round 1} {$round <= 5} {incr round} {
-  set antenna_nets [check_antennas]
-  note "round $round: router violations $violations, antenna nets $antenna_nets"
-  if {!$antenna_nets} { break }
-  repair_antennas_locked -ratio_margin 10
-  detailed_route {*}$route_args
-  set violations [detailed_route_num_drvs]
+# DETAILED ROUTE WITH KEPT WIRES
+# The router stops with DRT-1231 when a pin of a cell that the ECO left alone
+# has no access point next to the new cells; on route-10's base a round with
+# antenna diodes placed on the global route stopped so on 5 to 9 pins at a
+# time, one of them a clock buffer's output. The wires of those pins' nets
+# are removed as well, and the router runs again from the guides (up to five
+# times). The pins are read from the ECO's log (ECO_LOG), since the error
+# carries only its number.
+proc route_kept {route_args} {
+  global block
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    set start [file size $::env(ECO_LOG)]
+    if {![catch {detailed_route {*}$route_args} message]} { return }
+    if {![string match *DRT-1231* $message]} { error $message $::errorInfo }
+    set log [open $::env(ECO_LOG)]
+    seek $log $start
+    set text [read $log]
+    close $log
+    set nets {}
+    foreach {line pin} [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text] {
+      # The database keeps the names' escapes (g_pair\[0\] and \/ inside a
+      # clock buffer's name), so the pin is split at the last bare slash.
+      if {![regexp {^(.*[^\\])/([^/]+)$} $pin -> inst_name mterm]} { error "DRT-1231 on $pin, not read" }
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {"\\" ""} $inst_name]] }
+      if {$inst eq "NULL"} { error "DRT-1231 on $pin, an instance that is not in the database" }
+      set iterm [$inst findITerm $mterm]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
+      dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+    if {![dict size $nets]} { error "DRT-1231 without a pin in the log" }
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    note "detailed route stopped on pins without access (DRT-1231), attempt $attempt: wires of [dict size $nets] nets removed: [join [dict keys $nets] { }]"
+  }
+  error "detailed route still stops on DRT-1231 after five attempts"
 }
-set antenna_nets [check_antennas -report_file $out/antennas.txt]
-note "after the antenna rounds: router violations $violations, antenna nets $antenna_nets"
+
+# LEGALIZATION AND ROUTING OF A ROUND
+# New and resized cells are legalized with every other cell locked. Only
+# the nets whose pins were added, resized, moved or reconnected lose their
+# wires; the incremental global route gives them guides, and the detailed
+# router routes them while every other wire stays. Antenna rounds follow
+# while antenna nets are left.
+proc place_and_route {round cells pins} {
+  global block dbu
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name]} {
+      lassign [dict get $cells $name] master location status
+      if {$master eq [[$inst getMaster] getName]} {
+        if {$status eq "PLACED"} { $inst setPlacementStatus LOCKED }
+        continue
+      }
+    }
+    lappend touched $inst
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [$inst getPlacementStatus] eq "LOCKED"
+        && [lindex [dict get $cells $name] 2] eq "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement
+
+  set changed [clock_tree_changes]
+  if {[llength $changed]} {
+    note "round $round: clock tree changed: [join [lrange $changed 0 20] {, }]"
+    exit 1
+  }
+
+  set nets {}
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} { continue }
+    set name [$net getName]
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+      dict set nets $name $net
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  note "round $round: cells added or resized [llength $touched], nets routed again [dict size $nets]"
+  global_route -end_incremental -congestion_report_file $::out/congestion_$round.rpt
+
+  release_clock_tree
+  # No diodes go in on the global route. In a run with them (ratio margin
+  # 50) and with the wires of every cell beside a changed cell removed too,
+  # the router's first iteration stood at 119,818 violations at 30% and
+  # stopped on pins without access (DRT-1231) three times in a row, 17 pins
+  # in all; the trial without either had 10,800 after its first iteration,
+  # no DRT-1231, and 19 antenna nets that one antenna pass below repaired.
+  set route_args [list -output_drc $::out/route_drc.rpt -droute_end_iter 30 -or_seed 1 -verbose 1]
+  route_kept $route_args
+  set ::violations [detailed_route_num_drvs]
+  # A round of antenna repair runs only while antenna nets are left. On
+  # route-06's database, after a whole reroute, five rounds left one clock
+  # net at a Metal2 ratio of 203 against 200.
+  for {set pass 1} {$pass <= 5} {incr pass} {
+    set ::antenna_nets [check_antennas]
+    note "round $round, antenna pass $pass: router violations $::violations, antenna nets $::antenna_nets"
+    if {!$::antenna_nets} { break }
+    repair_antennas_locked -ratio_margin 10
+    route_kept $route_args
+    set ::violations [detailed_route_num_drvs]
+  }
+  set ::antenna_nets [check_antennas -report_file $::out/antennas.txt]
+  hold_clock_tree
+}
+
+# ROUNDS
+# A round repairs on the parasitics it has read, routes what it changed and
+# extracts again; rounds run until no pin is over its slew limit and setup
+# (slow) and hold (both corners) are met, up to ECO_ROUNDS.
+set_global_routing_layer_adjustment Metal2 0.25
+foreach layer {Metal3 Metal4 Metal5} {
+  set_global_routing_layer_adjustment $layer 0.0
+}
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set clean 0
+for {set round 1} {$round <= $rounds} {incr round} {
+  lassign [snapshot] cells pins
+  # The incremental global route starts before the repair, whose cell
+  # changes report to it; in this fresh session it routes every net.
+  global_route -start_incremental
+  repair $round
+  place_and_route $round $cells $pins
+  if {$violations || $antenna_nets} { break }
+  # Written before the extraction, which drops the router's patches
+  write_db $out/round_$round.odb
+  extract round_$round $out/round_$round.odb
+  set clean [measure "AFTER ROUND $round (func, extracted)"]
+  if {$clean} { break }
+}
 
 # Clock tree after the repairs
 set changed [clock_tree_changes]
@@ -399,43 +517,46 @@ if {[llength $changed]} {
 }
 
 # FILL AND WRITE
-# The database is written before the extraction, which drops the router's
-# patches.
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 write_db $out/6_final.odb
 write_def $out/6_final.def
 
-# AFTER
-extract final
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/final_$corner.spef
-}
-note "\nAFTER (func, extracted)"
-timing_summary
-foreach corner {slow fast} {
-  note "pins over their slew limit at $corner: [slew_pins $corner $out/final_slew_$corner.txt]"
-}
-
 # Antenna diodes count as added cells too, and cells are counted as moved
 # again after the antenna repairs.
+# Instances of the base are counted without fill, spacers, antenna diodes
+# and taps.
 set diodes 0
 set added_final 0
 set moved_final 0
+set resized 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isFiller] || [$master getType] eq "CORE_SPACER"} { continue }
   set name [$inst getName]
   if {[dict exists $base_cells $name]} {
     lassign [dict get $base_cells $name] base_master location orient
-    if {$base_master eq [$master getName] && ($location ne [$inst getLocation] || $orient ne [$inst getOrient])} { incr moved_final }
+    if {$base_master ne [$master getName]} {
+      incr resized
+    } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+      incr moved_final
+    }
     continue
   }
   incr added_final
   if {[$master getType] eq "CORE_ANTENNACELL"} { incr diodes }
 }
+set removed 0
+dict for {name fields} $base_cells {
+  if {[$block findInst $name] eq "NULL" && ![[[ord::get_db] findMaster [lindex $fields 0]] isFiller]} { incr removed }
+}
+set touched_count [expr {$added_final - $diodes + $resized + $moved_final}]
+note "\nTOUCHED"
+note [format "instances of the base: %d" $base_count]
+note [format "added %d, resized %d, moved %d, removed %d: %d touched, %.2f%% of the base" \
+  [expr {$added_final - $diodes}] $resized $moved_final $removed $touched_count [expr {100.0 * $touched_count / $base_count}]]
 set touched_count [expr {$added_final + $resized + $moved_final}]
-note [format "with the antenna repairs: added %d (%d antenna diodes), moved %d: %d touched, %.2f%% of the base" \
+note [format "with the antenna diodes: added %d (%d antenna diodes), moved %d: %d touched, %.2f%% of the base" \
   $added_final $diodes $moved_final $touched_count [expr {100.0 * $touched_count / $base_count}]]
 
 # Hold buffers are named hold<n> by the resizer.
@@ -458,6 +579,7 @@ note [format "hold buffers: %d (%d added), %.0f um2, %.2f%% of %.0f um2 of cells
   $hold_count $hold_added $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
 close $report
 
+note "rounds run: [expr {min($round, $rounds)}], rules met on the last extraction: [expr {$clean ? "yes" : "no"}]"
 if {$violations || $antenna_nets} {
   puts "ECO route not clean: $violations router violations, $antenna_nets antenna nets"
   exit 1
