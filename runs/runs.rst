@@ -236,3 +236,12 @@ area without the SRAMs.
      - 0 router markers; sign-off routing, LVS and DRC pass
      - 1,124,800 (sign-off's cell area)
      - af48433
+   * - `eco-01 <eco-01-second-stepping.rst>`_
+     - second stepping ECO on route-10, unfinished (round 1 antenna pass)
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 6 router violations after 30 iterations, 15 shorts and 1 antenna net after the first antenna pass
+     - not read
+     - d25391d

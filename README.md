@@ -17,7 +17,7 @@ count nearest the planned cell number (see the integration notes).
 
 ![layout](runs/layout.png)
 
-The routed database of run route-09 (GDS drawn by KLayout with Metal2,
+The routed database of run route-10 (GDS drawn by KLayout with Metal2,
 Metal4 and Metal5; Metal1 and the TopMetal1 straps are left out): four pair
 bands from north to south, the timeline and waveform SRAM columns (green)
 with the 30 um channel between them, the west column and the datapath
@@ -32,40 +32,59 @@ named in its commit.
 
 ## Targets and figures
 
-Figures come from run route-09: the flow of commit `b8d3ee9` (8 threads),
-whose clock tree, global and detailed route are run route-07's and whose
-finish-stage ECO is route-09's, the whole `signoff run` on its final
-database (`runs/signoff-route-09.txt`, figures in `runs/signoff.csv`) and
-the own checks (`make checks`). See `runs/runs.rst` and the run records.
+Base figures come from run route-10: the flow of commit `af48433` (8
+threads), whose clock tree, global and detailed route are run route-07's,
+whose finish-stage ECO is route-09's and whose touch-up is route-10's; the
+whole `signoff run signoff/naivasha_qff.toml` on its final database
+(`runs/signoff-route-10.txt`, figures in `runs/signoff.csv`) and the own
+checks (`make checks`). The second stepping's figures come from the ECO run
+named in its column. See `runs/runs.rst` and the run records.
 
-| Target | Limit | Measured (route-09) | Status |
+| Target | Limit | Base (route-10) | Status |
 |---|---|---|---|
 | Stream duty while a pulse plays | 100% | 100% (workload run) | met |
 | Branch latency, result to first sample, delay 0 | 5 cycles | 5 cycles | met |
 | Branch interval accepted on every channel | 16 cycles | 16 cycles | met |
 | Bench, coverage, gate-level simulation | pass | pass | met |
 | Mutants | 26 of 30, 14 of 20 | pass (four survivors of the draw, argued in the verification notes) | met |
-| Placed cells | about 31,000 | 50,592 instances in the routed database, with about 1,500 shared tie cells and the repair and tree buffers, at `N_CH` = 7, the smallest count allowed | estimate, see below |
+| Placed cells | about 31,000 | 50,593 instances in the routed database, with about 1,500 shared tie cells and the repair and tree buffers, at `N_CH` = 7, the smallest count allowed | estimate, see below |
 | Synthesized cells (size check) | 93,000 | 36,859 | met |
 | Core outline | 1.5:1 at 52% | 2355.8 x 1572.5 um, 1.498:1, 51.93% | met |
 | Die area (limits) | at most 3,800,000 um2 | 3,790,100 um2 | met |
-| `func` setup at slow, routed and extracted | 0 | +0.004 ns | met |
-| Hold, recovery and removal, both modes and corners | 0 | +0.087 ns at fast | met |
-| Slew and capacitance | Liberty and 1.2 ns | 1 pin: an SRAM `A_DIN` at 0.710 ns against its 0.5952 ns limit; capacitance and fanout pass | open |
+| `func` setup at slow, routed and extracted | 0 | +0.005 ns | met |
+| Hold, recovery and removal, both modes and corners | 0 | +0.085 ns at fast | met |
+| Slew, capacitance, fanout | Liberty and 1.2 ns | pass; worst SRAM input 0.496 ns against 0.5952 ns | met |
 | Antenna | 0 | pass | met |
-| Routing (sign-off check) | 0 | pass | met |
-| Clock slew at typical | 150 ps | pass | met |
-| Port registers near the mean clock arrival | 0.5 ns | pass | met |
-| Clock insertion, `clk` | reported | 2.730 ns mean at slow (2.197 to 3.155), 1.191 ns at fast | see integration notes |
-| Register spread, `clk` | aim about 0.4 ns | 0.959 ns at slow, 0.412 ns at fast | aim missed |
+| Routing (sign-off check) | 0 | pass; the router's own markers 0 | met |
+| Clock slew at typical | 150 ps | pass (58.6 ps worst) | met |
+| Port registers near the mean clock arrival | 0.5 ns | pass (0.478 ns worst at slow) | met |
+| Clock insertion, `clk` | reported | 2.731 ns mean at slow (2.198 to 3.152), 1.192 ns at fast | see integration notes |
+| Register spread, `clk` | aim about 0.4 ns | 0.955 ns at slow, 0.411 ns at fast | aim missed |
 | SRAM clock lead on its registers, slow | 0.85 ns | 0.970 ns or more to the earliest register | met |
-| SRAM input hold, both corners | 0 | 0.786 ns or more slow, 0.333 ns or more fast | met |
+| SRAM input hold, both corners | 0 | 0.787 ns or more slow, 0.334 ns or more fast | met |
 | Hold buffers, share of cell area | under 8% | 0.90% (622 cells) | met |
 | IR drop | 3% | 0.19% on VDD, 0.15% on VSS | met |
-| Power on the sign-off workload | reported | 92.3 mW | reported |
-| LVS, DRC | pass | pass (DRC 4,962 s; the sign-off notes that density was not checked) | met |
-| Whole sign-off, both modes | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, electrical open (1 pin) | open |
-| Second stepping ECO | 3% of instances, SIGNOFF PASS | estimate 0.34% on route-09 (173 nets over 0.8 ns, no hold miss at 60 ps); the ECO stage's trial on route-06's database routed clean at 0.97% touched but left one antenna net, setup -0.375 ns and 470 pins over 0.8 ns (`eco/README.md`) | open |
+| Power on the sign-off workload | reported | 92.35 mW | reported |
+| LVS, DRC | pass | pass (DRC 3,998 s; the sign-off notes that density was not checked) | met |
+| Whole sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks | met |
+
+The second stepping (aging rules: 60 ps of hold uncertainty, 0.8 ns of
+slew on core nets) is a timing ECO on route-10's database (`make eco`,
+`eco/README.md`), signed off by `signoff/naivasha_qff_eco.toml`. It is not
+signed off: the run of the ECO script of commit `d25391d` was still in its
+first round's antenna passes, with 15 router shorts in one spot, when this
+commit landed.
+
+| Target (second stepping) | Limit | Measured | Status |
+|---|---|---|---|
+| Instances touched | at most 3% of the base's | 416 cells added or resized in round 1 (0.82% of 50,593), 884 nets routed again; antenna diodes not yet counted (run eco-01, unfinished) | open |
+| Slew on core nets, slow | 0.8 ns | 847 pins over on the base; repair not yet extracted | open |
+| Hold at 60 ps, both corners | 0 | +0.193 ns slow, +0.065 ns fast on the base (the ECO's extraction); hold repair added 3 buffers | open |
+| Setup at slow | no new violation | +0.005 ns on the base | open |
+| Hold buffers | under 8% of cell area | 0.90% on the base | open |
+| Whole sign-off of the ECO | SIGNOFF PASS | not run | open |
+| Hand-off views | base and ECO | base views built (`make view-files pin-table`, route-10); ECO views wait for the ECO | open |
+| Release 1.0 | both configurations signed off | base release run passes (`runs/signoff-route-10-release.txt`); the ECO is not signed off, so 1.0 is not released | open |
 
 The placed-cell figure is above the 31,000 estimate because a channel came
 out at about 4,500 synthesized cells. Seven is the lowest channel count that
@@ -73,46 +92,46 @@ the architecture accepts, so no function was cut to approach the number.
 
 ## What is closed and what is open
 
-The design is not signed off. The whole sign-off of run route-09 gives
-SIGNOFF OPEN: 28 checks pass, DRC and LVS among them, and electrical is
-open, because one SRAM input pin is 0.115 ns over its slew limit. The
-item stands in `signoff/pending`. DRC density was not checked by the
-sign-off.
+The base design `naivasha_qff` is signed off: the whole sign-off of run
+route-10 (flow commit `af48433`) gives SIGNOFF PASS with 29 checks passed,
+DRC and LVS among them, and the pending list is empty. DRC density is not
+checked by the sign-off. That run was made on the database that the stage
+stamps built in a working `build/` (route-07's tree and routes, route-09's
+ECO, route-10's touch-up); one `make signoff` from a clean checkout, which
+rebuilds every stage, was not run.
 
-Closed since route-03 (records in `runs/`):
+Closed (records in `runs/`):
 - parasitics (rc-01): the flow's extraction equals the sign-off's, so the
-  ECO repairs on the sign-off's figures (route-06: -0.457 against -0.45749
-  ns; route-09's +0.004 ns is the sign-off's too)
-- routing, LVS and DRC (route-05 to route-09): 20 um cell-free channels along
-  the SRAM columns' outer edges; the sign-off's routing check and LVS pass
-  on route-06 to route-09, and DRC passes on route-06 and route-09
+  ECO repairs on the sign-off's figures
+- routing, LVS and DRC (route-05 to route-10): 20 um cell-free channels
+  along the SRAM columns' outer edges; routing, LVS and DRC pass
 - clock tree (cts-02, route-07): one tap per column in each band; leaf
-  buffers beside their sinks, far sinks split and the pclk root split to
-  the fanout limit, which took the clock pins at typical under 150 ps
-- SRAM outputs buffered beside the pin (route-07): no capacitance miss
-- setup (route-07 to route-09): repair on the global routes (-1.160 to
-  -0.029 ns before detailed routing), SRAM clock leads cut to what the
-  input hold needs, buffers beside weak drivers on setup paths
-- antenna (route-07): rounds while antenna nets are left, none at the end
-- hold: repaired 0.1 ns beyond the SDC before the ECO's reroute (route-08
-  showed 0.04 ns was not enough)
+  buffers beside their sinks, far sinks split, the pclk root split to the
+  fanout limit; clock pins at typical under 150 ps
+- electrical (route-07, route-10): SRAM outputs buffered beside the pin,
+  and a touch-up after the ECO's reroute that mends, on the final wires,
+  every input still near its limit and routes only those nets
+- setup (route-07 to route-10): repair on the global routes, SRAM clock
+  leads cut to what the input hold needs, buffers beside weak drivers
+- antenna (route-07): rounds while antenna nets are left
+- hold: repaired 0.1 ns beyond the SDC before the ECO's reroute
 
 Open:
-- electrical: one slew pin, pair 0 channel 1's waveform SRAM `A_DIN[9]`,
-  whose write-data net runs round the SRAM; it crosses the ECO's trigger
-  only after the reroute. A repair after the reroute, or a buffer beside
-  every SRAM input whose net leaves the SRAM's side, is the next step.
-- setup margin: +0.004 ns, on the same path into pair 3's timeline SRAM's
-  write enable that limited every run
-- register spread: 0.959 ns at slow against the aim of about 0.4 ns; the
+- setup margin: +0.005 ns at slow (met, but thin)
+- register spread: 0.955 ns at slow against the aim of about 0.4 ns; the
   middle bands' timeline and waveform trees spread 0.6 to 0.84 ns inside
   themselves
-- the router's checker leaves 26 markers after the ECO, which the sign-off's
-  routing check does not find
-- the second stepping ECO: its route from a fresh global route is clean,
-  but one clock antenna net, setup and the 0.8 ns slew target are left
-  (`eco/README.md`); then its sign-off, the views of both databases and
-  release 1.0
+- the second stepping ECO (`eco/README.md`, run record eco-01): the
+  script now routes only what it changes; its first round on route-10's
+  base (416 cells, 884 nets) ended the router's 30 iterations at 6
+  violations with 30 antenna nets; after an antenna pass 15 shorts were
+  left in one spot (x 1647 to 1746 um, y 520 to 525 um, four repair nets
+  against the Metal4 straps) and 1 antenna net, and a second pass was
+  still routing at landing. Then its sign-off, the ECO's views and the pin-order
+  comparison (`make views`), and release 1.0.
+- one `make signoff` from a clean checkout, which rebuilds both databases
+  and runs both sign-offs and every own script, has not been run (about
+  five hours of flow and sign-off on 8 threads)
 
 ## Layout of the repository
 
@@ -142,12 +161,13 @@ SG13G2 PDK under `$PDK_ROOT`.
 | `make ci` | the test command: bench, mutants, coverage, flow to placement, early sign-off in both modes, floorplan check |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
-| `make final` | the flow to GDS (clock tree, route, timing ECO, fill and GDS stages) |
+| `make final` | the flow to GDS (clock tree, route, the finish stage's timing ECO and touch-up, GDS) |
 | `make checks` | the own checks on the newest stage database |
-| `make signoff` | the flow to GDS, `signoff run`, the own checks and `runs/latest.rst` |
-| `make views` | hand-off views of the final database in `build/views/base` (GDS, LEF, Liberty per corner, netlists, SPEF, SDC) |
-| `make pin-table` | the pin table of the final database |
-| `make eco` | the second stepping ECO on the final database (first version, see `eco/README.md`) |
+| `make eco` | the second stepping ECO on the final database, in `build/eco` (see `eco/README.md`) |
+| `make eco-checks` | the ECO's own target script (hold-buffer share) |
+| `make signoff` | the flow to GDS, the ECO, `signoff run` on `signoff/naivasha_qff.toml` and `signoff/naivasha_qff_eco.toml`, the own checks of both and `runs/latest.rst` |
+| `make views` | hand-off views of the base and the ECO databases in `build/views/base` and `build/views/eco` (GDS, LEF, Liberty per corner each in a session of its own, netlists with and without supply pins, SPEF per corner, SDC per mode, pin table), and a check that both pin orders agree |
+| `make pin-table` | the pin table of the base's final database |
 
 `build/` holds everything generated. Nothing generated is committed except the
 layout picture and short report excerpts in `runs/`.

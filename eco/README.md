@@ -11,8 +11,10 @@ netlist).
 
 | File | Contents |
 |---|---|
+| `run.tcl` | entry: sources `eco.tcl` and prints the Tcl stack if it stops on an error |
 | `eco.tcl` | the ECO on `6_final.odb` of the base (`ECO_BASE_DB`), written to `build/eco` (`ECO_OUT`) with `eco_report.txt` |
-| `eco.mk` | `make eco`: the ECO and its GDS, streamed by KLayout as ORFS streams it |
+| `extract.tcl` | extraction of a written database in a session of its own |
+| `eco.mk` | `make eco`: the ECO (4 threads, pinned) and its GDS, streamed by KLayout as ORFS streams it |
 | `naivasha_qff_eco_func.sdc`, `naivasha_qff_eco_shift.sdc` | the base mode SDC, then 60 ps hold uncertainty and `set_max_transition 0.8` |
 | `../signoff/naivasha_qff_eco.toml` | its sign-off: the ECO's database and GDS, the ECO SDCs, `[frozen]` on the base database, goals |
 | `../scripts/eco_targets.tcl` | hold buffers under 8% of the cell area (`ECO_DB`, `ECO_HOLD_SHARE_MAX`) |
@@ -29,61 +31,85 @@ netlist).
 
 ## Steps of `eco.tcl`
 
-1. Extraction with the flow's `layer_rc.tcl`, a copy per corner at the
-   sign-off's capacitance factor (slow 1.12, fast 0.88); the functional ECO
-   SDC read again once the clocks propagate.
-2. Fillers removed. Nets that the repair touches are estimated from
-   placement (the stored guides miss the antenna diodes' pins), and the
-   others keep the extraction.
-3. Slew repair to 0.8 ns (`repair_design`) without `sg13g2_buf_1`. Nets over
-   the fanout of 8 only by their antenna diodes are held.
-4. Setup repair by upsizing alone, then hold repair with scan enable and
-   test mode released, so that the shift paths are repaired too.
-5. Unchanged cells locked for `detailed_placement`. The script stops here if
-   a clock net or a cell driving one has changed.
-6. Every signal wire is removed, the clock nets' too, and the block is
-   routed globally afresh. The incremental global route that the flow's ECO
-   runs is not used, because it stopped with GRT-0183 (heap underflow) on
-   route-06's database. Antenna diodes and jumpers then go in on the global
-   route with a ratio margin of 50.
-7. `detailed_route` of the whole block from these guides, then up to five
-   antenna rounds. A round runs only while antenna nets are left, and it
-   repairs with `repair_antennas -ratio_margin 10` and routes again. The
-   clock tree is released for the antenna repairs, since a diode on a held
-   net stops them (ODB-0373), and every placed cell is locked while they
-   legalize their diodes. Diodes on clock nets are counted, and any other
-   change of the clock tree stops the script.
-8. Fill, `global_connect`, database and DEF written, extraction again for
-   the report.
+1. The base database is read, and its wires are extracted in a session of
+   their own (`extract.tcl`, with the flow's `layer_rc.tcl`); the SPEF is
+   copied for each corner with the sign-off's capacitance factor (slow
+   1.12, fast 0.88) and read. The extraction runs outside the ECO's session
+   because it drops the router's patches from the wires it reads.
+2. Fillers removed; the functional ECO SDC read again once the clocks
+   propagate. Clock nets and the tree's buffers and inverters are held.
+3. Rounds, each of them:
+   - `global_route -start_incremental` before any change;
+   - slew mended on the read parasitics: each pin over 0.72 ns (0.8 ns less
+     a 10% margin) gets its driver sized up, or, where no larger cell may be
+     used (flops keep their size), a `buf_4` beside the driver that takes
+     its loads; SRAM inputs over 0.55 ns get a `buf_4` beside the pin;
+   - `repair_design` (without `sg13g2_buf_1`) for what is left, with the
+     nets that are over the fanout of 8 only by antenna diodes held;
+   - setup repair by upsizing alone, then hold repair with scan enable and
+     test mode released, so that the shift paths are repaired too;
+   - unchanged cells locked for `detailed_placement`; the script stops if
+     a clock net or a cell driving one has changed;
+   - the wires of the nets whose pins were added, resized or reconnected
+     are removed, `global_route -end_incremental`, and `detailed_route`,
+     which routes those nets and keeps every other wire; where the router
+     stops on a pin without an access point (DRT-1231), that pin's net
+     loses its wires too and the router runs again (up to five times);
+     antenna passes follow while antenna nets are left (up to five, ratio
+     margin 10, all placed cells locked);
+   - the database is written and extracted again, and the round ends the
+     loop when no pin is over its slew limit at either corner, setup at
+     slow and hold at both corners are met (up to three rounds,
+     `ECO_ROUNDS`).
+4. Fill, `global_connect`, database and DEF written; touched instances
+   counted against the base, and the hold-buffer share.
 
-The script fails when the clock tree changed or the route is not clean.
-A failed run leaves `6_final-failed.odb`.
+The script fails when the clock tree changed or the route is not clean. A
+failed run leaves `6_final-failed.odb`.
 
-## Open
+## History
 
 Routing only the touched nets did not converge on run route-03's database,
 because kept wires with point extensions stopped the detailed router
-(DRT-1010) and, routed again, left 524,411 violations. The whole block is
-therefore routed again now.
+(DRT-1010) and, routed again, left 524,411 violations. A version that
+routed the whole block again from a fresh global route was tried on
+route-06's database: the route was clean and the repair touched 0.97% of
+the instances (1.34% with 186 antenna diodes), but one clock leaf antenna
+net was left at a Metal2 ratio of 203.15 against 200, setup was -0.375 ns
+and 470 pins were still over 0.8 ns; it took 3 h 21 min.
 
-A trial on run route-06's database routed clean but did not finish. The
-repair touched 484 of the base's 50,039 instances, which is 0.97%, with 354
-buffers added, 130 cells resized and none moved. With the 186 antenna diodes
-of the antenna repairs it touched 670 instances, or 1.34%. The global route
-had no overflow. The detailed route went from 47,337 violations after its
-first iteration to none after its 22nd, in 1 h 58 min on four threads. The
-antenna rounds found 82, 4, 2, 1 and 1 nets, and the route of each round
-ended without violations. One net is left, the clock leaf net
-`clknet_5_1__leaf_clk_band_0_timeline_5_net_regs` at the clock pin of
-`g_pair[0].u_pair/mem_rdata[25]$_DFF_PN0_`, with a Metal2 ratio of 203.15
-against 200. The base has the same violation at 203.95. Each round put a
-diode on the net, and none of them joined the violating Metal2 piece. The
-script therefore stopped as not clean, and no GDS was written.
+On route-09's database with the base's touch-up, the router of this
+machine's OpenROAD routed the touch-up's nets with every other wire kept
+and no DRT-1010, so the ECO went back to routing only what it changes. In a
+first trial of this version (repair_design alone, no slew mending, no
+antenna repair on the global route), round 1 touched 405 cells and
+rerouted 857 nets; routed and extracted, setup was +0.155 ns, hold +0.181
+ns at slow and +0.056 ns at fast, and 69 pins were still over 0.8 ns at
+slow, the worst 1.86 ns on scan flops' Q nets 300 um long, which
+repair_design had not seen on its estimates. The slew mending on the read
+parasitics comes from that trial.
 
-Extracted after the ECO, setup at slow is -0.375 ns with a total of
--0.543 ns, against -0.457 ns and -1.811 ns before. Hold is +0.123 ns at slow
-and +0.009 ns at fast, and setup at fast is +2.907 ns. At slow, 470 pins are
-still over the 0.8 ns slew limit, the worst at 1.35 ns, against 2,106 before.
-At fast, 1 pin is over. Why the slew repair on placement estimates falls
-short after routing was not examined. The trial took 3 h 21 min, and the
-sign-off was not run on it.
+Two runs on route-10's base with the slew mending stopped early; both put
+antenna diodes in on the global route (ratio margin 50), which the trial
+had not. In the first, the router stopped on pins without access
+(DRT-1231) on five pins, one of them a clock buffer's output; the retry
+that removes those nets' wires comes from it. The second also removed the
+wires of every cell beside a changed cell: the router's first iteration
+stood at 119,818 violations at 30% and stopped on DRT-1231 three times (17
+pins). The diodes on the global route and the neighbours' rerouting were
+taken out again.
+
+## Run on route-10's base
+
+Run eco-01 (`runs/eco-01-second-stepping.rst`), with the script of commit
+`d25391d`: round 1 mended slew on 411 drivers (116 sized up, 295 buffers),
+repair_design found 2 more nets, hold repair added 3 buffers, and setup
+needed nothing; 416 cells (0.82% of the base's 50,593 instances) and 884
+nets were routed again with every other wire kept. The router ended its 30
+iterations at 6 violations with 30 antenna nets; after the first antenna
+pass 1 antenna net and 15 shorts were left, all in one spot (x 1647 to 1746
+um, y 520 to 525 um) where four of the repair's nets run into the Metal4
+supply straps. The second antenna pass was still routing when the record
+was written. Nothing after it (extraction, further rounds, sign-off,
+views) has run yet, and the script would end as not clean with those
+shorts.
