@@ -21,7 +21,8 @@ include eco/eco.mk
 # may differ).
 views: final eco
 	$(MAKE) --no-print-directory view-files pin-table
-	$(MAKE) --no-print-directory view-files pin-table VIEWS_DB=$(ECO_OUT)/6_final.odb VIEWS_NAME=eco
+	$(MAKE) --no-print-directory view-files pin-table VIEWS_DB=$(ECO_OUT)/6_final.odb VIEWS_NAME=eco \
+	  VIEWS_MODE_SDC=eco/naivasha_qff_eco_%.sdc VIEWS_MODEL_EXTRA=eco/naivasha_qff_eco_func.sdc
 	for name in base eco; do \
 	  awk 'NR > 1 && NF >= 6 { print $$1, $$2, $$3, $$4, $$5, $$6 } NR > 1 && NF < 6' \
 	    build/views/$$name/pin_order.rst > build/views/$$name/pin_order.cmp || exit 1; \

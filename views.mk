@@ -3,6 +3,11 @@ VIEWS_DB ?= build/flow/results/ihp-sg13g2/naivasha_qff/base/6_final.odb
 VIEWS_GDS ?= $(VIEWS_DB:.odb=.gds)
 VIEWS_NAME ?= base
 VIEWS_OUT ?= build/views/$(VIEWS_NAME)
+# Mode constraints (% is the mode), and lines added to the timing models'
+# SDC: the ECO's views take the second stepping's SDC of each mode, and its
+# lines after the base's.
+VIEWS_MODE_SDC ?= constraints/naivasha_qff_%.sdc
+VIEWS_MODEL_EXTRA ?=
 
 # Liberty of each corner
 FLOW_HOME ?= /opt/orfs/flow
@@ -37,9 +42,10 @@ $(VIEWS_OUT)/naivasha_qff.lef $(VIEWS_OUT)/naivasha_qff.v $(VIEWS_OUT)/naivasha_
 
 # The driving cell of the clock ports would enter every arc of the timing
 # models, so they are written from a copy of the functional SDC without it.
-$(VIEWS_OUT)/naivasha_qff_func_model.sdc: constraints/naivasha_qff_func.sdc
+$(VIEWS_OUT)/naivasha_qff_func_model.sdc: constraints/naivasha_qff_func.sdc $(VIEWS_MODEL_EXTRA)
 	mkdir -p $(@D)
 	awk '/^[ \t]*set_driving_cell[ \t]/ { dropped++; next } { print } END { exit !dropped }' $< > $@.part
+	for extra in $(VIEWS_MODEL_EXTRA); do grep -v '^source ' $$extra >> $@.part || exit 1; done
 	mv $@.part $@
 
 # Sign-off capacitance factors
@@ -55,9 +61,9 @@ $(VIEWS_OUT)/naivasha_qff_%.lib $(VIEWS_OUT)/naivasha_qff_%.spef: $(VIEWS_DB) \
 	  $(VIEWS_TCL) scripts/views_corner.tcl
 
 # Mode constraints
-$(VIEWS_OUT)/naivasha_qff_%.sdc: constraints/naivasha_qff_%.sdc \
+$(VIEWS_OUT)/naivasha_qff_%.sdc: $(VIEWS_MODE_SDC) \
     $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/naivasha_qff_$(corner).spef) scripts/views_mode.tcl
-	VIEWS_SDC=$< $(VIEWS_TCL) scripts/views_mode.tcl
+	VIEWS_SDC=$< VIEWS_SDC_OUT=$@ $(VIEWS_TCL) scripts/views_mode.tcl
 
 # PIN TABLE
 pin-table: $(VIEWS_OUT)/pin_order.rst

@@ -210,6 +210,7 @@ set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MA
 set sram_slew [expr {[info exists ::env(ECO_SRAM_SLEW)] ? $::env(ECO_SRAM_SLEW) : 0.55}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.03}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.03}]
+set mend_from_round [expr {[info exists ::env(ECO_MEND_FROM_ROUND)] ? $::env(ECO_MEND_FROM_ROUND) : 2}]
 
 # SLEW ON THE READ PARASITICS
 # repair_design left pins over the limit that the extraction shows: in the
@@ -232,6 +233,17 @@ proc larger_cell {master_name} {
     if {$size > $drive && ($best eq "" || $size < [lindex $best 0])} { set best [list $size $name] }
   }
   return [lindex $best 1]
+}
+
+# Whether an input net of the cell reaches an SRAM pin
+proc sram_fed {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[[[$other getInst] getMaster] isBlock]} { return 1 }
+    }
+  }
+  return 0
 }
 
 proc mend_slew {round} {
@@ -263,6 +275,14 @@ proc mend_slew {round} {
     set inst [sta::sta_to_db_inst $cell]
     if {[[$inst getMaster] isBlock] || [$inst getName] in $::held_cell_names} { continue }
     set larger [larger_cell [get_property $cell ref_name]]
+    # A resized cell's input nets are routed again as well. In run eco-01
+    # four SRAM write-data nets, each from a buf_8 to three SRAM pins and a
+    # buf_4, were routed again after a change at one of their cells (which
+    # one was not kept), and ended in shorts on an SRAM's Metal4 supply
+    # pins that the router did not clear. A driver fed by a net that
+    # reaches an SRAM pin keeps its size and gets a buffer, which leaves
+    # that net as it is.
+    if {$larger ne "" && [sram_fed $inst]} { set larger "" }
     if {$larger ne ""} {
       replace_cell $cell [lindex [get_lib_cells */$larger] 0]
       incr resized
@@ -313,8 +333,13 @@ proc repair {round} {
   # After repair_design the nets that it had looked at read its estimates:
   # mended after it, the first round on route-10's base changed 16 drivers,
   # while the trial's first round had left 69 pins over the limit once
-  # routed and extracted.
-  mend_slew $round
+  # routed and extracted. The first round leaves the mending out
+  # (ECO_MEND_FROM_ROUND, 2): in run eco-01 it mended 411 drivers of the
+  # base's 847 pins over the limit, and the router took 30 iterations to 6
+  # violations where the trial's round of repair_design alone (405 cells)
+  # routed clean in 14. From the second round it mends what repair_design
+  # left, on the extraction of the routed first round.
+  if {$round >= $::mend_from_round} { mend_slew $round }
   if {[llength $diode_nets]} { set_dont_touch $diode_nets }
   repair_design -slew_margin $::slew_margin -verbose
   if {[llength $diode_nets]} { unset_dont_touch $diode_nets }
@@ -401,6 +426,36 @@ proc route_kept {route_args} {
   error "detailed route still stops on DRT-1231 after five attempts"
 }
 
+# Violations that the router leaves: the signal nets that the report names
+# lose their wires and are routed again from their guides (up to two
+# times). In run eco-01, 15 shorts of four nets stood through the last 13
+# iterations of an antenna pass.
+proc route_clean {route_args} {
+  global block
+  route_kept $route_args
+  set ::violations [detailed_route_num_drvs]
+  for {set attempt 1} {$attempt <= 2 && $::violations} {incr attempt} {
+    set stream [open $::out/route_drc.rpt]
+    set text [read $stream]
+    close $stream
+    set nets {}
+    foreach {line name} [regexp -all -inline {net:(\S+)} $text] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {"\\" ""} $name]] }
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} { continue }
+      dict set nets [$net getName] $net
+    }
+    if {![dict size $nets]} { break }
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    note "router left $::violations violations, attempt $attempt: wires of [dict size $nets] nets removed: [join [dict keys $nets] { }]"
+    route_kept $route_args
+    set ::violations [detailed_route_num_drvs]
+  }
+}
+
 # LEGALIZATION AND ROUTING OF A ROUND
 # New and resized cells are legalized with every other cell locked. Only
 # the nets whose pins were added, resized, moved or reconnected lose their
@@ -466,8 +521,7 @@ proc place_and_route {round cells pins} {
   # in all; the trial without either had 10,800 after its first iteration,
   # no DRT-1231, and 19 antenna nets that one antenna pass below repaired.
   set route_args [list -output_drc $::out/route_drc.rpt -droute_end_iter 30 -or_seed 1 -verbose 1]
-  route_kept $route_args
-  set ::violations [detailed_route_num_drvs]
+  route_clean $route_args
   # A round of antenna repair runs only while antenna nets are left. On
   # route-06's database, after a whole reroute, five rounds left one clock
   # net at a Metal2 ratio of 203 against 200.
@@ -476,8 +530,7 @@ proc place_and_route {round cells pins} {
     note "round $round, antenna pass $pass: router violations $::violations, antenna nets $::antenna_nets"
     if {!$::antenna_nets} { break }
     repair_antennas_locked -ratio_margin 10
-    route_kept $route_args
-    set ::violations [detailed_route_num_drvs]
+    route_clean $route_args
   }
   set ::antenna_nets [check_antennas -report_file $::out/antennas.txt]
   hold_clock_tree
@@ -493,6 +546,8 @@ foreach layer {Metal3 Metal4 Metal5} {
 }
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set clean 0
+set violations 0
+set antenna_nets 0
 for {set round 1} {$round <= $rounds} {incr round} {
   lassign [snapshot] cells pins
   # The incremental global route starts before the repair, whose cell
@@ -577,9 +632,8 @@ foreach inst [$block getInsts] {
 }
 note [format "hold buffers: %d (%d added), %.0f um2, %.2f%% of %.0f um2 of cells" \
   $hold_count $hold_added $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
-close $report
-
 note "rounds run: [expr {min($round, $rounds)}], rules met on the last extraction: [expr {$clean ? "yes" : "no"}]"
+close $report
 if {$violations || $antenna_nets} {
   puts "ECO route not clean: $violations router violations, $antenna_nets antenna nets"
   exit 1

@@ -65,14 +65,30 @@ Run
 The router kept every other wire and did not stop on DRT-1231 in this
 run. It did not reach 0 violations in 30 iterations, and after the first
 antenna pass its 15 violations were all shorts in one spot, x 1647 to 1746
-um and y 520 to 525 um: four nets of the repair (``net17539``,
-``net17545``, ``net17559``, ``net17564``) against the ``VDD`` and ``VSS``
-straps on Metal4 and against each other on Metal5. The cause (why the
-repair's cells landed where their nets must cross the straps there) has
-not been read yet; the next step is to look at that spot and keep the
-repair's cells out of it, or give those nets room, and then let the
-rounds, the extraction and the sign-off run. No extraction after the ECO
-and no sign-off exist yet.
+um and y 520 to 525 um: four nets (``net17539``, ``net17545``,
+``net17559``, ``net17564``) against ``VDD`` and ``VSS`` on Metal4 and
+against each other on Metal5. The run was stopped with the session during
+the second antenna pass; its database was not written.
+
+Reading of the spot, on the base's database (the ECO's database was not
+kept, so the changed cell behind each net is not known): the four nets are
+the base's SRAM write-data nets (``A_DIN[39]``, ``[40]``, ``[60]``,
+``[61]``), each from a ``buf_8`` to the two SRAMs of pair 2 and to pair
+3's channel 0, so a change at their driver or at a load routed them again
+whole. In the base, ``net17539`` runs on Metal5 at y 527.94 um, just above
+the top edge (y 527.02 um) of pair 2's channel 1 SRAM. Routed again, the
+four ran on Metal5 at y 525 um, over the SRAM, and the Metal4 shapes that
+they short are the SRAM's own ``VSS!`` and ``VDD!`` pins (upright Metal4
+strips every 11.24 um) under the macro grid's ``VDD`` stripe at y 521.24
+to 523.24 um, not core straps. The router kept those shorts through the
+last 13 iterations.
+
+What the next run changes (eco-02): the first round repairs with
+repair_design alone, as the trial whose first round routed clean, and the
+slew mending starts in the second round on what is left; a driver whose
+input net reaches an SRAM pin is buffered, not sized up; and violations
+left after a route have their signal nets' wires removed and routed again
+(up to two times).
 
 Sign-off
 --------

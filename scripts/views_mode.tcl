@@ -15,4 +15,4 @@ foreach corner $corners {
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 read_sdc $::env(VIEWS_SDC)
-write_sdc -no_timestamp $::env(VIEWS_OUT)/[file tail $::env(VIEWS_SDC)]
+write_sdc -no_timestamp $::env(VIEWS_SDC_OUT)
