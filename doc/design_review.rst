@@ -87,8 +87,10 @@ test or run that shows it closed, or says that it is still open.
        not be set beside the base limits.
      - medium
      - The ECO gets its own complete limits file.
-     - ``signoff validate`` on that file and the ECO's sign-off run (open,
-       the ECO is not started).
+     - ``signoff validate`` on that file, and the ECO's whole sign-off of
+       run eco-02 (SIGNOFF PASS): its electrical check judges core slew
+       against 0.8 ns (worst 0.769 ns at slow) and its slack check hold
+       with 60 ps of uncertainty (worst +0.061 ns at fast). Closed.
    * - R8
      - The cell ceiling of 62,000 lets the size check pass up to 93,000
        logic cells.

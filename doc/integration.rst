@@ -278,6 +278,57 @@ first row. No chain mixes the two
 clocks or ends on a synchronizer's first stage. The flow writes the chain
 order to ``scan_chains.txt`` in its report folder.
 
+Views
+-----
+
+``make views`` writes the hand-off views of the base database (run
+route-10) to ``build/views/base`` and those of the second stepping's
+database (run eco-02) to ``build/views/eco``; nothing of them is
+committed. Each folder holds:
+
+- ``naivasha_qff.gds``, the final GDS;
+- ``naivasha_qff.lef``, the abstract;
+- ``naivasha_qff_slow.lib``, ``_typ.lib`` and ``_fast.lib``, timing
+  models, each corner written in a session of its own (with several
+  corners loaded, the fast model would get the slow corner's
+  clock-to-output), from the functional SDC without its
+  ``set_driving_cell`` (the clock ports' driving cell would enter every
+  arc); the second stepping's models take its SDC lines as well (60 ps of
+  hold uncertainty, 0.8 ns of transition);
+- ``naivasha_qff.v`` and ``naivasha_qff_pg.v``, the final netlist without
+  and with supply pins;
+- ``naivasha_qff_slow.spef``, ``_typ.spef`` and ``_fast.spef``, extracted
+  with the sign-off's capacitance factors (1.12, 1.0, 0.88);
+- ``naivasha_qff_func.sdc`` and ``naivasha_qff_shift.sdc``, the mode
+  constraints with the port budgets resolved on the propagated clocks (the
+  second stepping's SDC for its database);
+- ``pin_order.rst``, the pin table.
+
+In the second stepping's models (run eco-02), the clock-to-output of
+``smp_dat[0]`` at its smallest load reads 3.30 ns at slow, 2.09 ns at
+typical and 1.42 ns at fast.
+
+Second stepping
+---------------
+
+The second stepping's aging rules (60 ps of hold uncertainty on every
+clock, 0.8 ns of transition on core nets) are met by a timing ECO on the
+base database (``make eco``, run eco-02), with the clock tree, ports, pins,
+pin order and outline of the base. It adds 329 buffers, sizes up 124
+cells and moves none (0.90% of the base's 50,593 instances; 35 antenna
+diodes besides), and reroutes only the nets of those cells. For the chip:
+
+- the pins, the abstract's outline and the pin order are the base's;
+  ``make views`` compares the two pin tables (edge, order, name,
+  direction, layer, position) and they agree. Only the diffusion area
+  behind four output ports (``smp_dat[69]``, ``[189]``, ``[216]`` and
+  ``[223]``) changes, from 0.709 to 0.707 um2, where the ECO changed the
+  cell that drives them;
+- the clock tree is the base's, so the insertion delays above hold for
+  both databases;
+- the timing models, netlists and SPEF differ and must be taken from the
+  ECO's views for the second stepping.
+
 Pin order
 ---------
 

@@ -245,3 +245,12 @@ area without the SRAMs.
      - 6 router violations after 30 iterations, 15 shorts and 1 antenna net after the first antenna pass
      - not read
      - d25391d
+   * - `eco-02 <eco-02-second-stepping.rst>`_
+     - second stepping ECO on route-10 (two rounds), whole sign-off: SIGNOFF PASS
+     - +0.151 (sign-off)
+     - 0 (sign-off)
+     - +0.061 fast with 60 ps uncertainty (sign-off)
+     - 0
+     - 0 router violations; sign-off routing, LVS and DRC pass
+     - 1,132,130 (sign-off's cell area)
+     - 59724f8

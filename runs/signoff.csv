@@ -15,3 +15,20 @@ naivasha_qff,setup_slack_ns,0.004789
 naivasha_qff,synth_cells,36859
 naivasha_qff,timed_endpoints,45419
 naivasha_qff,wire_length_um,4.69564e+06
+naivasha_qff_eco,bench_branch_interval_cycles,16
+naivasha_qff_eco,bench_branch_latency_cycles,5
+naivasha_qff_eco,bench_stream_duty_pct,100
+naivasha_qff_eco,cell_area_um2,1.13213e+06
+naivasha_qff_eco,core_area_um2,3.70451e+06
+naivasha_qff_eco,die_area_um2,3.7901e+06
+naivasha_qff_eco,eco_touched_pct,1.04494
+naivasha_qff_eco,excepted_endpoints,3424
+naivasha_qff_eco,exceptions,16
+naivasha_qff_eco,hold_slack_ns,0.060975
+naivasha_qff_eco,max_delays_ns,7
+naivasha_qff_eco,period_ns,7
+naivasha_qff_eco,power_mw,92.3916
+naivasha_qff_eco,setup_slack_ns,0.150782
+naivasha_qff_eco,synth_cells,36859
+naivasha_qff_eco,timed_endpoints,45419
+naivasha_qff_eco,wire_length_um,4.70992e+06

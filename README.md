@@ -68,23 +68,29 @@ named in its column. See `runs/runs.rst` and the run records.
 | LVS, DRC | pass | pass (DRC 3,998 s; the sign-off notes that density was not checked) | met |
 | Whole sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks | met |
 
-The second stepping (aging rules: 60 ps of hold uncertainty, 0.8 ns of
-slew on core nets) is a timing ECO on route-10's database (`make eco`,
-`eco/README.md`), signed off by `signoff/naivasha_qff_eco.toml`. It is not
-signed off: the run of the ECO script of commit `d25391d` was still in its
-first round's antenna passes, with 15 router shorts in one spot, when this
-commit landed.
+The second stepping (aging rules: 60 ps of hold uncertainty on every
+clock, 0.8 ns of slew on core nets) is a timing ECO on route-10's database
+(`make eco`, `eco/README.md`), signed off by `signoff/naivasha_qff_eco.toml`.
+Its figures come from run eco-02: the ECO script of commit `59724f8` (4
+threads) on route-10's final database, and the whole
+`signoff run signoff/naivasha_qff_eco.toml` on its database
+(`runs/signoff-eco-02.txt`, figures in `runs/signoff.csv` under
+`naivasha_qff_eco`).
 
-| Target (second stepping) | Limit | Measured | Status |
+| Target (second stepping) | Limit | Measured (eco-02) | Status |
 |---|---|---|---|
-| Instances touched | at most 3% of the base's | 416 cells added or resized in round 1 (0.82% of 50,593), 884 nets routed again; antenna diodes not yet counted (run eco-01, unfinished) | open |
-| Slew on core nets, slow | 0.8 ns | 847 pins over on the base; repair not yet extracted | open |
-| Hold at 60 ps, both corners | 0 | +0.193 ns slow, +0.065 ns fast on the base (the ECO's extraction); hold repair added 3 buffers | open |
-| Setup at slow | no new violation | +0.005 ns on the base | open |
-| Hold buffers | under 8% of cell area | 0.90% on the base | open |
-| Whole sign-off of the ECO | SIGNOFF PASS | not run | open |
-| Hand-off views | base and ECO | base views built (`make view-files pin-table`, route-10); ECO views wait for the ECO | open |
-| Release 1.0 | both configurations signed off | base release run passes (`runs/signoff-route-10-release.txt`); the ECO is not signed off, so 1.0 is not released | open |
+| Instances touched | at most 3% of the base's | sign-off 1.045% (329 added, 124 resized, 79 of those also moved, 0 removed); the ECO's own count 0.90% of 50,593 (0.96% with 35 antenna diodes) | met |
+| Slew on core nets, both modes | 0.8 ns | 0 pins over; worst 0.769 ns at slow | met |
+| Hold at 60 ps, both modes and corners | 0 | +0.061 ns at fast, +0.180 ns at slow | met |
+| Setup at slow | no new violation (at least 0) | +0.151 ns | met |
+| Clock tree, logic, ports, pins, pin order, outline | as the base's | sign-off `frozen`: 0 changes each | met |
+| Function | equivalent to the base's netlist | sign-off `equiv` and `rtl` pass | met |
+| Hold buffers | under 8% of cell area | 0.91% (628 cells, 6 added; `make eco-checks`) | met |
+| Routing, antenna, LVS, DRC | pass | pass (DRC 4,313 s; density not checked by the sign-off) | met |
+| IR drop, power | 3%, reported | 0.19% on VDD, 0.15% on VSS; 92.39 mW | met |
+| Whole sign-off of the ECO | SIGNOFF PASS | SIGNOFF PASS, 30 checks | met |
+| Hand-off views | base and ECO | built by `make views` (route-10 and eco-02); the two pin orders agree | met |
+| Release 1.0 | both configurations signed off from one clean-checkout `make signoff`, then release runs | see Release below | open |
 
 The placed-cell figure is above the 31,000 estimate because a channel came
 out at about 4,500 synthesized cells. Seven is the lowest channel count that
@@ -92,17 +98,17 @@ the architecture accepts, so no function was cut to approach the number.
 
 ## What is closed and what is open
 
-The base design `naivasha_qff` is signed off: the whole sign-off of run
-route-10 (flow commit `af48433`) gives SIGNOFF PASS with 29 checks passed,
-DRC and LVS among them, and the pending list is empty. DRC density is not
-checked by the sign-off. That run was made on the database that the stage
-stamps built in a working `build/` (route-07's tree and routes, route-09's
-ECO, route-10's touch-up); one `make signoff` from a clean checkout, which
-rebuilds every stage, was not run.
+Both configurations are signed off on the databases that the stage stamps
+built in a working `build/`: the base `naivasha_qff` by run route-10
+(SIGNOFF PASS, 29 checks, flow commit `af48433`; route-07's tree and
+routes, route-09's ECO, route-10's touch-up) and the second stepping by
+run eco-02 (SIGNOFF PASS, 30 checks, ECO commit `59724f8`). The base's
+release run passes (`runs/signoff-route-10-release.txt`). The pending list
+is empty. DRC density is not checked by the sign-off.
 
 Closed (records in `runs/`):
 - parasitics (rc-01): the flow's extraction equals the sign-off's, so the
-  ECO repairs on the sign-off's figures
+  ECOs repair on the sign-off's figures
 - routing, LVS and DRC (route-05 to route-10): 20 um cell-free channels
   along the SRAM columns' outer edges; routing, LVS and DRC pass
 - clock tree (cts-02, route-07): one tap per column in each band; leaf
@@ -115,23 +121,32 @@ Closed (records in `runs/`):
   leads cut to what the input hold needs, buffers beside weak drivers
 - antenna (route-07): rounds while antenna nets are left
 - hold: repaired 0.1 ns beyond the SDC before the ECO's reroute
+- the second stepping ECO (eco-01, eco-02): two rounds on route-10's
+  database, only the changed nets routed again, every rule and condition
+  met and signed off
+- hand-off views of both databases (`make views`), pin table and
+  integration notes
 
 Open:
-- setup margin: +0.005 ns at slow (met, but thin)
+- one `make signoff` from a clean checkout, which rebuilds both databases
+  and runs both sign-offs and every own script: started on commit
+  `59724f8`. Its flow reproduced route-10's databases byte for byte
+  (`4_cts.odb`, `5_route.odb`, `6_final.odb`; the GDS differs only in its
+  199 date records), and its ECO and sign-offs had not ended when this
+  commit landed
+- the second stepping's release run and release 1.0 (below)
+- setup margin of the base: +0.005 ns at slow (met, but thin)
 - register spread: 0.955 ns at slow against the aim of about 0.4 ns; the
   middle bands' timeline and waveform trees spread 0.6 to 0.84 ns inside
   themselves
-- the second stepping ECO (`eco/README.md`, run record eco-01): the
-  script now routes only what it changes; its first round on route-10's
-  base (416 cells, 884 nets) ended the router's 30 iterations at 6
-  violations with 30 antenna nets; after an antenna pass 15 shorts were
-  left in one spot (x 1647 to 1746 um, y 520 to 525 um, four repair nets
-  against the Metal4 straps) and 1 antenna net, and a second pass was
-  still routing at landing. Then its sign-off, the ECO's views and the pin-order
-  comparison (`make views`), and release 1.0.
-- one `make signoff` from a clean checkout, which rebuilds both databases
-  and runs both sign-offs and every own script, has not been run (about
-  five hours of flow and sign-off on 8 threads)
+
+## Release
+
+Release 1.0 is not made yet. It needs the one clean-checkout
+`make signoff` above to give SIGNOFF PASS for both configurations with
+every own script passing, and `signoff run --release` on both. The
+release runs on the stamped databases: the base's passes (route-10); the
+second stepping's is in `runs/` once it has run.
 
 ## Layout of the repository
 

@@ -40,10 +40,12 @@ netlist).
    propagate. Clock nets and the tree's buffers and inverters are held.
 3. Rounds, each of them:
    - `global_route -start_incremental` before any change;
-   - slew mended on the read parasitics: each pin over 0.72 ns (0.8 ns less
-     a 10% margin) gets its driver sized up, or, where no larger cell may be
-     used (flops keep their size), a `buf_4` beside the driver that takes
-     its loads; SRAM inputs over 0.55 ns get a `buf_4` beside the pin;
+   - from the second round on (`ECO_MEND_FROM_ROUND`, 2), slew mended on
+     the read parasitics: each pin over 0.72 ns (0.8 ns less a 10% margin)
+     gets its driver sized up, or, where no larger cell may be used (flops
+     keep their size) or the driver is fed by a net that reaches an SRAM
+     pin, a `buf_4` beside the driver that takes its loads; SRAM inputs
+     over 0.55 ns get a `buf_4` beside the pin;
    - `repair_design` (without `sg13g2_buf_1`) for what is left, with the
      nets that are over the fanout of 8 only by antenna diodes held;
    - setup repair by upsizing alone, then hold repair with scan enable and
@@ -55,6 +57,9 @@ netlist).
      which routes those nets and keeps every other wire; where the router
      stops on a pin without an access point (DRT-1231), that pin's net
      loses its wires too and the router runs again (up to five times);
+     violations left after a route have the signal nets that the router's
+     report names lose their wires, and the router runs again (up to two
+     times);
      antenna passes follow while antenna nets are left (up to five, ratio
      margin 10, all placed cells locked);
    - the database is written and extracted again, and the round ends the
@@ -99,17 +104,30 @@ stood at 119,818 violations at 30% and stopped on DRT-1231 three times (17
 pins). The diodes on the global route and the neighbours' rerouting were
 taken out again.
 
-## Run on route-10's base
+## Runs on route-10's base
 
 Run eco-01 (`runs/eco-01-second-stepping.rst`), with the script of commit
-`d25391d`: round 1 mended slew on 411 drivers (116 sized up, 295 buffers),
-repair_design found 2 more nets, hold repair added 3 buffers, and setup
-needed nothing; 416 cells (0.82% of the base's 50,593 instances) and 884
-nets were routed again with every other wire kept. The router ended its 30
-iterations at 6 violations with 30 antenna nets; after the first antenna
-pass 1 antenna net and 15 shorts were left, all in one spot (x 1647 to 1746
-um, y 520 to 525 um) where four of the repair's nets run into the Metal4
-supply straps. The second antenna pass was still routing when the record
-was written. Nothing after it (extraction, further rounds, sign-off,
-views) has run yet, and the script would end as not clean with those
-shorts.
+`d25391d`, mended slew in its first round on 411 drivers of the base's 847
+pins over the limit. Its router ended 30 iterations at 6 violations with
+30 antenna nets, and after an antenna pass 15 shorts stood in one spot:
+four of the base's SRAM write-data nets, routed again whole, ran over pair
+2's channel 1 SRAM and onto its own Metal4 supply pins. The run stopped
+with its session and wrote no database.
+
+Run eco-02 (`runs/eco-02-second-stepping.rst`), with the script of commit
+`59724f8`: round 1 (repair_design, setup and hold repair) changed 405
+cells and routed 857 nets again, clean after 14 iterations and one antenna
+pass; its extraction left 69 pins over 0.8 ns. Round 2 mended them on
+that extraction (19 drivers sized up, 29 buffers; 48 cells, 97 nets),
+routed clean, and the extraction after it met every rule: setup +0.151 ns
+at slow, hold +0.180 ns at slow and +0.061 ns at fast, no pin over its
+slew limit. The ECO touched 453 instances (0.90% of 50,593; 0.96% with
+its 35 antenna diodes) and left the clock tree as it was; hold buffers are
+0.91% of the cell area. The sign-off of that database is in the record.
+
+## Own target script
+
+`scripts/eco_targets.tcl` (`make eco-checks`) passes on run eco-02's
+database (0.91%). It was seen to fail with a limit of 0.5%
+(`ECO_HOLD_SHARE_MAX=0.5`) and with a database that does not exist
+(`ECO_DB=/nonexistent.odb`), exit code 1 both times.
