@@ -112,3 +112,10 @@ and 97 whose wires the ECO removed in its two rounds; the detailed router
 changed wires of neighbouring nets as well, and the antenna passes those
 of the nets that took diodes. The antenna diodes are not counted as added cells by the
 sign-off.
+
+The release run on the same database, after the recorded run
+(``signoff run signoff/naivasha_qff_eco.toml -j 8 --release``,
+``runs/signoff-eco-02-release.txt``): SIGNOFF PASS, 31 checks, the record
+compared (19 of 19 figures within 2%). Its DRC took 824 s: the sign-off
+notes that the kit's extra rules are not run in a release of over 10,000
+cells.

@@ -90,6 +90,7 @@ threads) on route-10's final database, and the whole
 | IR drop, power | 3%, reported | 0.19% on VDD, 0.15% on VSS; 92.39 mW | met |
 | Whole sign-off of the ECO | SIGNOFF PASS | SIGNOFF PASS, 30 checks | met |
 | Hand-off views | base and ECO | built by `make views` (route-10 and eco-02); the two pin orders agree | met |
+| Release run of the ECO | SIGNOFF PASS | SIGNOFF PASS, 31 checks, record compared (`runs/signoff-eco-02-release.txt`) | met |
 | Release 1.0 | both configurations signed off from one clean-checkout `make signoff`, then release runs | see Release below | open |
 
 The placed-cell figure is above the 31,000 estimate because a channel came
@@ -102,9 +103,9 @@ Both configurations are signed off on the databases that the stage stamps
 built in a working `build/`: the base `naivasha_qff` by run route-10
 (SIGNOFF PASS, 29 checks, flow commit `af48433`; route-07's tree and
 routes, route-09's ECO, route-10's touch-up) and the second stepping by
-run eco-02 (SIGNOFF PASS, 30 checks, ECO commit `59724f8`). The base's
-release run passes (`runs/signoff-route-10-release.txt`). The pending list
-is empty. DRC density is not checked by the sign-off.
+run eco-02 (SIGNOFF PASS, 30 checks, ECO commit `59724f8`). The release
+runs of both pass (`runs/signoff-route-10-release.txt`,
+`runs/signoff-eco-02-release.txt`). The pending list is empty. DRC density is not checked by the sign-off.
 
 Closed (records in `runs/`):
 - parasitics (rc-01): the flow's extraction equals the sign-off's, so the
@@ -134,7 +135,7 @@ Open:
   (`4_cts.odb`, `5_route.odb`, `6_final.odb`; the GDS differs only in its
   199 date records), and its ECO and sign-offs had not ended when this
   commit landed
-- the second stepping's release run and release 1.0 (below)
+- release 1.0 (below)
 - setup margin of the base: +0.005 ns at slow (met, but thin)
 - register spread: 0.955 ns at slow against the aim of about 0.4 ns; the
   middle bands' timeline and waveform trees spread 0.6 to 0.84 ns inside
@@ -144,9 +145,9 @@ Open:
 
 Release 1.0 is not made yet. It needs the one clean-checkout
 `make signoff` above to give SIGNOFF PASS for both configurations with
-every own script passing, and `signoff run --release` on both. The
-release runs on the stamped databases: the base's passes (route-10); the
-second stepping's is in `runs/` once it has run.
+every own script passing. The release runs (`signoff run --release`) on
+the stamped databases pass for both: the base's on route-10 and the
+second stepping's on eco-02.
 
 ## Layout of the repository
 
