@@ -254,3 +254,12 @@ area without the SRAMs.
      - 0 router violations; sign-off routing, LVS and DRC pass
      - 1,132,130 (sign-off's cell area)
      - 59724f8
+   * - `release-1.0 <release-1.0.rst>`_
+     - make signoff from a clean checkout: base and ECO SIGNOFF PASS
+     - +0.005 base, +0.151 ECO (sign-off)
+     - 0 (sign-off)
+     - +0.085 base, +0.061 ECO fast (sign-off)
+     - 0
+     - sign-off routing, LVS and DRC pass on both
+     - as route-10 and eco-02 (databases equal byte for byte)
+     - 7f5b1d8

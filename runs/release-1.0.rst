@@ -1,0 +1,54 @@
+release-1.0: one make signoff from a clean checkout
+====================================================
+
+``make signoff`` on a fresh clone of commit 7f5b1d8 in a folder of its
+own, with an empty ``build/`` (the flow on 8 threads, the ECO on 4). The
+clone was made at commit 59724f8 and moved to 7f5b1d8 before its ECO
+stage; the commits between change only documents and run records, so
+every design, constraint, flow and ECO file of the run is that of both.
+It took 5 h 45 min (13:53 to 19:39), with other runs on the machine.
+Excerpt: ``runs/signoff-release-1.0.txt``; generated row:
+``runs/latest.rst``.
+
+Result
+------
+
+.. code-block:: text
+
+   flow: synthesis to GDS; 4_cts.odb, 5_route.odb and 6_final.odb equal
+     run route-10's byte for byte; 6_final.gds differs only in its 199
+     date records
+   ECO: two rounds as run eco-02 (405 and 48 cells, 857 and 97 nets,
+     routed clean); 6_final.odb and 6_final.def equal eco-02's byte for
+     byte; the GDS differs only in its 199 date records
+   signoff run signoff/naivasha_qff.toml: SIGNOFF PASS, 29 passed
+     (record 18 of 18 within 2% of runs/signoff.csv; DRC 3,367 s)
+   signoff run signoff/naivasha_qff_eco.toml: SIGNOFF PASS, 30 passed
+     (record 19 of 19; DRC 3,632 s)
+   own checks: X-propagation, scan shift of all eight chains, targets,
+     ECO estimate, ECO targets (hold buffers 0.91%): all pass
+   make signoff exit 0
+
+In the clone's folder the sign-off's lock check had nothing to compare
+(N/A), because the locked limits lie beside the project's own checkout;
+there ``signoff lock`` and the lock check of the recorded runs pass.
+
+Release runs
+------------
+
+``signoff run --release`` was run on the working checkout's databases,
+which the clean build reproduced byte for byte (GDS apart from its date
+records): the base's on route-10 (``runs/signoff-route-10-release.txt``,
+SIGNOFF PASS, 30 checks) and the second stepping's on eco-02
+(``runs/signoff-eco-02-release.txt``, SIGNOFF PASS, 31 checks). They were
+not run again in the clone.
+
+Weakness found
+--------------
+
+The ECO's global route was given ``-congestion_report_file`` for each
+round. Where that route is congested, a congestion report appears in the
+project's root under a one-character name (byte 0x04) instead of
+``build/eco/congestion_N.rpt``, here and in the clone. The file is not
+committed; the option is to be removed from the ECO after 1.0, which
+changes the ECO's script and so needs its run again.

@@ -38,7 +38,9 @@ whose finish-stage ECO is route-09's and whose touch-up is route-10's; the
 whole `signoff run signoff/naivasha_qff.toml` on its final database
 (`runs/signoff-route-10.txt`, figures in `runs/signoff.csv`) and the own
 checks (`make checks`). The second stepping's figures come from the ECO run
-named in its column. See `runs/runs.rst` and the run records.
+named in its column. The clean-checkout `make signoff` of commit `7f5b1d8`
+(run release-1.0) rebuilt both databases byte for byte and repeated these
+figures. See `runs/runs.rst` and the run records.
 
 | Target | Limit | Base (route-10) | Status |
 |---|---|---|---|
@@ -91,7 +93,7 @@ threads) on route-10's final database, and the whole
 | Whole sign-off of the ECO | SIGNOFF PASS | SIGNOFF PASS, 30 checks | met |
 | Hand-off views | base and ECO | built by `make views` (route-10 and eco-02); the two pin orders agree | met |
 | Release run of the ECO | SIGNOFF PASS | SIGNOFF PASS, 31 checks, record compared (`runs/signoff-eco-02-release.txt`) | met |
-| Release 1.0 | both configurations signed off from one clean-checkout `make signoff`, then release runs | see Release below | open |
+| Release 1.0 | both configurations signed off from one clean-checkout `make signoff`, then release runs | run release-1.0 (commit `7f5b1d8`, tag `v1.0`): SIGNOFF PASS for both, own scripts pass | met |
 
 The placed-cell figure is above the 31,000 estimate because a channel came
 out at about 4,500 synthesized cells. Seven is the lowest channel count that
@@ -99,13 +101,14 @@ the architecture accepts, so no function was cut to approach the number.
 
 ## What is closed and what is open
 
-Both configurations are signed off on the databases that the stage stamps
-built in a working `build/`: the base `naivasha_qff` by run route-10
-(SIGNOFF PASS, 29 checks, flow commit `af48433`; route-07's tree and
-routes, route-09's ECO, route-10's touch-up) and the second stepping by
-run eco-02 (SIGNOFF PASS, 30 checks, ECO commit `59724f8`). The release
-runs of both pass (`runs/signoff-route-10-release.txt`,
-`runs/signoff-eco-02-release.txt`). The pending list is empty. DRC density is not checked by the sign-off.
+Both configurations are signed off. One `make signoff` on a clean checkout
+of commit `7f5b1d8` (run release-1.0, `runs/release-1.0.rst`) rebuilt the
+base and the second stepping's databases, equal byte for byte to those of
+runs route-10 and eco-02 (the GDS apart from its date records), and gave
+SIGNOFF PASS for `naivasha_qff` (29 checks) and `naivasha_qff_eco` (30
+checks) with every own script passing. The release runs of both pass
+(`runs/signoff-route-10-release.txt`, `runs/signoff-eco-02-release.txt`).
+The pending list is empty. DRC density is not checked by the sign-off.
 
 Closed (records in `runs/`):
 - parasitics (rc-01): the flow's extraction equals the sign-off's, so the
@@ -127,27 +130,42 @@ Closed (records in `runs/`):
   met and signed off
 - hand-off views of both databases (`make views`), pin table and
   integration notes
+- one `make signoff` from a clean checkout (release-1.0)
 
 Open:
-- one `make signoff` from a clean checkout, which rebuilds both databases
-  and runs both sign-offs and every own script: started on commit
-  `59724f8`. Its flow reproduced route-10's databases byte for byte
-  (`4_cts.odb`, `5_route.odb`, `6_final.odb`; the GDS differs only in its
-  199 date records), and its ECO and sign-offs had not ended when this
-  commit landed
-- release 1.0 (below)
 - setup margin of the base: +0.005 ns at slow (met, but thin)
 - register spread: 0.955 ns at slow against the aim of about 0.4 ns; the
   middle bands' timeline and waveform trees spread 0.6 to 0.84 ns inside
   themselves
+- the ECO's global route writes its congestion report, where there is
+  one, to a file in the project's root with a one-character name (found
+  in run release-1.0); the option is to come out of the ECO script
 
-## Release
+## Release 1.0
 
-Release 1.0 is not made yet. It needs the one clean-checkout
-`make signoff` above to give SIGNOFF PASS for both configurations with
-every own script passing. The release runs (`signoff run --release`) on
-the stamped databases pass for both: the base's on route-10 and the
-second stepping's on eco-02.
+Release 1.0 is commit `7f5b1d8`, tagged `v1.0`: the commit whose clean
+`make signoff` (run release-1.0) gave the figures below. Its design,
+constraint, flow and ECO files are those of `59724f8`.
+
+- Signed off: `naivasha_qff` at 143 MHz (7.0 ns; `pclk` 20 ns), modes
+  `func` and `shift`, slow, typical and fast corners, against the locked
+  limits: SIGNOFF PASS, 29 checks. Setup +0.005 ns at slow, hold +0.085 ns
+  at fast, IR drop 0.19% (VDD) and 0.15% (VSS) against 3%, power 92.35 mW
+  on the sign-off workload.
+- Signed off: the second stepping, `naivasha_qff_eco` (60 ps of hold
+  uncertainty, 0.8 ns of slew on core nets, clock tree, logic, ports,
+  pins, pin order and outline frozen): SIGNOFF PASS, 30 checks. Setup
+  +0.151 ns at slow, hold +0.061 ns at fast, 1.045% of the base's
+  instances touched against 3%, hold buffers 0.91% against 8%.
+- Own scripts: X-propagation, scan shift of all eight chains, targets,
+  ECO estimate and ECO targets pass. Release runs of both pass.
+- Pending: nothing. Not a bar and not met: the register spread of `clk`
+  (0.955 ns at slow against an aim of about 0.4 ns). DRC density is not
+  checked by the sign-off.
+- Views: `make views` builds both databases' GDS, LEF, Liberty (slow,
+  typical, fast), netlists, SPEF and mode SDCs; the integration notes give
+  the pins, clocks, budgets, grid, IR, antennas, keep-outs and the second
+  stepping.
 
 ## Layout of the repository
 
