@@ -29,6 +29,11 @@ Result
      ECO estimate, ECO targets (hold buffers 0.91%): all pass
    make signoff exit 0
 
+``runs/latest.rst`` reads the flow's own reports: its setup (+0.367 ns)
+and hold are the finish stage's report on the flow's SDC, and its 81
+router markers are those of the flow's detailed route before the finish
+stage's ECO; the sign-off's figures above are the ones judged.
+
 In the clone's folder the sign-off's lock check had nothing to compare
 (N/A), because the locked limits lie beside the project's own checkout;
 there ``signoff lock`` and the lock check of the recorded runs pass.
