@@ -93,7 +93,7 @@ threads) on route-10's final database, and the whole
 | Whole sign-off of the ECO | SIGNOFF PASS | SIGNOFF PASS, 30 checks | met |
 | Hand-off views | base and ECO | built by `make views` (route-10 and eco-02); the two pin orders agree | met |
 | Release run of the ECO | SIGNOFF PASS | SIGNOFF PASS, 31 checks, record compared (`runs/signoff-eco-02-release.txt`) | met |
-| Release 1.0 | both configurations signed off from one clean-checkout `make signoff`, then release runs | run release-1.0 (commit `7f5b1d8`, tag `v1.0`): SIGNOFF PASS for both, own scripts pass | met |
+| Release 1.0 | both configurations signed off from one clean-checkout `make signoff`, then release runs | run release-1.0 (commit `7f5b1d8`): SIGNOFF PASS for both, own scripts pass | met |
 
 The placed-cell figure is above the 31,000 estimate because a channel came
 out at about 4,500 synthesized cells. Seven is the lowest channel count that
@@ -143,7 +143,7 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is commit `7f5b1d8`, tagged `v1.0`: the commit whose clean
+Release 1.0 is commit `7f5b1d8` on main (no tag names it): the commit whose clean
 `make signoff` (run release-1.0) gave the figures below. Its design,
 constraint, flow and ECO files are those of `59724f8`.
 
