@@ -511,7 +511,7 @@ proc place_and_route {round cells pins} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   note "round $round: cells added or resized [llength $touched], nets routed again [dict size $nets]"
-  global_route -end_incremental -congestion_report_file $::out/congestion_$round.rpt
+  global_route -end_incremental
 
   release_clock_tree
   # No diodes go in on the global route. In a run with them (ratio margin
