@@ -1,7 +1,15 @@
 # HAND-OFF VIEWS
-VIEWS_DB ?= build/flow/results/ihp-sg13g2/naivasha_qff/base/6_final.odb
+# The final database of the size that CHANNELS selects (flow.mk), and the
+# folder names of its views and of its ECO's views
+VIEWS_DB ?= $(STAGE_RESULTS)/6_final.odb
 VIEWS_GDS ?= $(VIEWS_DB:.odb=.gds)
+ifeq ($(CHANNELS),8)
+VIEWS_NAME ?= ch8
+VIEWS_ECO_NAME = ch8_eco
+else
 VIEWS_NAME ?= base
+VIEWS_ECO_NAME = eco
+endif
 VIEWS_OUT ?= build/views/$(VIEWS_NAME)
 # Mode constraints (% is the mode), and lines added to the timing models'
 # SDC: the ECO's views take the second stepping's SDC of each mode, and its

@@ -1,6 +1,11 @@
 # SECOND STEPPING ECO
-ECO_BASE_DB ?= build/flow/results/ihp-sg13g2/naivasha_qff/base/6_final.odb
+# On the final database of the size that CHANNELS selects (flow.mk)
+ECO_BASE_DB ?= $(STAGE_RESULTS)/6_final.odb
+ifeq ($(CHANNELS),8)
+ECO_OUT ?= build/eco_ch8
+else
 ECO_OUT ?= build/eco
+endif
 # Runs repeat exactly only at one thread count, so it is pinned.
 ECO_THREADS = 4
 
@@ -33,6 +38,26 @@ $(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.def &: $(ECO_BASE_DB) eco/run.tcl eco/
 	  openroad -no_init -no_splash -exit -threads $(ECO_THREADS) eco/run.tcl > $(ECO_OUT)/eco.log 2>&1 \
 	  || { tail -20 $(ECO_OUT)/eco.log; for file in $(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.def; do \
 	         [ ! -f $$file ] || mv $$file $${file%.*}-failed.$${file##*.}; done; exit 1; }
+
+# ESTIMATE
+# The derivative's ECO waits for the estimate of the share of instances that
+# it will touch, made on the same database and kept beside its results. The
+# estimate only reads the database, so it does not count as an input of the
+# ECO. When it fails, its output is kept as estimate-failed.txt and the ECO
+# does not start.
+ifeq ($(CHANNELS),8)
+$(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.def: | $(ECO_OUT)/estimate.txt
+
+$(ECO_OUT)/estimate.txt: $(ECO_BASE_DB) scripts/eco_estimate.tcl scripts/check_session.tcl
+	mkdir -p $(ECO_OUT)
+	rm -f $@ $(ECO_OUT)/estimate-failed.txt
+	CHECK_DB=$(ECO_BASE_DB) FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl \
+	  openroad -no_init -no_splash -exit -threads 3 scripts/eco_estimate.tcl > $(ECO_OUT)/estimate.part 2>&1; \
+	  status=$$?; cat $(ECO_OUT)/estimate.part; \
+	  if [ $$status -ne 0 ]; then mv $(ECO_OUT)/estimate.part $(ECO_OUT)/estimate-failed.txt; \
+	    echo "ECO estimate failed, see $(ECO_OUT)/estimate-failed.txt"; exit 1; fi
+	mv $(ECO_OUT)/estimate.part $@
+endif
 
 # GDS as ORFS streams it (do-klayout, do-gds-merged): the technology's LEF
 # paths count from the DEF's folder, so the layer file is made for this one.

@@ -2,15 +2,35 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_CORES ?= 8
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_SCRIPTS = $(FLOW_ROOT)/flow/scripts
+
+# SIZES
+# CHANNELS = 7 builds the released block naivasha_qff, CHANNELS = 8 the
+# derivative naivasha_qff_ch8 from the same RTL and scripts, with its own
+# configuration (flow/config_ch8.mk, which reads config.mk first) and its own
+# build folder. FLOW_CONFIGS lists the configuration files whose sections the
+# stage stamps read, the last one being the one that the flow reads.
+CHANNELS ?= 7
+ifeq ($(CHANNELS),7)
+FLOW_CONFIGS = flow/config.mk
+FLOW_VARIANT = base
 FLOW_WORK = $(FLOW_ROOT)/build/flow
-FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/naivasha_qff/base
-FLOW_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/naivasha_qff/base
-FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/naivasha_qff/base
+FLOW_PICTURES = $(FLOW_ROOT)/build
+else ifeq ($(CHANNELS),8)
+FLOW_CONFIGS = flow/config.mk flow/config_ch8.mk
+FLOW_VARIANT = ch8
+FLOW_WORK = $(FLOW_ROOT)/build/flow_ch8
+FLOW_PICTURES = $(FLOW_WORK)
+else
+$(error CHANNELS is 7 (naivasha_qff) or 8 (naivasha_qff_ch8), not $(CHANNELS))
+endif
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/naivasha_qff/$(FLOW_VARIANT)
+FLOW_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/naivasha_qff/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/naivasha_qff/$(FLOW_VARIANT)
 
 # ABC can hang when TMPDIR is a long path, so the flow gets a short one.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_CORES) TMPDIR=/tmp
+  DESIGN_CONFIG=$(FLOW_ROOT)/$(lastword $(FLOW_CONFIGS)) WORK_HOME=$(FLOW_WORK) \
+  FLOW_VARIANT=$(FLOW_VARIANT) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_CORES) TMPDIR=/tmp
 
 # Own scripts run on a stage's database with the flow's variables.
 FLOW_TCL = FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl \
@@ -24,7 +44,7 @@ flow_sdc_check = for mode in func shift flow; do \
 # STAGE STAMPS
 # A stage's database is current when the sha1 stored beside it matches the
 # stamp of its inputs: the previous stage's stamp, the stage's own sections
-# of config.mk and the files listed here. Dates are not used, because every
+# of the configuration files and the files listed here. Dates are not used, because every
 # checkout lays the files anew. ORFS's own steps are run with its do- targets,
 # which skip its date checks. A setting must sit in the section of the first
 # stage that reads it.
@@ -49,7 +69,7 @@ FINAL_INPUTS = $(addprefix flow/scripts/,eco.tcl eco_procs.tcl touch_up.tcl buff
 # $(5) ORFS targets, $(6) own commands after them
 run_stage = cd $(FLOW_ROOT) && \
 	previous=$(if $(filter -,$(2)),-,$(FLOW_RESULTS)/$(2).sha1) && \
-	stamp=$$($(STAGE_STAMP) flow/config.mk "$(3)" $$previous $(4)) && \
+	stamp=$$($(STAGE_STAMP) "$(FLOW_CONFIGS)" "$(3)" $$previous $(4)) && \
 	if [ -f $(FLOW_RESULTS)/$(1) ] && [ "$$stamp" = "$$(cat $(FLOW_RESULTS)/$(1).sha1 2>/dev/null)" ]; then \
 	  echo "$(1) is current"; \
 	else \
@@ -104,7 +124,7 @@ final: route
 	  { FLOW_HOME=$(FLOW_HOME) $(FLOW_TCL) $(FLOW_SCRIPTS)/touch_up.tcl > $(FLOW_LOGS)/6_1_touch_up.log 2>&1 \
 	    || { tail -40 $(FLOW_LOGS)/6_1_touch_up.log; false; }; } && \
 	  $(ORFS) do-6_final.sdc do-6_report do-gds)
-	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk layout-images
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk layout-images CHANNELS=$(CHANNELS)
 
 check-floorplan:
 	$(FLOW_TCL) $(FLOW_ROOT)/scripts/check_floorplan.tcl
@@ -115,7 +135,7 @@ layout-images:
 	$(FLOW_TCL) $(FLOW_SCRIPTS)/write_layout_def.tcl
 	cd $(FLOW_ROOT) && QT_QPA_PLATFORM=offscreen klayout -zz \
 	  -rd objects=$(FLOW_OBJECTS) -rd results=$(FLOW_RESULTS) \
-	  -rd platform=$(FLOW_HOME)/platforms/ihp-sg13g2 -rd out=$(FLOW_ROOT)/build \
+	  -rd platform=$(FLOW_HOME)/platforms/ihp-sg13g2 -rd out=$(FLOW_PICTURES) \
 	  -r $(FLOW_SCRIPTS)/layout_image.py
 
 clean-flow:

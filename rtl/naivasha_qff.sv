@@ -1,6 +1,6 @@
-// Measurement feedforward fabric: result ingress, broadcast, channel pairs and APB bank.
+// Measurement feedforward fabric: result ingress, broadcast, channel pairs and APB bank. The channel count is the build's define QFF_N_CH: 7 without it (the released block), 8 for the derivative naivasha_qff_ch8; it stays on one line so that the netlist's source lines do not move.
 module naivasha_qff #(
-  parameter int N_CH = 7
+  parameter int N_CH = `ifdef QFF_N_CH `QFF_N_CH `else 7 `endif
 ) (
   input  logic               clk,
   input  logic               rst_n,

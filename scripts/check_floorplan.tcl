@@ -1,8 +1,17 @@
 source [file join [file dirname [info script]] .. flow scripts flow_vars.tcl]
 
+set root [file normalize [file join [file dirname [info script]] ..]]
 set placed_db $::env(RESULTS_DIR)/3_place.odb
 if {[info exists ::env(CHECK_DB)]} { set placed_db $::env(CHECK_DB) }
 set failures 0
+
+# SIZE
+# The channel count of the build's size and its sign-off configuration,
+# whose locked limits give the die area
+set channels_wanted 7
+if {[info exists ::env(CHECK_CHANNELS)]} { set channels_wanted $::env(CHECK_CHANNELS) }
+set signoff_config signoff/naivasha_qff.toml
+if {[info exists ::env(CHECK_SIGNOFF)]} { set signoff_config $::env(CHECK_SIGNOFF) }
 
 proc check {ok label} {
   global failures
@@ -58,6 +67,35 @@ set aspect [expr {$core_width / $core_height}]
 check [expr {abs($utilization - 52.0) <= 1.0}] [format "utilization %.2f%% at the floorplan, target 52%%" $utilization]
 check [expr {abs($aspect - 1.5) <= 0.02}] [format "aspect ratio %.3f, target 1.5 with the long side west to east" $aspect]
 
+# DIE AREA
+# The limit is the die_area_um2 goal of the configuration or of the files it
+# includes, read with Python's TOML parser.
+proc die_area_limit {config} {
+  global root
+  return [exec python3 -c {
+import pathlib, sys, tomllib
+root = pathlib.Path(sys.argv[1])
+pending = [sys.argv[2]]
+limits = []
+while pending:
+    data = tomllib.loads((root / pending.pop()).read_text())
+    include = data.get("include", [])
+    pending += [include] if isinstance(include, str) else include
+    limits += [goal["max"] for goal in data.get("goal", [])
+               if goal.get("figure") == "die_area_um2" and "max" in goal]
+if len(limits) != 1:
+    sys.exit(f"{len(limits)} die_area_um2 limits in {sys.argv[2]} and its includes")
+print(limits[0])
+} $root $config]
+}
+set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+if {[catch {die_area_limit $signoff_config} die_limit]} {
+  check 0 "die area [format %.0f $die_area] um2, no limit read from $signoff_config:\
+    [lindex [split [string trim $die_limit] \n] end]"
+} else {
+  check [expr {$die_area <= $die_limit}] [format "die area %.0f um2, limit %s um2 (%s)" $die_area $die_limit $signoff_config]
+}
+
 # SRAMS
 set macros {}
 foreach inst [$block getInsts] {
@@ -68,9 +106,10 @@ set channels 0
 foreach bterm [$block getBTerms] {
   if {[string match smp_vld* [$bterm getName]]} { incr channels }
 }
-set pairs [expr {($channels + 1) / 2}]
-check [expr {[llength $macros] == $channels + $pairs}] \
-  "[llength $macros] SRAMs for $channels channels in $pairs pairs"
+check [expr {$channels == $channels_wanted}] "$channels sample channels, $channels_wanted wanted"
+set pairs [expr {($channels_wanted + 1) / 2}]
+check [expr {[llength $macros] == $channels_wanted + $pairs}] \
+  "[llength $macros] SRAMs for $channels_wanted channels in $pairs pairs"
 set grid [[[ord::get_db] getTech] getManufacturingGrid]
 set turned {}
 set outside {}
@@ -83,6 +122,37 @@ foreach inst $macros {
   if {[$box xMin] % $grid || [$box yMin] % $grid} { lappend off_grid [$inst getName] }
 }
 check [expr {[llength $turned] == 0}] "SRAM orientations R0 or MX only $turned"
+
+# Each band holds its timeline SRAM and even channel's waveform SRAM in R0,
+# and its odd channel's waveform SRAM mirrored about x (MX), the last band
+# too when the channel count is even.
+set roles {}
+set misoriented {}
+foreach inst $macros {
+  set name [$inst getName]
+  if {[regexp {g_pair\\?\[(\d+)\\?\]\.u_pair/u_timeline/} $name -> pair]} {
+    set role timeline
+    set wanted R0
+  } elseif {[regexp {g_pair\\?\[(\d+)\\?\]\.u_pair/g_channel\\?\[(\d+)\\?\]\.u_channel/u_wave/} $name -> pair index]} {
+    set role wave$index
+    set wanted [expr {$index ? "MX" : "R0"}]
+  } else {
+    lappend misoriented "$name:unknown"
+    continue
+  }
+  dict set roles $pair,$role 1
+  if {[$inst getOrient] ne $wanted} { lappend misoriented "$name:[$inst getOrient]" }
+}
+set missing {}
+for {set channel 0} {$channel < $channels_wanted} {incr channel} {
+  foreach role [list timeline wave[expr {$channel % 2}]] {
+    set key [expr {$channel / 2}],$role
+    if {![dict exists $roles $key] && $key ni $missing} { lappend missing $key }
+  }
+}
+check [expr {![llength $misoriented] && ![llength $missing]}] \
+  "SRAMs by band, timeline and even channel R0, odd channel MX ([llength $misoriented] wrong,\
+   [llength $missing] missing) [lrange $misoriented 0 3] $missing"
 check [expr {[llength $outside] == 0}] "SRAMs inside the core $outside"
 check [expr {[llength $off_grid] == 0}] "SRAMs on the manufacturing grid $off_grid"
 set closest 1e9
@@ -142,17 +212,47 @@ foreach bterm [$block getBTerms] {
 }
 check [expr {[llength $misplaced] == 0}] "pin sides ([llength $misplaced] misplaced [lrange $misplaced 0 4])"
 
-# Each channel's samples leave beside its own pair's band
-set band_height [expr {double([$core dy]) / $pairs}]
-set stray 0
+# SAMPLE GROUPS
+# A channel's smp_vld and its 32 smp_dat bits form one group on the east
+# edge. The groups follow each other in channel order north to south, each
+# within the rows of its band's datapath region.
+set groups {}
+set unplaced {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^smp_(vld|dat)\[(\d+)\]$} [$bterm getName] -> kind bit]} { continue }
   set channel [expr {$kind eq "vld" ? $bit : $bit / 32}]
-  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  set band [expr {int(([$core yMax] - [$box yMin]) / $band_height)}]
-  if {$band != $channel / 2} { incr stray }
+  set pin [lindex [$bterm getBPins] 0]
+  if {$pin eq "" || ![llength [$pin getBoxes]]} {
+    dict set unplaced $channel 1
+    continue
+  }
+  set box [lindex [$pin getBoxes] 0]
+  dict lappend groups $channel [$box yMin] [$box yMax]
 }
-check [expr {$stray == 0}] "$stray sample pins outside their pair's band"
+set out_of_order {}
+set strays {}
+set above ""
+for {set channel 0} {$channel < $channels_wanted} {incr channel} {
+  if {![dict exists $groups $channel] || [dict exists $unplaced $channel]} {
+    lappend strays $channel:unplaced
+    continue
+  }
+  set bottom [tcl::mathfunc::min {*}[dict get $groups $channel]]
+  set top [tcl::mathfunc::max {*}[dict get $groups $channel]]
+  if {$above ne "" && $top > $above} { lappend out_of_order $channel }
+  set above $bottom
+  set region [$block findRegion datapath_[expr {$channel / 2}]]
+  if {$region eq "NULL"} {
+    lappend strays $channel:no_region
+    continue
+  }
+  set rows [lindex [$region getBoundaries] 0]
+  if {$bottom < [$rows yMin] || $top > [$rows yMax]} { lappend strays $channel }
+}
+check [expr {[dict size $groups] == $channels_wanted && ![llength $out_of_order] && ![llength $strays]}] \
+  "[dict size $groups] sample groups for $channels_wanted channels in channel order north to south\
+   ([llength $out_of_order] out of order), each within its band's datapath rows ([llength $strays] outside)\
+   $out_of_order $strays"
 
 # POWER GRID
 set grid_layers {}
@@ -219,9 +319,15 @@ foreach inst [$block getInsts] {
 }
 check [expr {$plain_flops == 0}] "$plain_flops flops without scan"
 
+# Eight chains: the last one holds the pclk flops, every other one clk flops.
+set chains 0
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_in\[*\]} [$bterm getName]]} { incr chains }
+}
+check [expr {$chains == 8}] "$chains scan chains, 8 wanted"
 set stitched 0
-for {set chain 0} {$chain < 8} {incr chain} {
-  set expected [expr {$chain < 7 ? "clk" : "pclk"}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set expected [expr {$chain < $chains - 1 ? "clk" : "pclk"}]
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set clocks {}
   set length 0
@@ -248,7 +354,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   check [expr {$last eq "" || ![string match *stage1_q* [$last getName]]}] \
     "chain $chain does not end on a synchronizer's first stage"
 }
-check [expr {$stitched == $scan_flops}] "$stitched of $scan_flops scan flops in the eight chains"
+check [expr {$stitched == $scan_flops}] "$stitched of $scan_flops scan flops in the $chains chains"
 
 if {$failures} {
   puts "$failures checks failed"

@@ -8,6 +8,11 @@ if {![file exists $::env(FLOW_VARS)]} {
 }
 source $root/flow/scripts/flow_vars.tcl
 
+# A derivative's scratch files go to a folder of their own.
+set checks_dir $root/build/checks
+if {$::env(FLOW_VARIANT) ne "base"} { append checks_dir _$::env(FLOW_VARIANT) }
+file mkdir $checks_dir
+
 set failures 0
 
 proc check {ok label} {
@@ -78,7 +83,7 @@ proc ::qff_source_layer_rc {file} {
 # Liberty of the corner, the database, the functional SDC and parasitics. The
 # SDC is read with propagated clocks once the database has a clock tree.
 proc load_corner {corner database} {
-  global root tree routed
+  global root checks_dir tree routed
   define_corners $corner
   foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty -corner $corner $lib
@@ -103,7 +108,7 @@ proc load_corner {corner database} {
   # would overwrite a variable named corner in the scope that sources it.
   ::qff_source_layer_rc $root/flow/scripts/layer_rc.tcl
   if {$routed} {
-    set spef $root/build/checks/[file rootname [file tail $database]]_$corner.spef
+    set spef $checks_dir/[file rootname [file tail $database]]_$corner.spef
     file mkdir [file dirname $spef]
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -7,7 +7,7 @@ if {$database eq "" || ![file exists $database]} {
 }
 set hold_uncertainty 0.06
 set slew_limit 0.8
-set lists $root/build/checks/eco_[file rootname [file tail $database]]
+set lists $checks_dir/eco_[file rootname [file tail $database]]
 
 # CORNER SESSION
 # Writes the violating endpoints and nets of one corner to files, so that the

@@ -2,16 +2,25 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-base=ihp-sg13g2/naivasha_qff/base
-results=$root/build/flow/results/$base
-reports=$root/build/flow/reports/$base
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-export FLOW_VARS=${FLOW_VARS:-$root/build/flow/objects/$base/vars.tcl}
+export FLOW_VARS=${FLOW_VARS:-$root/build/flow/objects/ihp-sg13g2/naivasha_qff/base/vars.tcl}
 
 fail() {
   echo "FAIL $*"
   exit 1
 }
+
+# FLOW FOLDERS
+flow_var() {
+  sed -n "s/^set env($1) \"\(.*\)\"\$/\1/p" "$FLOW_VARS"
+}
+[[ -f $FLOW_VARS ]] || fail "missing input '$FLOW_VARS'"
+results=$(flow_var RESULTS_DIR)
+reports=$(flow_var REPORTS_DIR)
+variant=$(flow_var FLOW_VARIANT)
+[[ -n $results && -n $reports && -n $variant ]] || fail "no results, reports or variant in $FLOW_VARS"
+checks=$root/build/checks
+[[ $variant == base ]] || checks+=_$variant
 
 # INPUTS
 database=${1:-${CHECK_DB:-}}
@@ -35,7 +44,7 @@ models=(
 for file in "$database" "$chain_report" "$FLOW_VARS" "${models[@]}" "$root/tb/qff_scan_tb.sv"; do
   [[ -n $file && -f $file ]] || fail "missing input '$file'"
 done
-work=${CHECK_DIR:-$root/build/checks/scan_sim/$(basename "$database" .odb)}
+work=${CHECK_DIR:-$checks/scan_sim/$(basename "$database" .odb)}
 mkdir -p "$work"
 echo "Scan shift of $(basename "$database"), chains from $(basename "$chain_report")"
 
@@ -51,7 +60,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[physical_only $master]} { dict set physical [$master getName] 1 }
   if {[string match sg13g2_sdf* [$master getName]]} { incr scan_flops }
 }
+set chains 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[string match {scan_in\[*\]} [$bterm getName]]} { incr chains }
+}
 puts "scan_flops $scan_flops"
+puts "scan_chains $chains"
 if {[dict size $physical]} {
   write_verilog -remove_cells [dict keys $physical] $::env(CHECK_NETLIST)
 } else {
@@ -62,7 +76,9 @@ CHECK_ROOT=$root CHECK_DB=$database CHECK_NETLIST=$work/netlist.v \
   openroad -no_init -no_splash -exit -threads 3 "$work/write_netlist.tcl" >"$work/write_netlist.log" 2>&1 ||
   fail "netlist not written, see $work/write_netlist.log"
 scan_flops=$(awk '$1 == "scan_flops" {print $2}' "$work/write_netlist.log")
-[[ -n $scan_flops && -s $work/netlist.v ]] || fail "netlist not written, see $work/write_netlist.log"
+chains=$(awk '$1 == "scan_chains" {print $2}' "$work/write_netlist.log")
+[[ -n $scan_flops && -n $chains && -s $work/netlist.v ]] || fail "netlist not written, see $work/write_netlist.log"
+[[ $chains -gt 0 ]] || fail "$(basename "$database") has no scan_in port"
 
 # Q DELAY
 # In zero-delay simulation a flop behind more clock buffers sees its edge a
@@ -91,7 +107,7 @@ EOF
 # short or lengthens shows as a mismatch.
 lengths=()
 total=0
-for chain in 0 1 2 3 4 5 6 7; do
+for ((chain = 0; chain < chains; chain++)); do
   count=$(awk -v chain=$chain '$1 == chain {n++} END {print n + 0}' "$chain_report")
   [[ $count -gt 0 ]] || fail "chain $chain is missing from $(basename "$chain_report")"
   lengths+=("+length$chain=$count")
@@ -106,5 +122,5 @@ iverilog -g2012 -DFUNCTIONAL -o "$work/scan_sim.vvp" -s qff_scan_tb "${models[@]
 vvp -n "$work/scan_sim.vvp" "${lengths[@]}" "+seed=${SCAN_SEED:-1}" >"$work/sim.log" 2>&1 ||
   fail "simulation stopped, see $work/sim.log"
 grep -E '^(ok|FAIL) ' "$work/sim.log" || true
-grep -qE '^8 passed, 0 failed$' "$work/sim.log" || fail "scan shift, see $work/sim.log"
-echo "All eight chains shift correctly"
+grep -qE "^$chains passed, 0 failed\$" "$work/sim.log" || fail "scan shift, see $work/sim.log"
+echo "All $chains chains shift correctly"

@@ -4,6 +4,7 @@ set -u
 
 cd "$(dirname "$0")/.." || exit 1
 rtl_dir=${1:-rtl}
+design=${XCHECK_DESIGN:-design.json}
 build=${XCHECK_BUILD:-build/verif/xcheck}
 
 fail() {
@@ -19,7 +20,7 @@ command -v vvp > /dev/null || fail "vvp is not on PATH"
 # every kit clock gate output unknown.
 version=$(iverilog -V 2>&1 | sed -n 's/^Icarus Verilog version \([0-9]*\)\..*/\1/p' | head -1)
 [ -n "$version" ] && [ "$version" -ge 13 ] || fail "Icarus Verilog 13 or later is needed, found '${version:-none}'"
-command -v python3 > /dev/null || fail "python3 is needed to read design.json"
+command -v python3 > /dev/null || fail "python3 is needed to read $design"
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -31,14 +32,20 @@ for model in $models; do
 done
 
 # RTL IN DESIGN ORDER
+# The design file's defines set the size (QFF_N_CH), for the RTL and the bench alike.
 sources=$(python3 -c '
 import json, sys
-for path in json.load(open("design.json"))["files"]:
+for path in json.load(open(sys.argv[2]))["files"]:
     print(sys.argv[1] + path[len("rtl"):] if path.startswith("rtl/") else path)
-' "$rtl_dir") || fail "design.json could not be read"
+' "$rtl_dir" "$design") || fail "$design could not be read"
 for source in $sources; do
   [ -f "$source" ] || fail "missing source $source"
 done
+defines=$(python3 -c '
+import json, sys
+for name, value in json.load(open(sys.argv[1])).get("defines", {}).items():
+    print(f"-D{name}={value}")
+' "$design") || fail "$design could not be read"
 
 # BUILD AND RUN
 mkdir -p "$build" || fail "cannot create $build"
@@ -48,7 +55,7 @@ rm -f "$build/xcheck.vvp" "$build/compile.log" "$build/run.log"
 # unsupported. Specify blocks are not elaborated (no -gspecify), and the
 # delayed nets of $setuphold then follow their inputs, so the clock gate's
 # ihp_latch opens while CLK is low with no delay.
-iverilog -g2012 -DFUNCTIONAL -s qff_xcheck_tb -o "$build/xcheck.vvp" \
+iverilog -g2012 -DFUNCTIONAL $defines -s qff_xcheck_tb -o "$build/xcheck.vvp" \
   $models $sources tb/qff_xcheck_tb.sv > "$build/compile.log" 2>&1
 status=$?
 if [ $status -ne 0 ] || [ ! -f "$build/xcheck.vvp" ]; then

@@ -1,9 +1,14 @@
 `timescale 1ns/1ps
+`ifndef QFF_N_CH
+`define QFF_N_CH 7
+`endif
 // Self-checking top-level testbench of the feedforward fabric.
 module naivasha_qff_tb;
   import qff_model_pkg::*;
 
-  localparam int N_CH = 7;
+  // The channel count is the build's define QFF_N_CH, as for the design
+  // (7 when no define is given).
+  localparam int N_CH = `QFF_N_CH;
   localparam int PAIRS = (N_CH + 1) / 2;
   localparam real RESET_NS = 60.0;
 

@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module qff_xcheck_tb;
 
-  localparam int N_CH = 7;
+  localparam int N_CH = `ifdef QFF_N_CH `QFF_N_CH `else 7 `endif;
 
   // CLOCKS AND PORTS
   logic clk = 1'b0;

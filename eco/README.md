@@ -19,6 +19,18 @@ netlist).
 | `../signoff/naivasha_qff_eco.toml` | its sign-off: the ECO's database and GDS, the ECO SDCs, `[frozen]` on the base database, goals |
 | `../scripts/eco_targets.tcl` | hold buffers under 8% of the cell area (`ECO_DB`, `ECO_HOLD_SHARE_MAX`) |
 
+## Eight-channel derivative
+
+`make eco CHANNELS=8` runs the same ECO on the derivative's final database
+in `build/flow_ch8` and writes it to `build/eco_ch8`. Before the ECO starts,
+`scripts/eco_estimate.tcl` estimates on that database the share of
+instances that the ECO will touch, and keeps its output as
+`build/eco_ch8/estimate.txt`. An estimate over 3%, or one that cannot run,
+stops the target and is kept as `estimate-failed.txt`. The derivative's ECO
+is signed off by `signoff/naivasha_qff_ch8_eco.toml`, whose limits are the
+derivative's with the same two changes, and `make eco-checks CHANNELS=8`
+checks its hold buffers.
+
 ## Conditions
 
 | Condition | Where it is judged |
