@@ -8,3 +8,15 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # DESIGN
 # The RTL's channel count (the top's parameter N_CH) comes from this define.
 export VERILOG_DEFINES = -DQFF_N_CH=8
+
+# FLOORPLAN
+# The fire counters join their channel's datapath region, beside the decision
+# unit that increments them. At the strips' west ends, next to the APB status
+# read that is their only other reader, each count crossed the band twice
+# (sequencer, decision unit, counter) through a 16-stage ripple increment,
+# and band 3's missed setup by 0.34 ns in run ch8-route-01.
+export QFF_DATAPATH_CELLS = */u_sequencer/fires*
+
+# CLOCK TREE
+# Each register joins the tap of the column that it stands in (cts_pre.tcl).
+export QFF_CLOCK_TAP_BY_COLUMN = 1

@@ -19,7 +19,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 proc class_of {start end} {
   if {[regexp {/RESET_B$} $end]} { return reset }
-  if {[regexp {u_playback/read_q} $start] && [regexp {u_playback/} $end]} { return read_to_output }
+  if {[regexp {u_playback/read_(q|data)} $start] && [regexp {u_playback/} $end]} { return read_to_output }
   if {[regexp {^u_broadcast/} $start] && [regexp {^g_pair} $end]} { return broadcast_to_receive }
   if {[regexp {/u_macro/A_(ADDR|DIN|WEN|MEN|REN|BM)} $end]} {
     if {[regexp {u_sequencer/} $start]} { return sequencer_to_sram }
@@ -42,6 +42,23 @@ proc location {pin} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# Columns by x, from the SRAMs' edges
+set sram_left 1e9
+set sram_right 0
+set channel_left 1e9
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  set sram_left [expr {min($sram_left, [$box xMin] / double($dbu))}]
+  set sram_right [expr {max($sram_right, [$box xMax] / double($dbu))}]
+  if {![string match *u_timeline/* [$inst getName]]} { set channel_left [expr {min($channel_left, [$box xMin] / double($dbu))}] }
+}
+proc column_of {at} {
+  global sram_left sram_right channel_left
+  set x [lindex $at 0]
+  return [expr {$x < $sram_left ? "west" : ($x < $channel_left ? "timeline" : ($x < $sram_right ? "waveform" : "datapath"))}]
+}
+
 proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
@@ -50,6 +67,8 @@ proc distance {a b} {
 set path_ends [find_timing_paths -path_delay max -group_path_count $endpoints -endpoint_path_count 1 -sort_by_slack]
 set count {}
 set worst {}
+set by_columns {}
+set column_count {}
 set report [open $out w]
 puts $report "Setup paths at slow by class, [file tail $database] ($parasitics), worst $endpoints endpoints"
 foreach path_end $path_ends {
@@ -67,6 +86,9 @@ foreach path_end $path_ends {
   set end [get_full_name $end_pin]
   set class [class_of $start $end]
   dict incr count $class
+  set columns "[column_of [location $start_pin]] -> [column_of [location $end_pin]]"
+  if {![dict exists $by_columns $columns]} { dict set by_columns $columns [list [$path_end slack] $start $end] }
+  dict incr column_count $columns
   if {[dict exists $worst $class]} { continue }
   set length 0.0
   set previous [location $start_pin]
@@ -85,6 +107,12 @@ foreach class [lsort [dict keys $worst]] {
   lassign [dict get $worst $class] slack start end start_at end_at direct length pins
   puts $report [format "%-22s %6d %9.3f %9.0f %9.0f  %s (%.0f, %.0f) -> %s (%.0f, %.0f)" $class [dict get $count $class] \
     [expr {$slack * 1e9}] $direct $length $start {*}$start_at $end {*}$end_at]
+}
+puts $report "\nBy the columns of start and end"
+puts $report [format "%-22s %6s %9s  %s" columns count slack_ns "start -> end"]
+foreach columns [lsort [dict keys $by_columns]] {
+  lassign [dict get $by_columns $columns] slack start end
+  puts $report [format "%-22s %6d %9.3f  %s -> %s" $columns [dict get $column_count $columns] [expr {$slack * 1e9}] $start $end]
 }
 close $report
 

@@ -184,7 +184,13 @@ utl::info FLW 970 [format "Column taps at x %s um, %d repeaters each from the ch
   [join [lmap tap_x $::qff_column_x {format %.0f [expr {$tap_x / double($dbu)}]}] ", "] $::qff_cross_count]
 set taps [::qff_split $root_net $root_y 0 $pairs]
 
-# Sinks to the tap of their band and column
+# Sinks to the tap of their band and column. With QFF_CLOCK_TAP_BY_COLUMN
+# set, a sink takes the tap of the column that it stands in, bounded by the
+# SRAM columns' edges, rather than the nearest tap: in run ch8-route-01 the
+# sequencers' fire counters and the pairs' APB read registers at the strips'
+# west ends hung on the west tap, 0.5 ns earlier than the strips that feed
+# them, and their paths missed setup by up to 0.34 ns.
+set by_column [expr {[info exists ::env(QFF_CLOCK_TAP_BY_COLUMN)] && $::env(QFF_CLOCK_TAP_BY_COLUMN)}]
 foreach iterm $sinks {
   set inst [$iterm getInst]
   lassign [$inst getLocation] x y
@@ -193,6 +199,10 @@ foreach iterm $sinks {
   foreach column $::qff_columns tap_x $::qff_column_x {
     set distance [expr {abs($x - $tap_x)}]
     if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $column] }
+  }
+  if {$by_column} {
+    set nearest [list 0 [expr {$x < [lindex $sram_spans 0 0] ? "west" : ($x < [lindex $sram_spans end 0] ? "timeline" \
+      : ($x < [lindex $sram_spans end 1] ? "waveform" : "datapath"))}]]
   }
   set key [list $band [lindex $nearest 1]]
   $iterm disconnect

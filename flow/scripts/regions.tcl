@@ -65,13 +65,19 @@ set west_group [odb::dbGroup_create $west_region west]
 
 # Decide units and output stages by name, receive registers by the channel
 # that they feed, and the shared units and the top-level logic to the west
-# column
+# column. QFF_DATAPATH_CELLS names further channel cells (glob patterns) for
+# their channel's datapath region.
+set extra_patterns [expr {[info exists ::env(QFF_DATAPATH_CELLS)] ? $::env(QFF_DATAPATH_CELLS) : ""}]
 set members 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { continue }
   set name [$inst getName]
   set channel ""
-  if {[string match */u_decide/* $name]} {
+  set extra 0
+  foreach pattern $extra_patterns {
+    if {[string match $pattern $name]} { set extra 1 }
+  }
+  if {[string match */u_decide/* $name] || $extra} {
     set channel [channel_of $name]
   } elseif {[string match */u_playback/* $name] && ![string match */u_playback/read_data* $name]} {
     set channel [channel_of $name]
