@@ -38,6 +38,28 @@ In the clone's folder the sign-off's lock check had nothing to compare
 (N/A), because the locked limits lie beside the project's own checkout;
 there ``signoff lock`` and the lock check of the recorded runs pass.
 
+Checksums
+---------
+
+SHA-256 of release 1.0's databases (``scripts/db_checksums.py``; a GDS is
+hashed with its 199 date records zeroed), taken on the rebuild of run
+release-1.0-check, a clean clone of commit ``58b9fbb`` whose design,
+constraint, flow and ECO files are those of this release. The files of
+this release run itself were not kept, so these sums come from that
+rebuild; the release run had already shown the flow and the ECO to repeat
+byte for byte at their thread counts.
+
+.. code-block:: text
+
+   0067870f758ef88e5efe6fb24dd5cee7e40f7603d2dc8978d1bb4fb35a3c3525  base 1_synth.odb
+   1265771d56efa12917d289d587276b843d6f5e398364c6c611119ee1e1b88fcf  base 4_cts.odb
+   e36ba55322abba4bc5f45bcd0789e4d02b1afff389cbf5bdef48b95c207cb435  base 5_route.odb
+   b434d43b77115da47df8de439e732c900bcff7a31f87eef397e319b4055ce43a  base 6_final.odb
+   b2a46516c7f4de5851c824efa63bad2cb36a0fbe32e8531df889d6fa431a634f  base 6_final.gds
+   0afdd644b2c96eb1c5ac267414a4e7b34165267ae71c84065d57237d970dd1cf  ECO 6_final.odb
+   587c0928d352457de86ddcd8efbc8812854fbe4b7f7507a47359bb8cdf2437f5  ECO 6_final.def
+   364fefbdd7827fa1aa869369a7d01c112ae3059f626dc7f81f4b26ab559e56e5  ECO 6_final.gds
+
 Release runs
 ------------
 
@@ -57,3 +79,5 @@ project's root under a one-character name (byte 0x04) instead of
 ``build/eco/congestion_N.rpt``, here and in the clone. The file is not
 committed; the option is to be removed from the ECO after 1.0, which
 changes the ECO's script and so needs its run again.
+Commit ``a5961d7`` removed it; run release-1.0-check showed the ECO's
+database unchanged by that.

@@ -263,3 +263,30 @@ area without the SRAMs.
      - sign-off routing, LVS and DRC pass on both
      - as route-10 and eco-02 (databases equal byte for byte)
      - 7f5b1d8
+   * - `release-1.0-check <release-1.0-check.rst>`_
+     - rebuild of release 1.0 for its checksums, and the ECO without its congestion report
+     - as release-1.0 (not extracted)
+     - as release-1.0
+     - as release-1.0
+     - 0
+     - ECO without the report: database equal byte for byte
+     - as route-10 and eco-02
+     - 58b9fbb, ECO a5961d7
+   * - `ch8-route-01 <ch8-route-01-first-flow.rst>`_
+     - derivative, routed; stopped in the finish stage
+     - -0.338 (routed, extracted)
+     - -1.916 (routed, extracted)
+     - -0.011 fast (before the finish stage)
+     - 0
+     - 44 after detailed route
+     - not read
+     - 8b4ccbe
+   * - `ch8-route-02 <ch8-route-02-column-taps.rst>`_
+     - derivative, global route; stopped in detailed route
+     - -0.386 (global route)
+     - -1.108 (global route)
+     - -0.117 slow (global route)
+     - 0
+     - not run
+     - not read
+     - 2abc129 without the datapath fire counters
