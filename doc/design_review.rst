@@ -212,3 +212,32 @@ test or run that shows it closed, or says that it is still open.
        ns, hold buffers 2.20% to 0.40%. Run route-09: 0.959 ns at slow,
        0.412 ns at fast. Run route-10: 0.955 ns at slow, 0.411 ns at fast.
        Open: the 0.4 ns aim at slow.
+   * - D1
+     - The eight-channel derivative's core is 122 um wider and 80 um
+       taller. Taken whole by the datapath column, the width would lengthen
+       every read register's path to its output register and the
+       broadcast to band 0's east end, on a base that closed at +0.005 ns.
+     - medium
+     - The derivative is a new timing closure. Where the width goes is
+       derived from the base's worst paths at slow by class, and the
+       routed database aims at +50 ps of setup at slow.
+     - Route-10's classes (integration notes, eight-channel derivative):
+       the read register to output register and broadcast classes keep
+       margin, so the datapath column takes the width. Runs ch8-route-01
+       and ch8-route-02 give the derivative's classes at every stage.
+       Open until the derivative's sign-off.
+   * - D2
+     - The plan had the ``pclk`` scan chain grow at eight channels, and
+       R3's hold-cell share was taken on an early cell estimate.
+     - low
+     - Only the seven ``clk`` chains grow. The early SRAM clock tap stays.
+     - The floorplan check of the derivative (8 chains, the last on
+       ``pclk``) and its scan shift simulation.
+   * - D3
+     - The second stepping's 3% change budget holds only while the SRAM
+       inputs and receive ranks keep their hold well clear of 60 ps.
+     - low
+     - The derivative's ECO estimate is reported before its ECO runs.
+     - ``make eco CHANNELS=8`` writes the estimate first
+       (``build/eco_ch8/estimate.txt``); the ECO's sign-off goal
+       ``eco_touched_pct``. Open until the derivative's ECO runs.

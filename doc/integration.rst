@@ -329,6 +329,103 @@ diodes besides), and reroutes only the nets of those cells. For the chip:
 - the timing models, netlists and SPEF differ and must be taken from the
   ECO's views for the second stepping.
 
+Eight-channel derivative
+------------------------
+
+``naivasha_qff_ch8`` is the same RTL, testbench and flow at ``N_CH`` = 8
+(``make ... CHANNELS=8``, build folder ``build/flow_ch8``). The top module
+stays ``naivasha_qff``, with eight sample streams (``smp_vld`` 8 bits,
+``smp_dat`` 256 bits) and twelve SRAMs. Modes, clocks, port names, port
+budgets and scan ports are the base's. It is signed off by
+``signoff/naivasha_qff_ch8.toml`` and its second stepping by
+``signoff/naivasha_qff_ch8_eco.toml``.
+
+The floorplan database holds 1,006,983 um2 of cells (157,751 um2 of it from
+the scan twins, 10,942 tied pins) and 1,118,166 um2 of SRAM, so the core is
+2476.3 x 1651.9 um (51.95%, 1.499:1) and the die 2496.5 x 1674.5 um
+(4,180,456 um2 against the locked 4,250,000). The column scheme is the
+base's, derived by the same scripts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column (west to east)
+     - Width (um)
+   * - west
+     - 160.3
+   * - timeline
+     - 784.5
+   * - channel
+     - 30.1
+   * - waveform
+     - 784.5
+   * - datapath
+     - 717.0
+
+The four bands are 413.0 um high, so each strip between a band's two
+waveform SRAMs is about 173 um. Band 3 now holds two channels like the
+others: its new waveform SRAM (channel 7) takes the band's lower slot,
+mirrored about x with its pins north. The eight ``smp_*`` groups stand on
+the east edge in channel order from north to south, each beside its own
+half of its band's datapath rows. West, north and south pins are the
+base's.
+
+Where the extra width goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core is 122 um wider and 80 um taller than the base's. We placed the
+width by the worst setup paths of the base's routed database (run
+route-10, extracted at slow, worst 20,000 endpoints, by
+``scripts/path_classes.tcl``), grouped by the columns that their start and
+end registers stand in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Worst slack (ns)
+     - Crosses the datapath column
+   * - read register to the output stage
+     - +5.293
+     - yes
+   * - waveform to datapath, other paths
+     - +1.400
+     - yes
+   * - datapath to datapath (broadcast to the receive ranks among them)
+     - +0.772
+     - yes
+   * - sequencer to SRAM address and write enables
+     - +0.427
+     - no
+   * - broadcast to the sequencers (datapath to timeline)
+     - +0.418
+     - yes
+   * - fire counter (waveform to the timeline column's west end)
+     - +0.094
+     - yes, twice
+   * - APB command to a pair's read register (west to timeline)
+     - +0.005
+     - no
+
+The classes that cross the datapath column keep 0.4 to 5.3 ns, against
+about 12 ps per crossing of 122 um, except the fire counter (+0.094 ns),
+which crosses the band twice. The APB class (+0.005 ns) runs in the west
+column and the strips' west ends. A wider west column or channel would
+lengthen it and the fire counter alike, and the taller core already
+lengthens the APB paths to band 3. The datapath column therefore takes the
+whole width, as the scripts derive it. The fire counter's path turned out to bind in the
+derivative (runs ch8-route-01 and ch8-route-02, where band 3's counter
+missed by 0.34 to 0.39 ns), so in ch8-route-03 the fire counters join
+their channel's datapath region, next to the decision unit that increments
+them, and every register takes the clock tap of the column that it stands
+in. Their only other reader, the APB status read, then crosses the band
+instead; run ch8-route-03 shows what that costs.
+
+The derivative's clock insertion by corner, register spread by band, IR
+drop, power on the workload, port antennas and second stepping are given
+here once its routed database is signed off; none has been measured on a
+derivative database yet.
+
 Pin order
 ---------
 

@@ -59,6 +59,19 @@ runs passes the 90% bar (the only line not reached is the ``test_mode``
 branch of the reset synchronizer). Since the RTL freeze, CI runs the
 coverage check with the bench and the mutants (``make ci``).
 
+The eight-channel derivative runs the same bench: ``design_ch8.json`` sets
+the define ``QFF_N_CH`` to 8 for the RTL and the testbench alike, and the
+bench overrides no parameter. At eight channels every run passes, the
+workload run gives the same figures on all eight channels, and the
+coverage and mutant bars pass (``signoff run signoff/naivasha_qff_ch8.toml
+--only mutants,coverage``). The derivative's draw left four survivors, each
+of a kind in the table below: a channel's APB read data not zeroed on a
+write (``mem_read_done``), the read enable high during a write to a
+timeline SRAM, the aging of a waveform APB access changed
+(``apb_age_q[3]``), and ``fired_q`` without reset.
+CI runs the derivative's bench (``make derivative-bench``) beside the
+base's.
+
 Mutants
 -------
 

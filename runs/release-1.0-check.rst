@@ -31,3 +31,13 @@ The clone's flow repeated 1_synth.odb of the working checkout at commit
 ``8b4ccbe`` byte for byte (``0067870f...``), where the RTL takes the channel
 count from a define, and the synthesized netlists of both agree once the
 source paths in their attributes are stripped.
+
+Later, the seven-channel flow of commit ``213d23b``, whose floorplan and
+tree scripts gained the derivative's options (off for this size) and whose
+RTL takes the channel count from a define, was run from a clean clone (the
+CI run, then ``make cts``, 8 threads). Its ``1_synth.odb``,
+``2_floorplan.odb``, ``3_place.odb`` and ``4_cts.odb`` equal this
+rebuild's byte for byte (``4_cts.odb``: ``1265771d...``). No file that a
+later stage of the seven-channel flow reads has changed since release 1.0,
+but the stage stamps differ, because the RTL file's text changed; the
+stages after the tree were not run again here.

@@ -10,10 +10,14 @@ sample per cycle per channel with no gaps, five cycles after the result bit
 that chose them. An APB3 register bank on its own clock programs the delays,
 the timelines and the waveforms.
 
-It is one flat level, `naivasha_qff`, in IHP SG13G2 at 143 MHz (7.0 ns), with
-seven channels, eleven 256x64 SRAMs and about 37,000 synthesized cells.
-The specification's twelve SRAMs belong to eight channels; seven is the
-count nearest the planned cell number (see the integration notes).
+It is one flat level, `naivasha_qff`, in IHP SG13G2 at 143 MHz (7.0 ns),
+built in two sizes from the same RTL, testbench and flow. The released
+block `naivasha_qff` has seven channels, eleven 256x64 SRAMs and about
+37,000 synthesized cells; seven is the count nearest the planned cell
+number (see the integration notes). The derivative `naivasha_qff_ch8` has
+the specification's eight channels and twelve SRAMs (about 41,500
+synthesized cells), one sample stream for each channel of the DAC
+interface, and is built with `CHANNELS=8`.
 
 ![layout](runs/layout.png)
 
@@ -28,7 +32,11 @@ column against the east edge, and the strips' Metal5 routing (yellow).
 The RTL is frozen at commit `08b5358`. No run since has called for an RTL
 change: the misses were in the clock tree, the repair and the routing. A
 later RTL change needs a reason from a report, a review or a failing test,
-named in its commit.
+named in its commit. The one change since, for the derivative (commit
+`8b4ccbe`), takes the top's channel count from the define `QFF_N_CH` on the
+same source line, 7 without it. The seven-channel synthesized netlist came
+out equal to release 1.0's apart from the source paths in its attributes,
+and `1_synth.odb` equal byte for byte (run release-1.0-check).
 
 ## Targets and figures
 
@@ -99,9 +107,34 @@ The placed-cell figure is above the 31,000 estimate because a channel came
 out at about 4,500 synthesized cells. Seven is the lowest channel count that
 the architecture accepts, so no function was cut to approach the number.
 
+## Eight-channel derivative
+
+`naivasha_qff_ch8` is built with `CHANNELS=8` (`make final CHANNELS=8`,
+`make signoff CHANNELS=8`, and so on) in `build/flow_ch8`, from the same RTL,
+testbench and scripts; `flow/config_ch8.mk` reads `flow/config.mk` and adds
+the derivative's own settings, and `design_ch8.json` sets the RTL's channel
+count. It is not signed off yet: its timing closure is in progress (runs
+ch8-route-01 to ch8-route-03), and its second stepping, views and release
+1.1 follow.
+
+| Target (derivative) | Limit | Measured | Status |
+|---|---|---|---|
+| Stream duty, branch latency, branch interval | 100%, 5 cycles, 16 cycles | 100%, 5, 16 over all eight channels (workload run, `make bench CHANNELS=8`) | met |
+| Bench runs, coverage, mutants | pass | every bench run passes; coverage and mutants pass (four survivors of the draw, of the kinds listed in the verification notes) | met |
+| Synthesized cells (size check) | 93,000 | 41,469 | met (flow report; sign-off size check not run) |
+| Core outline | 1.5:1 at 52% | 2476.3 x 1651.9 um, 1.499:1, 51.95% | met (floorplan check) |
+| Die area (limits) | at most 4,250,000 um2 | 4,180,456 um2 | met (floorplan check; sign-off not run) |
+| Pins | eight `smp_*` groups east, channel order north to south, each at its band's datapath rows | as required on the placed database | met (floorplan check) |
+| `func` setup at slow, routed | 0, aim +50 ps | not reached yet: ch8-route-03 read -0.025 ns at global route and -0.591 ns routed before its finish-stage ECO (flow figures, not the sign-off's) | open |
+| Whole sign-off | SIGNOFF PASS | not run | open |
+| Second stepping ECO and its sign-off | as the base's, at most 3% touched | not run | open |
+| Views, pin tables of base and ECO | built, agree | not built | open |
+| Release 1.1 | both configurations from one clean-checkout `make signoff` | not made | open |
+
 ## What is closed and what is open
 
-Both configurations are signed off. One `make signoff` on a clean checkout
+Both configurations of the released block are signed off; the derivative
+is not yet. One `make signoff` on a clean checkout
 of commit `7f5b1d8` (run release-1.0, `runs/release-1.0.rst`) rebuilt the
 base and the second stepping's databases, equal byte for byte to those of
 runs route-10 and eco-02 (the GDS apart from its date records), and gave
@@ -131,15 +164,17 @@ Closed (records in `runs/`):
 - hand-off views of both databases (`make views`), pin table and
   integration notes
 - one `make signoff` from a clean checkout (release-1.0)
+- checksums of release 1.0's databases, and the ECO's congestion report
+  out of the project's root with its database unchanged
+  (release-1.0-check)
 
 Open:
 - setup margin of the base: +0.005 ns at slow (met, but thin)
 - register spread: 0.955 ns at slow against the aim of about 0.4 ns; the
   middle bands' timeline and waveform trees spread 0.6 to 0.84 ns inside
   themselves
-- the ECO's global route writes its congestion report, where there is
-  one, to a file in the project's root with a one-character name (found
-  in run release-1.0); the option is to come out of the ECO script
+- the derivative `naivasha_qff_ch8`: timing closure, sign-off of both
+  steppings, views and release 1.1 (see above)
 
 ## Release 1.0
 
@@ -192,7 +227,7 @@ SG13G2 PDK under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants, coverage, flow to placement, early sign-off in both modes, floorplan check |
+| `make ci` | the test command: bench of both sizes, mutants, coverage, flow to placement, early sign-off in both modes, floorplan check |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
 | `make final` | the flow to GDS (clock tree, route, the finish stage's timing ECO and touch-up, GDS) |
@@ -202,6 +237,8 @@ SG13G2 PDK under `$PDK_ROOT`.
 | `make signoff` | the flow to GDS, the ECO, `signoff run` on `signoff/naivasha_qff.toml` and `signoff/naivasha_qff_eco.toml`, the own checks of both and `runs/latest.rst` |
 | `make views` | hand-off views of the base and the ECO databases in `build/views/base` and `build/views/eco` (GDS, LEF, Liberty per corner each in a session of its own, netlists with and without supply pins, SPEF per corner, SDC per mode, pin table), and a check that both pin orders agree |
 | `make pin-table` | the pin table of the base's final database |
+| `CHANNELS=8` | given to any of these, the same for the eight-channel derivative: `build/flow_ch8`, `build/eco_ch8`, `build/views/ch8` and `build/views/ch8_eco`, `signoff/naivasha_qff_ch8*.toml`; its two sign-offs run side by side, each on half of `SIGNOFF_JOBS` |
+| `make derivative-bench` | the derivative's `signoff run --only lock,design,bench` (part of `make ci`) |
 
 `build/` holds everything generated. Nothing generated is committed except the
 layout picture and short report excerpts in `runs/`.
