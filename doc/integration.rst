@@ -419,7 +419,9 @@ missed by 0.34 to 0.39 ns), so in ch8-route-03 the fire counters join
 their channel's datapath region, next to the decision unit that increments
 them, and every register takes the clock tap of the column that it stands
 in. Their only other reader, the APB status read, then crosses the band
-instead; run ch8-route-03 shows what that costs.
+instead. In that run the routed database read -0.591 ns before the finish
+stage's ECO, on the channel start and APB paths into band 3, and +0.137 ns
+after it (the flow's extraction; not yet signed off).
 
 The derivative's clock insertion by corner, register spread by band, IR
 drop, power on the workload, port antennas and second stepping are given

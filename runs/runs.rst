@@ -290,3 +290,12 @@ area without the SRAMs.
      - not run
      - not read
      - 2abc129 without the datapath fire counters
+   * - `ch8-route-03 <ch8-route-03-datapath-counters.rst>`_
+     - derivative, routed, finish-stage ECO
+     - +0.137 after the finish stage's ECO (flow, extracted; -0.591 before it)
+     - 0 (flow, extracted)
+     - +0.085 fast (flow, extracted)
+     - 0
+     - 86 after detailed route; 1 and 2 antenna nets after the ECO
+     - not read
+     - 2abc129

@@ -125,7 +125,7 @@ ch8-route-01 to ch8-route-03), and its second stepping, views and release
 | Core outline | 1.5:1 at 52% | 2476.3 x 1651.9 um, 1.499:1, 51.95% | met (floorplan check) |
 | Die area (limits) | at most 4,250,000 um2 | 4,180,456 um2 | met (floorplan check; sign-off not run) |
 | Pins | eight `smp_*` groups east, channel order north to south, each at its band's datapath rows | as required on the placed database | met (floorplan check) |
-| `func` setup at slow, routed | 0, aim +50 ps | not reached yet: ch8-route-03 read -0.025 ns at global route and -0.591 ns routed before its finish-stage ECO (flow figures, not the sign-off's) | open |
+| `func` setup at slow, routed | 0, aim +50 ps | ch8-route-03: +0.137 ns after the finish-stage ECO, hold +0.085 ns at fast (the flow's extraction, which reads the sign-off's parasitics; sign-off not run) | open until signed off |
 | Whole sign-off | SIGNOFF PASS | not run | open |
 | Second stepping ECO and its sign-off | as the base's, at most 3% touched | not run | open |
 | Views, pin tables of base and ECO | built, agree | not built | open |
