@@ -71,5 +71,10 @@ the sign-off's parasitics):
 
 That is +0.137 ns of setup at slow, past the derivative's +50 ps aim, on
 the flow's figures; the sign-off has not been run on it. The touch-up then
-mended one SRAM input at 0.560 ns and five core inputs at 1.15 ns, and
-routed 8 nets again.
+mended one SRAM input at 0.560 ns and five core inputs at 1.15 ns and
+routed 8 nets again, after which the router had 0 violations and 2 antenna
+nets were left. The run was still in the touch-up's antenna rounds when
+this session's work was landed, so the finish stage's report and GDS were
+not reached and its stage stamp was not written; ``make final CHANNELS=8``
+runs the finish stage again. The two antenna nets and the derivative's
+sign-off are the next steps.
