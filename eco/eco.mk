@@ -9,9 +9,14 @@ ECO_BASE_DB ?= $(STAGE_RESULTS)/6_final.odb
 ifeq ($(CHANNELS),8)
 ECO_OUT ?= build/eco_ch8
 ECO_THREADS = 8
+# The derivative's route options (eco.tcl, run ch8-eco-02): the incremental
+# global route keeps its first pass, and a clean-up also reroutes the nets
+# of the cells within 3 um of a violation (6 um on its second attempt).
+ECO_OPTIONS = ECO_GRT_ALLOW_CONGESTION=1 ECO_CLEAN_MARGIN=3
 else
 ECO_OUT ?= build/eco
 ECO_THREADS = 4
+ECO_OPTIONS =
 endif
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -39,7 +44,7 @@ $(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.def &: $(ECO_BASE_DB) eco/run.tcl eco/
     eco/naivasha_qff_eco_func.sdc constraints/naivasha_qff_func.sdc flow/scripts/layer_rc.tcl
 	mkdir -p $(ECO_OUT)
 	rm -f $(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.def $(ECO_OUT)/6_final.gds
-	$(ECO_RC) ECO_BASE_DB=$(ECO_BASE_DB) ECO_OUT=$(ECO_OUT) ECO_THREADS=$(ECO_THREADS) ECO_LOG=$(ECO_OUT)/eco.log \
+	$(ECO_RC) ECO_BASE_DB=$(ECO_BASE_DB) ECO_OUT=$(ECO_OUT) ECO_THREADS=$(ECO_THREADS) ECO_LOG=$(ECO_OUT)/eco.log $(ECO_OPTIONS) \
 	  openroad -no_init -no_splash -exit -threads $(ECO_THREADS) eco/run.tcl > $(ECO_OUT)/eco.log 2>&1 \
 	  || { tail -20 $(ECO_OUT)/eco.log; for file in $(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.def; do \
 	         [ ! -f $$file ] || mv $$file $${file%.*}-failed.$${file##*.}; done; exit 1; }

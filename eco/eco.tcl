@@ -386,6 +386,37 @@ proc repair_antennas_locked {args} {
   foreach inst $locked { $inst setPlacementStatus PLACED }
 }
 
+# GUIDES MARKED CONGESTED
+# The global router counts the base's wires as obstructions, so a gcell
+# beside an SRAM's pins or a dense register row can read full where the
+# detailed router, which sees the shapes, finds room. Where the antenna
+# repair's incremental route met such overflow it marked the guides of the
+# nets concerned congested, and the detailed router refused them all
+# (DRT-0352, run ch8-eco-03, after the first round's route had come out
+# clean). With ECO_GRT_ALLOW_CONGESTION the guides are written again
+# unmarked, same boxes and layers, and the detailed router's own checks
+# decide.
+proc unmark_congested_guides {} {
+  set count 0
+  set nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    set marked {}
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} { lappend marked $guide }
+    }
+    if {![llength $marked]} { continue }
+    incr nets
+    foreach guide $marked {
+      set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+      $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+      $copy setIsJumper [$guide isJumper]
+      odb::dbGuide_destroy $guide
+      incr count
+    }
+  }
+  if {$count} { note "guides marked congested written again unmarked: $count of $nets nets" }
+}
+
 # DETAILED ROUTE WITH KEPT WIRES
 # The router stops with DRT-1231 when a pin of a cell that the ECO left alone
 # has no access point next to the new cells; on route-10's base a round with
@@ -397,6 +428,9 @@ proc repair_antennas_locked {args} {
 proc route_kept {route_args} {
   global block
   for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    if {[info exists ::env(ECO_GRT_ALLOW_CONGESTION)] && $::env(ECO_GRT_ALLOW_CONGESTION)} {
+      unmark_congested_guides
+    }
     set start [file size $::env(ECO_LOG)]
     if {![catch {detailed_route {*}$route_args} message]} { return }
     if {![string match *DRT-1231* $message]} { error $message $::errorInfo }
@@ -429,11 +463,19 @@ proc route_kept {route_args} {
 # Violations that the router leaves: the signal nets that the report names
 # lose their wires and are routed again from their guides (up to two
 # times). In run eco-01, 15 shorts of four nets stood through the last 13
-# iterations of an antenna pass.
+# iterations of an antenna pass. The nets of every standard cell within
+# ECO_CLEAN_MARGIN um of a violation (none by default) lose their wires as
+# well, the margin doubled on the second attempt; the clock nets among them
+# keep theirs. In run ch8-eco-02 two Metal2 shorts at the north-east corner
+# of a waveform SRAM, between two of its outputs, a shared tie net and a
+# buffer's input, came back as 25 and then 5 when only the named nets were
+# routed again, beside a register and a tie cell that sit over the SRAM's
+# output pins.
 proc route_clean {route_args} {
-  global block
+  global block dbu
   route_kept $route_args
   set ::violations [detailed_route_num_drvs]
+  set margin [expr {[info exists ::env(ECO_CLEAN_MARGIN)] ? $::env(ECO_CLEAN_MARGIN) : 0}]
   for {set attempt 1} {$attempt <= 2 && $::violations} {incr attempt} {
     set stream [open $::out/route_drc.rpt]
     set text [read $stream]
@@ -446,11 +488,36 @@ proc route_clean {route_args} {
       dict set nets [$net getName] $net
     }
     if {![dict size $nets]} { break }
+    set named [dict size $nets]
+    if {$margin > 0} {
+      set reach [expr {round($margin * $attempt * $dbu)}]
+      set boxes {}
+      foreach {line x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        lappend boxes [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
+          [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
+      }
+      if {![llength $boxes]} { error "router report names nets but no box: $::out/route_drc.rpt not read" }
+      foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller]} { continue }
+        set box [$inst getBBox]
+        foreach near $boxes {
+          lassign $near x0 y0 x1 y1
+          if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} { continue }
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} { continue }
+            dict set nets [$net getName] $net
+          }
+          break
+        }
+      }
+    }
     dict for {name net} $nets {
       set wire [$net getWire]
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    note "router left $::violations violations, attempt $attempt: wires of [dict size $nets] nets removed: [join [dict keys $nets] { }]"
+    note "router left $::violations violations, attempt $attempt: wires of [dict size $nets] nets removed ($named named in the report, the rest within [expr {$margin * $attempt}] um): [join [lrange [dict keys $nets] 0 $named-1] { }]"
     route_kept $route_args
     set ::violations [detailed_route_num_drvs]
   }
@@ -511,7 +578,22 @@ proc place_and_route {round cells pins} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   note "round $round: cells added or resized [llength $touched], nets routed again [dict size $nets]"
-  global_route -end_incremental
+  # With the base's wires counted as obstructions, the derivative's
+  # incremental route met overflow and rerouted, in four passes, 2,392 nets
+  # where 795 had changed (39 minutes, run ch8-eco-02). Only the changed
+  # nets lose their wires, so the other nets' new guides go unused;
+  # ECO_GRT_ALLOW_CONGESTION = 1 keeps the first pass, and the detailed
+  # router settles what overflow it leaves. The first pass goes round the
+  # places that read full: in run ch8-eco-03 the first round's route was
+  # clean after 6 iterations (30 before), but some changed nets came out
+  # long (an inv_1 loaded with 0.487 pF, setup -0.645 ns at slow on the
+  # extraction); the second round's slew mending and upsizing took setup
+  # back to +0.135 ns.
+  if {[info exists ::env(ECO_GRT_ALLOW_CONGESTION)] && $::env(ECO_GRT_ALLOW_CONGESTION)} {
+    global_route -end_incremental -allow_congestion
+  } else {
+    global_route -end_incremental
+  }
 
   release_clock_tree
   # No diodes go in on the global route. In a run with them (ratio margin

@@ -326,3 +326,12 @@ area without the SRAMs.
      - first round's route: 25,078 at iteration 0, 30 from the 13th, 2 after the 30th; clean-up of 4 nets stopped
      - not read
      - 0c1ef7e
+   * - `ch8-eco-02 <ch8-eco-02-eight-threads.rst>`_
+     - derivative's second stepping, 8 threads; stopped in its first round's clean-up
+     - not reached
+     - not reached
+     - not reached
+     - 0 after a 39-minute incremental global route (2,392 nets in four passes)
+     - first round's route as ch8-eco-01 (2 after the 30th iteration, in 52 min); clean-up of 4 nets at 5 after 21 iterations
+     - not read
+     - 4490745

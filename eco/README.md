@@ -31,6 +31,19 @@ is signed off by `signoff/naivasha_qff_ch8_eco.toml`, whose limits are the
 derivative's with the same two changes, and `make eco-checks CHANNELS=8`
 checks its hold buffers.
 
+Two route options of `eco.tcl` are set for the derivative alone
+(`ECO_OPTIONS` in `eco.mk`); the seven-channel ECO leaves them unset and
+runs release 1.0's commands:
+
+| Option | Effect | Why (run) |
+|---|---|---|
+| `ECO_GRT_ALLOW_CONGESTION=1` | the round's `global_route -end_incremental` keeps its first pass (`-allow_congestion`); guides that a later incremental route marks congested are written again unmarked before each detailed route | with the base's wires counted as obstructions, the incremental route took 39 minutes over four passes and 2,392 nets where 795 had changed, and the detailed route then needed 30 iterations and left 2 shorts (ch8-eco-02); the antenna repair's route marked 348 guides congested, which the detailed router refuses (DRT-0352, ch8-eco-03) |
+| `ECO_CLEAN_MARGIN=3` | a clean-up after a route that left violations also removes the wires of the signal nets of every standard cell within 3 um of a violation (6 um on the second attempt) | routing only the named nets again put them back beside the same register and tie cell over an SRAM's outputs (ch8-eco-02) |
+
+With the first option, some changed nets come out long in the first
+round (setup -0.645 ns at slow after round 1 of ch8-eco-03); the second
+round mends them.
+
 ## Conditions
 
 | Condition | Where it is judged |
@@ -70,7 +83,8 @@ checks its hold buffers.
      stops on a pin without an access point (DRT-1231), that pin's net
      loses its wires too and the router runs again (up to five times);
      violations left after a route have the signal nets that the router's
-     report names lose their wires, and the router runs again (up to two
+     report names lose their wires (and, with `ECO_CLEAN_MARGIN`, the nets
+     of the cells near them), and the router runs again (up to two
      times);
      antenna passes follow while antenna nets are left (up to five, ratio
      margin 10, all placed cells locked);
