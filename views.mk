@@ -6,6 +6,7 @@ VIEWS_GDS ?= $(VIEWS_DB:.odb=.gds)
 ifeq ($(CHANNELS),8)
 VIEWS_NAME ?= ch8
 VIEWS_ECO_NAME = ch8_eco
+export PIN_TABLE_TITLE = Pin order of naivasha_qff_ch8
 else
 VIEWS_NAME ?= base
 VIEWS_ECO_NAME = eco
