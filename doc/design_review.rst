@@ -246,4 +246,9 @@ test or run that shows it closed, or says that it is still open.
        (``build/eco_ch8/estimate.txt``); the ECO's sign-off goal
        ``eco_touched_pct``. On ch8-route-04's database: 249 instances of
        57,707 (0.43%), no endpoint under the 60 ps hold at either corner.
-       Open until the derivative's ECO has run and is signed off.
+       Run ch8-eco-03 then touched 1.00% (577 of 57,707; 1.06% with its
+       antenna diodes), more than estimated because its first round's
+       long routes needed a second round, and still within the 3%
+       budget; hold at fast +0.042 ns with 60 ps of uncertainty. Its
+       sign-off (SIGNOFF PASS) reads ``eco_touched_pct`` 1.183 against at
+       most 3.

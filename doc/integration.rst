@@ -283,8 +283,10 @@ Views
 
 ``make views`` writes the hand-off views of the base database (run
 route-10) to ``build/views/base`` and those of the second stepping's
-database (run eco-02) to ``build/views/eco``; nothing of them is
-committed. Each folder holds:
+database (run eco-02) to ``build/views/eco``; ``make views CHANNELS=8``
+writes the derivative's (runs ch8-route-04 and ch8-eco-03) to
+``build/views/ch8`` and ``build/views/ch8_eco``. Nothing of them is
+committed but the pin tables. Each folder holds:
 
 - ``naivasha_qff.gds``, the final GDS;
 - ``naivasha_qff.lef``, the abstract;
@@ -536,23 +538,50 @@ Second stepping (derivative)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The base's ECO script runs on the derivative's final database
-(``make eco CHANNELS=8``, ``build/eco_ch8``) and is signed off by
+(``make eco CHANNELS=8``, ``build/eco_ch8``, 8 threads) and is signed off by
 ``signoff/naivasha_qff_ch8_eco.toml`` with the same frozen items as the
 base's. Its estimate, made before it runs (D3), is 249 instances of
 57,707 (0.43%; 249 nets over 0.8 ns of slew at slow, none under the 60 ps
-hold at either corner) against the 3% budget. The first run of the ECO
-(run ch8-eco-01, 4 threads) did not end: its first round's route took two
-hours for its 30 iterations and left 2 violations at the outputs of pair 0
-channel 1's waveform SRAM, and the run was stopped in their clean-up. The
-derivative's ECO now runs on 8 threads. The second stepping's figures, views and pin
-order are given here once it has run.
+hold at either corner) against the 3% budget. For the derivative the ECO
+runs with two route options (``eco/README.md``): the incremental global
+route keeps its first pass, and a clean-up reroutes the nets of the cells
+near a violation too. Run ch8-eco-03 (43 minutes):
+
+- two rounds: 507 cells changed and 1,096 nets routed again in the first,
+  81 cells and 164 nets in the second, which mended the slew and setup
+  misses that the first round's long routes had left (setup -0.645 ns
+  after it); 383 cells added, 194 resized, none moved or removed: 1.00% of
+  the base's instances (1.06% with 37 antenna diodes); hold buffers 0.98%
+  of the cell area;
+- on its extraction: setup +0.135 ns at slow, hold +0.183 ns at slow and
+  +0.042 ns at fast with 60 ps of uncertainty, no pin over its slew limit;
+  its sign-off (SIGNOFF PASS, 30 checks) counts 1.183% of the instances
+  touched (383 added, 194 resized, 109 moved) with the clock tree, logic,
+  ports, pins, pin order and outline unchanged, IR drop 0.28% and
+  103.07 mW on the workload;
+- the pins, outline and pin order are the base's: ``make views
+  CHANNELS=8`` compares the two pin tables (edge, order, name, direction,
+  layer, position) and they agree. The diffusion area behind ten output
+  ports (``smp_dat[2]``, ``[18]``, ``[88]``, ``[90]``, ``[91]``, ``[92]``,
+  ``[219]``, ``[240]``, ``[248]``, ``[249]``) changes from 0.709 to
+  0.707 um2, where the ECO changed the cell that drives them; the input
+  ports' gate and diode areas are unchanged;
+- the clock tree is the base's, so the insertion delays above hold for
+  both databases;
+- the timing models, netlists and SPEF differ and must be taken from
+  ``build/views/ch8_eco``. In both the base's and the ECO's models the
+  clock-to-output of ``smp_dat[0]`` at its smallest load reads 3.00 ns at
+  slow, 1.91 ns at typical and 1.31 ns at fast.
 
 Pin order
 ---------
 
 The pin table is written from the final database by
 ``scripts/pin_table.tcl`` (``make pin-table``) and is given in full in
-the document "Pin order of naivasha_qff", from run route-10. It lists every
+the document "Pin order of naivasha_qff", from run route-10, and for the
+derivative in the document "Pin order of naivasha_qff_ch8", from run
+ch8-route-04 (``make pin-table CHANNELS=8``; its second stepping's table
+agrees with it but for the ten diffusion areas above). It lists every
 pin by edge with its order, layer and position: the readout result links
 on the west edge, the sample streams for the DAC interface on the east
 edge, the APB, clocks and resets on the north edge and scan on the south

@@ -335,3 +335,21 @@ area without the SRAMs.
      - first round's route as ch8-eco-01 (2 after the 30th iteration, in 52 min); clean-up of 4 nets at 5 after 21 iterations
      - not read
      - 4490745
+   * - `ch8-eco-03 <ch8-eco-03-first-pass-guides.rst>`_
+     - derivative's second stepping, 8 threads: first-pass guides, congested guides unmarked; 43 min
+     - +0.135 (ECO, extracted; sign-off +0.135)
+     - 0
+     - +0.042 fast at 60 ps (ECO, extracted; sign-off +0.042)
+     - first pass kept (allowed)
+     - 0 in every route; antenna nets 0; sign-off: SIGNOFF PASS, 30 checks, DRC in 4,696 s; 1.183% touched
+     - 1,289,048 (sign-off)
+     - e75eece
+   * - `release-1.0-check-3 <release-1.0-check-3.rst>`_
+     - seven-channel ECO after the derivative's route options
+     - as eco-02
+     - as eco-02
+     - as eco-02
+     - as eco-02
+     - 6_final.odb, .def and GDS equal to release 1.0's ECO checksums
+     - as eco-02
+     - e75eece

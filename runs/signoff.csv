@@ -31,6 +31,23 @@ naivasha_qff_ch8,setup_slack_ns,0.143194
 naivasha_qff_ch8,synth_cells,41469
 naivasha_qff_ch8,timed_endpoints,50936
 naivasha_qff_ch8,wire_length_um,5.65708e+06
+naivasha_qff_ch8_eco,bench_branch_interval_cycles,16
+naivasha_qff_ch8_eco,bench_branch_latency_cycles,5
+naivasha_qff_ch8_eco,bench_stream_duty_pct,100
+naivasha_qff_ch8_eco,cell_area_um2,1.28905e+06
+naivasha_qff_ch8_eco,core_area_um2,4.09053e+06
+naivasha_qff_ch8_eco,die_area_um2,4.18046e+06
+naivasha_qff_ch8_eco,eco_touched_pct,1.18296
+naivasha_qff_ch8_eco,excepted_endpoints,3758
+naivasha_qff_ch8_eco,exceptions,16
+naivasha_qff_ch8_eco,hold_slack_ns,0.042475
+naivasha_qff_ch8_eco,max_delays_ns,7
+naivasha_qff_ch8_eco,period_ns,7
+naivasha_qff_ch8_eco,power_mw,103.07
+naivasha_qff_ch8_eco,setup_slack_ns,0.134682
+naivasha_qff_ch8_eco,synth_cells,41469
+naivasha_qff_ch8_eco,timed_endpoints,50936
+naivasha_qff_ch8_eco,wire_length_um,5.69578e+06
 naivasha_qff_eco,bench_branch_interval_cycles,16
 naivasha_qff_eco,bench_branch_latency_cycles,5
 naivasha_qff_eco,bench_stream_duty_pct,100

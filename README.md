@@ -118,7 +118,11 @@ count. Its figures come from run ch8-route-04: the flow of commit `abd8e6b`
 no stage's input) and the whole `signoff run signoff/naivasha_qff_ch8.toml`
 on its final database (`runs/signoff-ch8-route-04.txt`), which passed every
 check but `record`; the figures were then recorded in `runs/signoff.csv`.
-The second stepping has not ended a run yet (run ch8-eco-01). Release 1.1, the
+The second stepping's figures come from run ch8-eco-03: the ECO script of
+commit `e75eece` (8 threads, with the derivative's two route options of
+`eco/eco.mk`) on ch8-route-04's final database, and the whole
+`signoff run signoff/naivasha_qff_ch8_eco.toml --record` on its database
+(`runs/signoff-ch8-eco-03.txt`, SIGNOFF PASS). Release 1.1, the
 clean-checkout `make signoff CHANNELS=8` with both release runs, has not
 been made.
 
@@ -142,15 +146,31 @@ The routed GDS of run ch8-route-04, drawn as the base's above (800 px).
 | Antenna, routing, LVS, DRC | pass | pass (DRC 4,163 s; density not checked by the sign-off) | met |
 | IR drop | 3% | 0.27% on VDD, 0.28% on VSS | met |
 | Power on the sign-off workload | reported | 102.98 mW | reported |
-| Whole sign-off | SIGNOFF PASS | 29 checks pass; `record` failed for want of the derivative's row, which was then written; no whole run since | open until the release run |
-| Second stepping ECO and its sign-off | as the base's, at most 3% touched | estimate 0.43% (249 of 57,707, before the ECO); the first ECO run (ch8-eco-01, 4 threads) did not end in its session: its first round's route took two hours for 30 iterations and left 2 violations at an SRAM's outputs; the derivative's ECO is now pinned to 8 threads | open |
-| Views, pin tables of base and ECO | built, agree | the base's views and pin table built (`build/views/ch8`); the ECO's not yet | open |
-| Release 1.1 | both configurations from one clean-checkout `make signoff` | not made | open |
+| Whole sign-off | SIGNOFF PASS | 29 checks pass; `record` failed for want of the derivative's row, which was then written; no whole run with the row has passed yet | open until the release run |
+| Views, pin tables of base and ECO | built, agree | `make views CHANNELS=8` built both (`build/views/ch8`, `build/views/ch8_eco`; ch8-route-04 and ch8-eco-03); the pin orders agree; table in `doc/pin_order_ch8.rst` | met |
+| Release 1.1 | both configurations from one clean-checkout `make signoff`, then release runs | not made | open |
+
+| Target (derivative, second stepping) | Limit | Measured (ch8-eco-03) | Status |
+|---|---|---|---|
+| ECO estimate before the ECO (D3) | reported | 249 of 57,707 instances (0.43%) | reported |
+| Instances touched | at most 3% of the base's | sign-off 1.183% (383 added, 194 resized, 109 of those moved, 0 removed); the ECO's own count 1.00% of 57,707 (1.06% with 37 antenna diodes) | met |
+| Slew on core nets, both modes | 0.8 ns | 0 pins over; worst 0.727 ns at slow | met |
+| Hold at 60 ps, both modes and corners | 0 | +0.042 ns at fast, +0.183 ns at slow | met |
+| Setup at slow | no new violation (at least 0) | +0.135 ns | met |
+| Clock tree, logic, ports, pins, pin order, outline | as the base's | sign-off `frozen`: 0 changes each | met |
+| Hold buffers | under 8% of cell area | 0.98% (771 cells, 3 added; `make eco-checks CHANNELS=8`) | met |
+| Routing, antenna, LVS, DRC | pass | pass (DRC 4,696 s; density not checked by the sign-off) | met |
+| IR drop, power | 3%, reported | 0.28%; 103.07 mW | met |
+| Whole sign-off of the ECO | SIGNOFF PASS | SIGNOFF PASS, 30 checks; its row written by the same run (`--record`) | met |
+| ECO time | fits the release run | 43 min on 8 threads (ch8-eco-01 and ch8-eco-02 had not ended their first round after 2 h and 100 min) | met |
 
 ## What is closed and what is open
 
-Both configurations of the released block are signed off; the derivative
-is not yet (figures of this section from release 1.0 and the runs named). One `make signoff` on a clean checkout
+Both configurations of the released block are signed off. Of the
+derivative, the second stepping is signed off by a whole run (ch8-eco-03)
+and the base by a whole run that failed only for its then missing record
+row (ch8-route-04); neither is released yet (figures of this section from
+release 1.0 and the runs named). One `make signoff` on a clean checkout
 of commit `7f5b1d8` (run release-1.0, `runs/release-1.0.rst`) rebuilt the
 base and the second stepping's databases, equal byte for byte to those of
 runs route-10 and eco-02 (the GDS apart from its date records), and gave
@@ -192,16 +212,30 @@ Closed (records in `runs/`):
   ch8-route-04): every check of the whole sign-off passes on ch8-route-04's
   database, setup +0.143 ns at slow past the +50 ps aim, port registers
   within 0.413 ns of the mean, no antenna net
+- the derivative's second stepping (ch8-eco-01 to ch8-eco-03): the ECO on
+  ch8-route-04's database ends in 43 minutes with two route options set
+  for the derivative alone, and its whole sign-off gives SIGNOFF PASS
+  (1.183% touched, setup +0.135 ns, hold +0.042 ns at 60 ps); views of
+  both databases, pin orders agree
+- the seven-channel ECO unchanged by those options: release 1.0's ECO
+  checksums from the script of commit `e75eece` (release-1.0-check-3)
 
 Open:
 - setup margin of the base: +0.005 ns at slow (met, but thin)
 - register spread: 0.955 ns at slow against the aim of about 0.4 ns; the
   middle bands' timeline and waveform trees spread 0.6 to 0.84 ns inside
   themselves
-- the derivative `naivasha_qff_ch8`: not signed off. Its whole sign-off
-  stopped only on `record` (no row yet; now written), so a whole run with
-  the row has not passed yet; its second stepping, views and release 1.1
-  are as in the derivative's table above
+- release 1.1: the clean-checkout `make signoff CHANNELS=8` and the
+  release runs of both configurations. On this machine the derivative's
+  flow takes about 3 h 10 min on 8 threads, its ECO 45 min, and a whole
+  sign-off about 70 to 80 min on 10 threads, so the release run needs
+  about 5 h 30 min from the start of a session. The base's whole
+  sign-off has not passed with its record row compared yet (the row was
+  written after its run); the second stepping's has
+- the derivative's ECO with its first-pass guides routes some changed
+  nets long in its first round (setup -0.645 ns after it), which its
+  second round mends; the clean-up margin has not yet had a route to
+  clean (seen only in a scratch session)
 - the derivative's register spread: 1.055 ns at slow against the aim of
   about 0.4 ns; the west column's tap arrives 0.3 to 0.5 ns ahead of the
   other columns, which the paths launched there use
@@ -272,4 +306,7 @@ SG13G2 PDK under `$PDK_ROOT`.
 | `make derivative-bench` | the derivative's `signoff run --only lock,design,bench` (part of `make ci`) |
 
 `build/` holds everything generated. Nothing generated is committed except the
-layout picture and short report excerpts in `runs/`.
+layout pictures and short report excerpts in `runs/`, `runs/signoff.csv`
+(written by the sign-off command's `--record`) and the two pin tables
+`doc/pin_order.rst` and `doc/pin_order_ch8.rst` (written by
+`scripts/pin_table.tcl`, `make pin-table`, and copied from `build/views`).
