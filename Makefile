@@ -107,21 +107,21 @@ eco-checks: eco
 
 # The derivative's base is signed off while the second stepping's ECO runs,
 # on the threads that the ECO leaves (SIGNOFF_JOBS less its ECO_THREADS);
-# the ECO's sign-off starts once the ECO's database exists, on half of the
-# threads, beside the base's or after it. Each run's output goes to a log of
+# the ECO's sign-off starts once the ECO's database exists, on the threads
+# that the ECO frees, beside the base's or after it. Each run's output goes to a log of
 # its own and is printed once both have ended, so that their lines do not
 # interleave. The seven-channel block's two runs follow the ECO, one after
 # the other.
 ifeq ($(CHANNELS),8)
-SIGNOFF_HALF = $$(( $(SIGNOFF_JOBS) > 1 ? $(SIGNOFF_JOBS) / 2 : 1 ))
+SIGNOFF_AFTER_ECO = $$(( $(SIGNOFF_JOBS) > $(ECO_THREADS) ? $(ECO_THREADS) : $(SIGNOFF_JOBS) ))
 SIGNOFF_BESIDE_ECO = $$(( $(SIGNOFF_JOBS) > $(ECO_THREADS) ? $(SIGNOFF_JOBS) - $(ECO_THREADS) : 1 ))
 SIGNOFF_PREREQUISITES = final
 signoff_runs = mkdir -p $(SIGNOFF_OUT); \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_BESIDE_ECO) > $(SIGNOFF_OUT)/signoff.log 2>&1 & base=$$!; \
 	echo "signoff run on $(SIGNOFF_CONFIG), $(SIGNOFF_BESIDE_ECO) threads, beside the ECO; log in $(SIGNOFF_OUT)"; \
 	if $(MAKE) --no-print-directory eco; then \
-	  echo "signoff run on $(ECO_SIGNOFF_CONFIG), $(SIGNOFF_HALF) threads; log in $(SIGNOFF_OUT)"; \
-	  signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_HALF) > $(SIGNOFF_OUT)/signoff_eco.log 2>&1 || status=1; \
+	  echo "signoff run on $(ECO_SIGNOFF_CONFIG), $(SIGNOFF_AFTER_ECO) threads; log in $(SIGNOFF_OUT)"; \
+	  signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_AFTER_ECO) > $(SIGNOFF_OUT)/signoff_eco.log 2>&1 || status=1; \
 	else \
 	  status=1; echo "the second stepping's ECO failed, so its sign-off did not run" > $(SIGNOFF_OUT)/signoff_eco.log; \
 	fi; \

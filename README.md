@@ -302,7 +302,7 @@ SG13G2 PDK under `$PDK_ROOT`.
 | `make views` | hand-off views of the base and the ECO databases in `build/views/base` and `build/views/eco` (GDS, LEF, Liberty per corner each in a session of its own, netlists with and without supply pins, SPEF per corner, SDC per mode, pin table), and a check that both pin orders agree |
 | `make pin-table` | the pin table of the base's final database |
 | `make clock-report` | clock insertion of the final database at slow and at fast, by band and column (`scripts/clock_bands.tcl`) |
-| `CHANNELS=8` | given to any of these, the same for the eight-channel derivative: `build/flow_ch8`, `build/eco_ch8`, `build/views/ch8` and `build/views/ch8_eco`, `signoff/naivasha_qff_ch8*.toml`; `make signoff CHANNELS=8` signs the base off beside the ECO on the threads that the ECO leaves, then the ECO's database on half of `SIGNOFF_JOBS` |
+| `CHANNELS=8` | given to any of these, the same for the eight-channel derivative: `build/flow_ch8`, `build/eco_ch8`, `build/views/ch8` and `build/views/ch8_eco`, `signoff/naivasha_qff_ch8*.toml`; `make signoff CHANNELS=8` signs the base off beside the ECO on the threads that the ECO leaves, then the ECO's database on the threads that the ECO frees (with `SIGNOFF_JOBS=14`: 6 and 8) |
 | `make derivative-bench` | the derivative's `signoff run --only lock,design,bench` (part of `make ci`) |
 
 `build/` holds everything generated. Nothing generated is committed except the
