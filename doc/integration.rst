@@ -550,8 +550,8 @@ near a violation too. Run ch8-eco-03 (43 minutes):
 - two rounds: 507 cells changed and 1,096 nets routed again in the first,
   81 cells and 164 nets in the second, which mended the slew and setup
   misses that the first round's long routes had left (setup -0.645 ns
-  after it); 383 cells added, 194 resized, none moved or removed: 1.00% of
-  the base's instances (1.06% with 37 antenna diodes); hold buffers 0.98%
+  after it); by the ECO's own count 383 cells added, 194 resized, none
+  moved or removed: 1.00% of the base's instances (1.06% with 37 antenna diodes); hold buffers 0.98%
   of the cell area;
 - on its extraction: setup +0.135 ns at slow, hold +0.183 ns at slow and
   +0.042 ns at fast with 60 ps of uncertainty, no pin over its slew limit;
