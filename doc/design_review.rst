@@ -228,8 +228,9 @@ test or run that shows it closed, or says that it is still open.
        fire counter bound there and joined its datapath region in
        ch8-route-03. Run ch8-route-04 (whole sign-off; every check but the
        then missing ``record`` row passed): setup +0.143 ns at slow, past
-       the +50 ps aim, hold +0.088 ns at fast. Open until the derivative's
-       release run.
+       the +50 ps aim, hold +0.088 ns at fast; its release run
+       (``--release``) passes with the record row compared. The
+       clean-checkout rebuild of release 1.1 is still to come.
    * - D2
      - The plan had the ``pclk`` scan chain grow at eight channels, and
        R3's hold-cell share was taken on an early cell estimate.

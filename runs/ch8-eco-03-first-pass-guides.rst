@@ -129,3 +129,10 @@ left a violation to clean up. ``make eco`` on release 1.0's base database
 (4 threads) gave release 1.0's ECO checksums for ``6_final.odb``,
 ``6_final.def`` and ``6_final.gds`` twice: with the script of the first
 try, and with the script of commit ``e75eece`` (run release-1.0-check-3).
+
+Release run
+-----------
+
+``signoff run --release`` on this database, in the working checkout, with
+the record row in ``runs/signoff.csv`` (``runs/signoff-ch8-eco-03-release.txt``):
+SIGNOFF PASS, 31 checks, record 19 of 19 compared; DRC 755 s, with the note that the kit's extra rules were not run for a release of over 10,000 cells, as in release 1.0's release runs.

@@ -82,3 +82,10 @@ derivative's +50 ps aim, and hold +0.088 ns at fast. The derivative's
 figures were then written to ``runs/signoff.csv`` by a run with
 ``--record`` over every check but DRC (which gives no recorded figure of
 its own); the release run compares them.
+
+Release run
+-----------
+
+``signoff run --release`` on this database, in the working checkout, with
+the record row in ``runs/signoff.csv`` (``runs/signoff-ch8-route-04-release.txt``):
+SIGNOFF PASS, 30 checks, record 18 of 18 compared; DRC 821 s, with the note that the kit's extra rules were not run for a release of over 10,000 cells, as in release 1.0's release runs.

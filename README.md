@@ -122,8 +122,9 @@ The second stepping's figures come from run ch8-eco-03: the ECO script of
 commit `e75eece` (8 threads, with the derivative's two route options of
 `eco/eco.mk`) on ch8-route-04's final database, and the whole
 `signoff run signoff/naivasha_qff_ch8_eco.toml --record` on its database
-(`runs/signoff-ch8-eco-03.txt`, SIGNOFF PASS). Release 1.1, the
-clean-checkout `make signoff CHANNELS=8` with both release runs, has not
+(`runs/signoff-ch8-eco-03.txt`, SIGNOFF PASS). The release runs of both
+configurations pass on those two databases. Release 1.1, the
+clean-checkout `make signoff CHANNELS=8` that must rebuild them, has not
 been made.
 
 ![layout of the derivative](runs/layout_ch8.png)
@@ -146,9 +147,9 @@ The routed GDS of run ch8-route-04, drawn as the base's above (800 px).
 | Antenna, routing, LVS, DRC | pass | pass (DRC 4,163 s; density not checked by the sign-off) | met |
 | IR drop | 3% | 0.27% on VDD, 0.28% on VSS | met |
 | Power on the sign-off workload | reported | 102.98 mW | reported |
-| Whole sign-off | SIGNOFF PASS | 29 checks pass; `record` failed for want of the derivative's row, which was then written; no whole run with the row has passed yet | open until the release run |
+| Whole sign-off | SIGNOFF PASS | 29 checks pass in the whole run, `record` failing for want of the row, which was then written; the release run (`--release`) on the same database: SIGNOFF PASS, 30 checks, record 18 of 18 compared (`runs/signoff-ch8-route-04-release.txt`) | met |
 | Views, pin tables of base and ECO | built, agree | `make views CHANNELS=8` built both (`build/views/ch8`, `build/views/ch8_eco`; ch8-route-04 and ch8-eco-03); the pin orders agree; table in `doc/pin_order_ch8.rst` | met |
-| Release 1.1 | both configurations from one clean-checkout `make signoff`, then release runs | not made | open |
+| Release 1.1 | both configurations from one clean-checkout `make signoff`, then release runs | release runs of both pass on the working checkout's databases; the clean-checkout rebuild not made | open |
 
 | Target (derivative, second stepping) | Limit | Measured (ch8-eco-03) | Status |
 |---|---|---|---|
@@ -162,15 +163,17 @@ The routed GDS of run ch8-route-04, drawn as the base's above (800 px).
 | Routing, antenna, LVS, DRC | pass | pass (DRC 4,696 s; density not checked by the sign-off) | met |
 | IR drop, power | 3%, reported | 0.28%; 103.07 mW | met |
 | Whole sign-off of the ECO | SIGNOFF PASS | SIGNOFF PASS, 30 checks; its row written by the same run (`--record`) | met |
+| Release run of the ECO | SIGNOFF PASS | SIGNOFF PASS, 31 checks, record 19 of 19 compared (`runs/signoff-ch8-eco-03-release.txt`) | met |
 | ECO time | fits the release run | 43 min on 8 threads (ch8-eco-01 and ch8-eco-02 had not ended their first round after 2 h and 100 min) | met |
 
 ## What is closed and what is open
 
-Both configurations of the released block are signed off. Of the
-derivative, the second stepping is signed off by a whole run (ch8-eco-03)
-and the base by a whole run that failed only for its then missing record
-row (ch8-route-04); neither is released yet (figures of this section from
-release 1.0 and the runs named). One `make signoff` on a clean checkout
+Both configurations of the released block are signed off. Both
+configurations of the derivative pass their release runs (`--release`,
+every check with its record row) on the working checkout's databases of
+runs ch8-route-04 and ch8-eco-03; the clean-checkout rebuild that makes
+them release 1.1 has not been run (figures of this section from release
+1.0 and the runs named). One `make signoff` on a clean checkout
 of commit `7f5b1d8` (run release-1.0, `runs/release-1.0.rst`) rebuilt the
 base and the second stepping's databases, equal byte for byte to those of
 runs route-10 and eco-02 (the GDS apart from its date records), and gave
@@ -225,13 +228,14 @@ Open:
 - register spread: 0.955 ns at slow against the aim of about 0.4 ns; the
   middle bands' timeline and waveform trees spread 0.6 to 0.84 ns inside
   themselves
-- release 1.1: the clean-checkout `make signoff CHANNELS=8` and the
-  release runs of both configurations. On this machine the derivative's
-  flow takes about 3 h 10 min on 8 threads, its ECO 45 min, and a whole
-  sign-off about 70 to 80 min on 10 threads, so the release run needs
-  about 5 h 30 min from the start of a session. The base's whole
-  sign-off has not passed with its record row compared yet (the row was
-  written after its run); the second stepping's has
+- release 1.1: the clean-checkout `make signoff CHANNELS=8`, which must
+  give ch8-route-04's and ch8-eco-03's databases again. The release runs
+  of both configurations pass on the working checkout's databases
+  (`runs/signoff-ch8-route-04-release.txt`,
+  `runs/signoff-ch8-eco-03-release.txt`), as release 1.0's did. On this
+  machine the derivative's flow takes about 3 h 10 min on 8 threads, its
+  ECO 45 min, and a whole sign-off about 70 to 80 min on 10 threads, so
+  the clean run needs about 5 h 40 min from the start of a session
 - the derivative's ECO with its first-pass guides routes some changed
   nets long in its first round (setup -0.645 ns after it), which its
   second round mends; the clean-up margin has not yet had a route to
