@@ -235,7 +235,16 @@ Open:
   `runs/signoff-ch8-eco-03-release.txt`), as release 1.0's did. On this
   machine the derivative's flow takes about 3 h 10 min on 8 threads, its
   ECO 45 min, and a whole sign-off about 70 to 80 min on 10 threads, so
-  the clean run needs about 5 h 40 min from the start of a session
+  the clean run needs about 5 h 40 min from the start of a session. A
+  clean clone of commit `4490745`, stopped after its global route, gave
+  `1_synth.odb` to `4_cts.odb` equal to the working checkout's byte for
+  byte, but a `5_1_grt.odb` 12 bytes shorter with the same stage stamp and
+  the same repair counts in its log (78 buffers inserted, 608 cells
+  resized, 57 and 1 diodes), differing in 16-bit fields from byte
+  15,771,077 on. Where the two differ has not been traced; if the clean
+  run's final databases differ from ch8-route-04's and ch8-eco-03's, the
+  release runs are to be repeated on the clean run's databases (about 15
+  minutes each)
 - the derivative's ECO with its first-pass guides routes some changed
   nets long in its first round (setup -0.645 ns after it), which its
   second round mends; the clean-up margin has not yet had a route to
