@@ -241,10 +241,12 @@ Open:
   byte, but a `5_1_grt.odb` 12 bytes shorter with the same stage stamp and
   the same repair counts in its log (78 buffers inserted, 608 cells
   resized, 57 and 1 diodes), differing in 16-bit fields from byte
-  15,771,077 on. Where the two differ has not been traced; if the clean
-  run's final databases differ from ch8-route-04's and ch8-eco-03's, the
-  release runs are to be repeated on the clean run's databases (about 15
-  minutes each)
+  15,771,077 on. A dump of both (every instance's master, location,
+  orientation and status, every net's pins and every guide's layer and
+  box) is the same, so the difference lies in other data of the database,
+  not traced further. If the clean run's final databases differ from
+  ch8-route-04's and ch8-eco-03's, the release runs are to be repeated on
+  the clean run's databases (about 15 minutes each)
 - the derivative's ECO with its first-pass guides routes some changed
   nets long in its first round (setup -0.645 ns after it), which its
   second round mends; the clean-up margin has not yet had a route to
