@@ -2,7 +2,7 @@
 
 SIGNOFF_JOBS   ?= 8
 
-.PHONY: all bench mutants coverage early checks eco-checks check-floorplan clock-report ci derivative-bench signoff views clean
+.PHONY: all bench mutants coverage early checks eco-checks check-floorplan clock-report ci derivative-bench clock-balance signoff views clean
 
 all: place
 
@@ -90,6 +90,15 @@ checks:
 clock-report: final
 	for corner in slow fast; do \
 	  CLOCK_CORNER=$$corner CHECK_DB=$(STAGE_RESULTS)/6_final.odb $(CHECK_TCL) scripts/clock_bands.tcl || exit 1; \
+	done
+
+# What balancing the west column's clock with the other columns would cost
+# in setup and hold on the final database, at slow and at fast, one corner a
+# session (scripts/clock_balance_probe.tcl); a report, not a check with a
+# limit, and the database is not changed.
+clock-balance: final
+	for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CHECK_DB=$(STAGE_RESULTS)/6_final.odb $(CHECK_TCL) scripts/clock_balance_probe.tcl || exit 1; \
 	done
 
 # The floorplan check (flow.mk) holds the database to the size's channel
