@@ -510,6 +510,17 @@ start and APB commands into band 3, -0.591 ns before the finish-stage ECO
 of run ch8-route-03): delaying it by 0.4 ns to the mean would move those
 launches as much. The tree is the one that the second stepping keeps.
 
+Run clock-balance-01 (``make clock-balance``, in the timing graph only)
+clocked each band's west registers later by the gap to the other columns'
+mean (0.36 to 0.47 ns at slow) on ch8-route-04's database: setup at slow
+fell from +0.143 to -0.218 ns (11 endpoints, all from
+``u_apb/ch_start_req[4]`` into pair 2 channel 0's sequencer), and hold
+went under zero on about twenty result-link inputs into ``u_ingress``
+(-0.074 ns at slow, -0.065 ns at fast). On the base's database the same
+shift (0.32 to 0.39 ns) took setup from +0.005 to -0.335 ns (APB command
+registers through an SRAM read into a pair's ``mem_rdata``). The aim thus
+waits on those APB command paths gaining about 0.4 ns first.
+
 Power grid, IR drop and power (derivative)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -353,3 +353,12 @@ area without the SRAMs.
      - 6_final.odb, .def and GDS equal to release 1.0's ECO checksums
      - as eco-02
      - e75eece
+   * - `clock-balance-01 <clock-balance-01.rst>`_
+     - both sizes' final databases: the west column's clock shifted to the other columns' mean in the timing graph only (a probe)
+     - +0.005 -> -0.335 base, +0.143 -> -0.218 derivative (shifted, extracted)
+     - not read
+     - slow +0.213 -> -0.127 base, +0.198 -> -0.074 derivative (shifted)
+     - as route-10 and ch8-route-04
+     - databases unchanged
+     - as route-10 and ch8-route-04
+     - 4ad03d4

@@ -227,7 +227,11 @@ Open:
 - setup margin of the base: +0.005 ns at slow (met, but thin)
 - register spread: 0.955 ns at slow against the aim of about 0.4 ns; the
   middle bands' timeline and waveform trees spread 0.6 to 0.84 ns inside
-  themselves
+  themselves, and the west column's tap is 0.32 to 0.39 ns early. Run
+  clock-balance-01 (`make clock-balance`) shifted the west registers to
+  the other columns' mean in the timing graph: setup at slow went from
+  +0.005 to -0.335 ns (APB command registers through an SRAM read), so
+  those paths must gain about 0.4 ns before the tree can be balanced
 - release 1.1: the clean-checkout `make signoff CHANNELS=8`, which must
   give ch8-route-04's and ch8-eco-03's databases again. The release runs
   of both configurations pass on the working checkout's databases
@@ -253,7 +257,10 @@ Open:
   clean (seen only in a scratch session)
 - the derivative's register spread: 1.055 ns at slow against the aim of
   about 0.4 ns; the west column's tap arrives 0.3 to 0.5 ns ahead of the
-  other columns, which the paths launched there use
+  other columns, which the paths launched there use: with the west
+  registers shifted to the mean (clock-balance-01), setup at slow goes
+  from +0.143 to -0.218 ns (`u_apb/ch_start_req[4]` into a sequencer) and
+  about twenty result-link inputs miss hold by up to 0.074 ns
 
 ## Release 1.0
 
@@ -289,7 +296,7 @@ constraint, flow and ECO files are those of `59724f8`.
 | `tb/`, `tests/cases/` | reference model, testbench and its test inputs |
 | `constraints/` | SDC for `func`, `shift` and the flow |
 | `flow/` | ORFS configuration and the project's Tcl hooks |
-| `scripts/` | own checks (floorplan, scan shift, targets, ECO estimate), views, pin table, congestion maps |
+| `scripts/` | own checks (floorplan, scan shift, targets, ECO estimate), views, pin table, clock reports, congestion maps |
 | `eco/` | the second stepping ECO |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
@@ -317,6 +324,7 @@ SG13G2 PDK under `$PDK_ROOT`.
 | `make views` | hand-off views of the base and the ECO databases in `build/views/base` and `build/views/eco` (GDS, LEF, Liberty per corner each in a session of its own, netlists with and without supply pins, SPEF per corner, SDC per mode, pin table), and a check that both pin orders agree |
 | `make pin-table` | the pin table of the base's final database |
 | `make clock-report` | clock insertion of the final database at slow and at fast, by band and column (`scripts/clock_bands.tcl`) |
+| `make clock-balance` | what shifting the west column's registers to the other columns' mean clock arrival would cost in setup and hold on the final database, at slow and at fast (`scripts/clock_balance_probe.tcl`; a report, the database unchanged) |
 | `CHANNELS=8` | given to any of these, the same for the eight-channel derivative: `build/flow_ch8`, `build/eco_ch8`, `build/views/ch8` and `build/views/ch8_eco`, `signoff/naivasha_qff_ch8*.toml`; `make signoff CHANNELS=8` signs the base off beside the ECO on the threads that the ECO leaves, then the ECO's database on the threads that the ECO frees (with `SIGNOFF_JOBS=14`: 6 and 8) |
 | `make derivative-bench` | the derivative's `signoff run --only lock,design,bench` (part of `make ci`) |
 
