@@ -362,3 +362,12 @@ area without the SRAMs.
      - databases unchanged
      - as route-10 and ch8-route-04
      - 4ad03d4
+   * - `release-1.1 <release-1.1.rst>`_
+     - make signoff CHANNELS=8 from a clean checkout: derivative's base and ECO SIGNOFF PASS; release runs of both pass
+     - +0.143 base, +0.135 ECO (sign-off)
+     - 0 (sign-off)
+     - +0.088 base, +0.042 ECO fast (sign-off)
+     - 0
+     - sign-off routing, LVS and DRC pass on both
+     - as ch8-route-04 and ch8-eco-03 (databases equal byte for byte)
+     - e5e00f3

@@ -124,8 +124,9 @@ commit `e75eece` (8 threads, with the derivative's two route options of
 `signoff run signoff/naivasha_qff_ch8_eco.toml --record` on its database
 (`runs/signoff-ch8-eco-03.txt`, SIGNOFF PASS). The release runs of both
 configurations pass on those two databases. Release 1.1, the
-clean-checkout `make signoff CHANNELS=8` that must rebuild them, has not
-been made.
+clean-checkout `make signoff CHANNELS=8` of commit `e5e00f3` (run
+release-1.1), rebuilt both databases byte for byte (the GDS apart from its
+date records) and signed both off; see "Release 1.1" below.
 
 ![layout of the derivative](runs/layout_ch8.png)
 
@@ -149,7 +150,7 @@ The routed GDS of run ch8-route-04, drawn as the base's above (800 px).
 | Power on the sign-off workload | reported | 102.98 mW | reported |
 | Whole sign-off | SIGNOFF PASS | 29 checks pass in the whole run, `record` failing for want of the row, which was then written; the release run (`--release`) on the same database: SIGNOFF PASS, 30 checks, record 18 of 18 compared (`runs/signoff-ch8-route-04-release.txt`) | met |
 | Views, pin tables of base and ECO | built, agree | `make views CHANNELS=8` built both (`build/views/ch8`, `build/views/ch8_eco`; ch8-route-04 and ch8-eco-03); the pin orders agree; table in `doc/pin_order_ch8.rst` | met |
-| Release 1.1 | both configurations from one clean-checkout `make signoff`, then release runs | release runs of both pass on the working checkout's databases; the clean-checkout rebuild not made | open |
+| Release 1.1 | both configurations from one clean-checkout `make signoff`, then release runs | run release-1.1 (commit `e5e00f3`): databases equal to ch8-route-04's and ch8-eco-03's, SIGNOFF PASS for both, own scripts pass; release runs of both pass (`runs/signoff-release-1.1-release.txt`) | met |
 
 | Target (derivative, second stepping) | Limit | Measured (ch8-eco-03) | Status |
 |---|---|---|---|
@@ -168,12 +169,15 @@ The routed GDS of run ch8-route-04, drawn as the base's above (800 px).
 
 ## What is closed and what is open
 
-Both configurations of the released block are signed off. Both
-configurations of the derivative pass their release runs (`--release`,
-every check with its record row) on the working checkout's databases of
-runs ch8-route-04 and ch8-eco-03; the clean-checkout rebuild that makes
-them release 1.1 has not been run (figures of this section from release
-1.0 and the runs named). One `make signoff` on a clean checkout
+Both configurations of both releases are signed off (figures of this
+section from runs release-1.0 and release-1.1 and the runs named). One
+`make signoff CHANNELS=8` on a clean checkout of commit `e5e00f3` (run
+release-1.1, `runs/release-1.1.rst`) rebuilt the derivative's base and
+second stepping's databases, equal byte for byte to those of runs
+ch8-route-04 and ch8-eco-03 (the GDS apart from its date records), and gave
+SIGNOFF PASS for `naivasha_qff_ch8` (29 checks) and `naivasha_qff_ch8_eco`
+(30 checks) with every own script passing; the release runs of both pass
+(30 and 31 checks, `runs/signoff-release-1.1-release.txt`). One `make signoff` on a clean checkout
 of commit `7f5b1d8` (run release-1.0, `runs/release-1.0.rst`) rebuilt the
 base and the second stepping's databases, equal byte for byte to those of
 runs route-10 and eco-02 (the GDS apart from its date records), and gave
@@ -183,6 +187,13 @@ checks) with every own script passing. The release runs of both pass
 The pending list is empty. DRC density is not checked by the sign-off.
 
 Closed (records in `runs/`):
+- release 1.1 (release-1.1): the derivative's clean-checkout
+  `make signoff CHANNELS=8` of commit `e5e00f3`, SIGNOFF PASS for both
+  configurations, databases equal to ch8-route-04's and ch8-eco-03's,
+  release runs of both pass
+- the register spread's cause measured (clock-balance-01): balancing the
+  west column costs 0.34 to 0.36 ns of setup on APB command paths in both
+  sizes (see the open items)
 - parasitics (rc-01): the flow's extraction equals the sign-off's, so the
   ECOs repair on the sign-off's figures
 - routing, LVS and DRC (route-05 to route-10): 20 um cell-free channels
@@ -232,25 +243,13 @@ Open:
   the other columns' mean in the timing graph: setup at slow went from
   +0.005 to -0.335 ns (APB command registers through an SRAM read), so
   those paths must gain about 0.4 ns before the tree can be balanced
-- release 1.1: the clean-checkout `make signoff CHANNELS=8`, which must
-  give ch8-route-04's and ch8-eco-03's databases again. The release runs
-  of both configurations pass on the working checkout's databases
-  (`runs/signoff-ch8-route-04-release.txt`,
-  `runs/signoff-ch8-eco-03-release.txt`), as release 1.0's did. On this
-  machine the derivative's flow takes about 3 h 10 min on 8 threads, its
-  ECO 45 min, and a whole sign-off about 70 to 80 min on 10 threads, so
-  the clean run needs about 5 h 40 min from the start of a session. A
-  clean clone of commit `4490745`, stopped after its global route, gave
-  `1_synth.odb` to `4_cts.odb` equal to the working checkout's byte for
-  byte, but a `5_1_grt.odb` 12 bytes shorter with the same stage stamp and
-  the same repair counts in its log (78 buffers inserted, 608 cells
-  resized, 57 and 1 diodes), differing in 16-bit fields from byte
-  15,771,077 on. A dump of both (every instance's master, location,
-  orientation and status, every net's pins and every guide's layer and
-  box) is the same, so the difference lies in other data of the database,
-  not traced further. If the clean run's final databases differ from
-  ch8-route-04's and ch8-eco-03's, the release runs are to be repeated on
-  the clean run's databases (about 15 minutes each)
+- the derivative's global route database (`5_1_grt.odb`) is not the same
+  byte for byte from one run to the next: two clean clones gave files 12
+  and 80 bytes shorter than the working checkout's, with the same log
+  (repair counts) and the same instances, pins, nets, guides and
+  properties in a dump. Every later database of run release-1.1 was equal
+  byte for byte, so the difference does not reach the detailed route; its
+  cause is not traced
 - the derivative's ECO with its first-pass guides routes some changed
   nets long in its first round (setup -0.645 ns after it), which its
   second round mends; the clean-up margin has not yet had a route to
@@ -261,6 +260,41 @@ Open:
   registers shifted to the mean (clock-balance-01), setup at slow goes
   from +0.143 to -0.218 ns (`u_apb/ch_start_req[4]` into a sequencer) and
   about twenty result-link inputs miss hold by up to 0.074 ns
+
+## Release 1.1
+
+Release 1.1 is commit `e5e00f3` on main (no tag names it): the commit whose
+clean `make signoff CHANNELS=8` (run release-1.1, `runs/release-1.1.rst`)
+gave the figures below. It adds the eight-channel derivative
+`naivasha_qff_ch8` beside release 1.0's seven-channel block, which it leaves
+unchanged (runs release-1.0-check-2 and release-1.0-check-3 rebuilt release
+1.0's databases with the derivative's scripts and gave its checksums).
+
+- Signed off: `naivasha_qff_ch8` at 143 MHz (7.0 ns; `pclk` 20 ns), modes
+  `func` and `shift`, slow, typical and fast corners, against its locked
+  limits: SIGNOFF PASS, 29 checks in the make signoff, 30 in the release
+  run (record 18 of 18). Setup +0.143 ns at slow, hold +0.088 ns at fast,
+  102.98 mW on the sign-off workload, die 4,180,456 um2 against at most
+  4,250,000 um2.
+- Signed off: its second stepping, `naivasha_qff_ch8_eco` (60 ps of hold
+  uncertainty, 0.8 ns of slew on core nets, clock tree, logic, ports,
+  pins, pin order and outline frozen): SIGNOFF PASS, 30 checks, and 31 in
+  the release run (record 19 of 19). Setup +0.135 ns at slow, hold +0.042
+  ns at fast, 1.183% of the base's instances touched against 3%, hold
+  buffers 0.98% against 8%.
+- Own scripts: X-propagation, scan shift of all eight chains, targets, ECO
+  estimate and ECO targets pass.
+- Databases (SHA-256 by `scripts/db_checksums.py`, a GDS with its date
+  records zeroed; all in `runs/release-1.1.rst`): base `6_final.odb`
+  `4412fe63...`, `6_final.gds` `441239b6...`; ECO `6_final.odb`
+  `a562d93a...`, `6_final.def` `b7fce976...`, `6_final.gds` `54032537...`.
+- Pending: nothing. Not a bar and not met: the register spread of `clk`
+  (1.055 ns at slow against an aim of about 0.4 ns; cause in run
+  clock-balance-01). DRC density is not checked by the sign-off.
+- Views: `make views CHANNELS=8` builds both databases' views
+  (`build/views/ch8`, `build/views/ch8_eco`); they were built from the
+  working checkout's databases of runs ch8-route-04 and ch8-eco-03, which
+  carry the release's checksums. The pin table is `doc/pin_order_ch8.rst`.
 
 ## Release 1.0
 
