@@ -250,6 +250,11 @@ Open:
   properties in a dump. Every later database of run release-1.1 was equal
   byte for byte, so the difference does not reach the detailed route; its
   cause is not traced
+- the own timing sessions' hold at fast on the base's final database
+  reads +0.033 ns (output `smp_dat[113]` against the mean-arrival
+  reference that the session chose; run clock-balance-01) where the
+  sign-off reads +0.085 ns; the own scripts' hold figures are therefore
+  comparisons, and only the sign-off's are judged. Not traced further
 - the derivative's ECO with its first-pass guides routes some changed
   nets long in its first round (setup -0.645 ns after it), which its
   second round mends; the clean-up margin has not yet had a route to
