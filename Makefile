@@ -2,7 +2,7 @@
 
 SIGNOFF_JOBS   ?= 8
 
-.PHONY: all bench mutants coverage early checks eco-checks check-floorplan clock-report ci derivative-bench clock-balance signoff views clean
+.PHONY: all bench mutants coverage early checks eco-checks check-floorplan clock-report ci derivative-bench clock-balance reset-check signoff views clean
 
 all: place
 
@@ -101,6 +101,12 @@ clock-balance: final
 	  CLOCK_CORNER=$$corner CHECK_DB=$(STAGE_RESULTS)/6_final.odb $(CHECK_TCL) scripts/clock_balance_probe.tcl || exit 1; \
 	done
 
+# Asynchronous resets of the RTL, both sizes (scripts/reset_check.py): no
+# register that reaches an SRAM input has one, and each reset port acts at
+# once only on its own clock's registers.
+reset-check:
+	scripts/reset_check.py --out build/reset_check design.json design_ch8.json
+
 # The floorplan check (flow.mk) holds the database to the size's channel
 # count and to the die area of its locked limits.
 check-floorplan: export CHECK_CHANNELS = $(CHANNELS)
@@ -152,7 +158,7 @@ signoff: $(SIGNOFF_PREREQUISITES)
 
 # CI
 # The derivative's bench runs beside the base's.
-ci: bench derivative-bench mutants coverage place early check-floorplan
+ci: bench derivative-bench reset-check mutants coverage place early check-floorplan
 
 derivative-bench:
 	$(MAKE) --no-print-directory bench CHANNELS=8

@@ -160,10 +160,11 @@ APB
 ---
 
 APB3 with wait states, 32-bit data, byte addresses, no ``pstrb`` or
-``pprot``. Every access reaches the ``clk`` domain, so every access phase has
-at least one wait state. An access phase ends no later than 16 ``pclk``
-cycles after its setup phase at the stated clock periods, including SRAM
-accesses while every channel plays.
+``pprot``. Every access that a reset does not refuse (see Resets) reaches the
+``clk`` domain, so its access phase has at least one wait state. An access
+phase ends no later than 16 ``pclk`` cycles after its setup phase at the
+stated clock periods, including SRAM accesses while every channel plays.
+``pclk`` may stop while no access is in progress.
 
 An access ends with ``PSLVERR`` and has no effect when:
 
@@ -171,8 +172,7 @@ An access ends with ``PSLVERR`` and has no effect when:
 - its address is not in the map,
 - it writes a read-only register,
 - it writes a waveform word of a running channel, or a timeline word in the
-  half of a running channel,
-- the ``clk`` domain or the bridge is in reset (see Resets).
+  half of a running channel.
 
 ``PRDATA`` is 0 for writes and for accesses that end with ``PSLVERR``.
 
@@ -195,29 +195,31 @@ Register map
      - ``DELAY_m``
      - RW
      - 3:0 delay of module ``m``, 0 to 15 cycles
-   * - ``0x0100 + 0x10c``
+   * - ``0x0100 + 0x10 × c``
      - ``CH_CTRL_c``
      - RW
      - 0 ``RUN``; reads 1 while channel ``c`` runs
-   * - ``0x0104 + 0x10c``
+   * - ``0x0104 + 0x10 × c``
      - ``CH_START_c``
      - RW
      - 6:0 first timeline word within the channel's half
-   * - ``0x0108 + 0x10c``
+   * - ``0x0108 + 0x10 × c``
      - ``CH_STATUS_c``
      - RO
-     - 0 running, 1 ``DONE``, 2 armed, 31:16 decisions since the start
-   * - ``0x4000 + 0x800p``
+     - 0 running, 1 ``DONE``, 2 armed, 31:16 decisions since the start,
+       wrapping at 65536
+   * - ``0x4000 + 0x800 × p``
      - timeline window of pair ``p``
      - RW
      - word ``w`` at ``8w``, bits 31:0 at offset 0 and 63:32 at offset 4
-   * - ``0x8000 + 0x800c``
+   * - ``0x8000 + 0x800 × c``
      - waveform window of channel ``c``
      - RW
      - as the timeline window
 
 Channel registers exist for ``c < N_CH`` and timeline windows for ``p < P``.
-Reset values are 0. ``DONE`` and the decision count are cleared by a start.
+Reset values are 0. Bits outside the listed fields read as 0 and ignore
+writes. ``DONE`` and the decision count are cleared by a start.
 
 Channel control
 ^^^^^^^^^^^^^^^
@@ -228,6 +230,10 @@ fetch begins at ``CH_START_c`` in the channel's half. Writing ``RUN`` = 1
 while it runs has no effect. Writing ``RUN`` = 0 while it runs stops it at
 once: no sample is shown from the cycle after the write takes effect, and DONE
 stays 0. A STOP entry stops the channel after its last sample and sets DONE.
+
+In the cycle in which a ``RUN`` write takes effect, the channel still does that
+cycle's work (a decision in it is made and counted, and a STOP that leaves the
+head in it sets DONE). The channel is stopped or started from the next cycle.
 
 Transfer timing
 ^^^^^^^^^^^^^^^
@@ -263,9 +269,9 @@ Where requests meet
    * - APB write to ``DELAY_m`` while results flow
      - The new delay acts on the aligned value of the cycle after the write
        takes effect. Results in flight may be repeated or skipped once.
-   * - ``RUN`` = 1 in the cycle in which a STOP stops the channel
+   * - ``RUN`` = 1 in the cycle in which a STOP leaves the head
      - The write has no effect and DONE is set.
-   * - ``RUN`` = 0 in the cycle in which a STOP stops the channel
+   * - ``RUN`` = 0 in the cycle in which a STOP leaves the head
      - The channel stops and DONE is set.
    * - Two APB accesses
      - APB3 allows one at a time; they are served in order.
@@ -281,32 +287,43 @@ Resets
      - Effect
    * - ``rst_n``
      - Clears the ``clk`` domain: delays, channel registers, channels
-       (stopped, DONE 0), queues, timebases and output registers. Restarts
-       the bridge on both sides, so an access in progress ends with
-       ``PSLVERR`` and is never performed after the reset.
+       (stopped, DONE 0), queues, timebases and output registers. Resets the
+       ``clk`` side of the bridge at once and reaches the APB slave only
+       through the core's ready flag and acknowledge. An access in
+       progress ends with ``PSLVERR`` within 4 ``clk`` cycles plus 4
+       ``pclk`` cycles (six ``pclk`` cycles at the stated periods), unless
+       the core answered it before the reset; a write may already have been
+       performed, and none is performed after the reset.
    * - ``presetn``
-     - Restarts the bridge on both sides. Configuration, channels and
-       samples are untouched. An access in progress when it asserts is
-       performed at most once.
+     - Resets the APB slave at once (``PREADY`` and ``PSLVERR`` high) and
+       the core's side of the bridge at a ``clk`` edge. Configuration,
+       channels and samples are untouched. An access in progress when it
+       asserts is performed at most once.
    * - both
      - As both of the above.
 
 Memory contents are kept by both resets.
 
-Each reset must be held low for at least 60 ns, three ``pclk`` cycles,
-because each one clears flops in both clock domains. Both act asynchronously
-when asserted.
+Each reset acts asynchronously on its own clock domain when asserted and
+reaches the other domain only at that domain's clock edges, through a
+synchronizer. Each must be held low for at least 60 ns (three ``pclk``
+cycles), so that ``presetn`` is seen by the ``clk`` side's synchronizer and
+``rst_n`` by the ready flag's.
 
 No port accepts a transfer while the logic behind it is in reset:
 
-- results and ``tbase_start`` are ignored while ``rst_n`` is low and in the
-  first two ``clk`` cycles after it rises, and are taken from the third;
-- an access phase while either bridge side is in reset ends at once with
-  ``PSLVERR``. The bridge leaves reset through a two-flop release and the
-  core's ready flag through a two-flop synchronizer, so a setup phase within
-  4 ``pclk`` cycles after ``presetn`` rises, or within 3 ``clk`` cycles and 4
-  ``pclk`` cycles after ``rst_n`` rises, may be refused. A later access
-  completes normally.
+- The ``clk`` domain leaves reset at the second ``clk`` edge after ``rst_n``
+  rises (the third when the rise falls within a flop's setup time of an
+  edge). Results and ``tbase_start`` are ignored before the cycle that begins
+  at that edge and are taken from it, and the timebase is 0 in that cycle.
+- An access phase while ``presetn`` is low ends at once with ``PSLVERR``. A
+  setup phase while the core's ready flag is low (from ``rst_n`` or
+  ``presetn`` asserting until the flag has crossed back) ends with
+  ``PSLVERR``. The core's side of the bridge leaves reset through a two-flop
+  release and raises its ready flag two ``clk`` cycles later, and the flag
+  crosses to ``pclk`` through a two-flop synchronizer, so a setup phase
+  within 4 ``clk`` cycles plus 4 ``pclk`` cycles after either reset rises may
+  be refused. A later access completes normally.
 - ``smp_vld`` is 0 while ``rst_n`` is low and until a channel is started.
 
 Scan

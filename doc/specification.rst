@@ -64,7 +64,8 @@ The wrappers ``qff_sram`` (``RM_IHPSG13_1P_256x64_c2_bm_bist``, BIST inputs
 tied off, ``A_DLY`` tied high), ``qff_clock_gate`` (``sg13g2_slgcp_1``, test
 enable from ``scan_en``), ``qff_sync`` (two-flop synchronizer) and
 ``qff_reset_sync`` (asynchronous assert, two-flop release, bypassed by
-``test_mode``) hold every cell that is not plain logic.
+``test_mode``) and ``qff_bridge_reset`` (the same with a second reset taken
+as data into the first stage) hold every cell that is not plain logic.
 
 Decision pipeline
 -----------------
@@ -111,8 +112,11 @@ skipped once. No other state depends on the delay.
 The timebase start follows the same ranks. ``tbase_start`` high in cycle
 ``n`` is in its input register in cycle ``n + 1`` and in every channel's
 receive register in cycle ``n + 2``. Each channel's 32-bit timebase is then 0
-in cycle ``n + 3`` and counts up by one each cycle, wrapping at 2^32. After
-reset the timebase counts from 0.
+in cycle ``n + 3`` and counts up by one each cycle, wrapping at 2^32. The
+``clk`` domain leaves reset at the second ``clk`` edge after ``rst_n`` rises
+(the third when the rise falls within a flop's setup time of an edge). Results
+and ``tbase_start`` are ignored before the cycle that begins at that edge and
+are taken from it, and the timebase is 0 in that cycle.
 
 Timeline
 --------
@@ -171,7 +175,8 @@ its first.
      - alternative ``a`` last word offset (at least 1)
 
 Unused bits are written as zero and ignored. A pulse is at least two words
-(four samples) long. A last word offset of zero is played as one.
+(four samples) long. A last word offset of zero is played as one. Waveform
+word addresses wrap from 255 to 0 within a pulse.
 
 Branch rule
 -----------
@@ -232,17 +237,27 @@ with no idle cycle. In a cycle with no due sample ``smp_vld`` is 0 and
 ``smp_dat`` is 0. The lower 32 bits of a word are the first sample, and each
 sample carries I in bits 31:16 and Q in bits 15:0.
 
-The rules above hold when fetch and refill keep up, which the slot schedule
-below guarantees for timelines that follow these rules:
+The rules above hold for timelines that follow these rules, under which
+fetch and refill keep up (see the slot schedule below):
 
 - every pulse is at least two words long,
 - decisions of one channel are at least 16 cycles apart,
 - at most three PLAY or WAIT entries stand between two branch rows,
 - the first entry after a start is a WAIT whose time is at least 64 cycles
-  after the start and after the last ``tbase_start``.
+  after the start and after the last ``tbase_start``,
+- in any stretch of consecutive entries after the start WAIT, the entries
+  number at most six more than a third of the samples played by the pulses
+  of all but its last entry (a branch row counts as one entry, and its
+  pulse as its shortest alternative).
 
-A timeline that breaks them still plays every pulse in order, but idle cycles
-may appear before a PLAY or while a branch waits for its first words. The
+The last rule bounds the entries that leave the head at once, such as WAITs
+whose time has passed, wherever they stand: before the first row, between
+rows, after the last row and in timelines without rows. A stretch's last
+pulse is not counted, because its entry must be fetched before it plays. A
+branch row counts once, because its second word goes to the next-row buffer
+and decisions are at least 16 cycles apart. A timeline that
+breaks the rules still plays every pulse in order, but idle cycles may
+appear before a PLAY or while a branch waits for its first words. The
 reference model does not model such gaps, and the testbench keeps to the
 rules.
 
@@ -295,14 +310,31 @@ to APB in odd cycles.
 The timeline read register loads on every read, tagged with its owner, and
 the owner takes the word one cycle later. Fetch runs ahead of execution by up
 to six entries (the head and five queue places) and one branch row beyond
-the current row. Five places are needed because a start WAIT can hold the
-head while a branch marker and three PLAY entries wait behind it, and the
-next row must still arrive in time for a decision 16 cycles later.
-It reads a word only when the queue has a free place and the next-row buffer
-is empty, so a branch row always finds room. A BRANCH word puts a marker in
-the queue and its row into the next-row buffer, and the row moves to the
-current row as soon as the previous branch has fired. Fetch stops after a
-STOP.
+the current row. In order, it reads a word only when the queue has a free
+place and the next-row buffer is empty, so a branch row always finds room. A
+BRANCH word puts a marker in the queue and its row into the next-row buffer,
+and the row moves to the current row as soon as the previous branch has
+fired. Fetch stops after a STOP.
+
+While the queue is full and the next-row buffer is empty, fetch reads ahead
+of the queue (scout reads), up to six words, for the next branch row. A row
+found so is loaded into the next-row buffer at once. The scouted words are
+read again in order when the queue has room, the row's first word for its
+queue marker only, and the row's second word is skipped. A start WAIT, or a
+long pulse at the head, therefore lets the next row be refilled even when
+WAITs that pass at once fill the queue ahead of its marker.
+
+Fetch gives a channel one word every other cycle, while a pulse plays one
+sample a cycle, so fetch falls behind only on entries that leave the head at
+once. An APB read of the channel's half that has waited 8 cycles takes one
+of the channel's cycles, at most one for each access, and an access lasts
+more than 8 cycles, so fetch still gives at least 0.4 words a cycle. The
+last execution rule asks for a third of an entry a cycle over long stretches,
+and the decision spacing for at most one more word every 16 cycles. The rule
+bounds the shortfall to six entries in any stretch, which the five queue
+places and the fetch during the stretch cover, and the scout reads bring a
+row behind a full queue early enough for its refill. The testbench's fetch-rate run plays
+timelines at the rules' bounds with such reads.
 
 Between two decisions 16 cycles apart a channel has 8 timeline cycles. The
 rules above need at most a two-word row and three single entries, so at least
@@ -348,20 +380,36 @@ Resets
 ^^^^^^
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
-is asserted asynchronously and released through ``qff_reset_sync`` in its own
-domain. The bridge has its own reset in each domain, which is the AND of both
-reset inputs, released through a ``qff_reset_sync`` of that domain. Either
-reset therefore restarts the bridge on both sides: both toggles return to 0
-and a pending request is dropped, so no access is repeated after a reset.
+is asserted asynchronously in its own domain and released through
+``qff_reset_sync`` there, and reaches the other domain only at that domain's
+clock edges:
+
+- ``presetn`` enters the first stage of ``qff_bridge_reset`` as data, which
+  resets the core's side of the bridge at a ``clk`` edge;
+- ``rst_n`` reaches the slave only through the core's ready flag and the
+  acknowledge toggle.
+
+The core's side raises its ready flag two cycles after its bridge reset
+releases, and the flag crosses to ``pclk`` through ``qff_sync``. While it is
+low, or while ``presetn`` resets the slave, a setup phase sends no request and
+the access phase ends with ``PSLVERR``. While it is low, the core answers every
+request toggle that it has not answered with an error, which ends an access
+in progress with ``PSLVERR``; the toggle is also marked seen, so no access is
+repeated after a reset. The two toggles and the core's copy are cleared only
+while both resets are low (a ``qff_reset_sync`` of ``rst_n | presetn`` in each
+domain); a reset of one side leaves them, so neither side ever sees a toggle
+that the other did not send. The response registers have no reset and change
+only at ``clk`` edges in which the acknowledge toggles.
 ``test_mode`` bypasses every reset synchronizer.
 
-The core's bridge side raises a ready flag once out of reset, which crosses to
-``pclk`` through ``qff_sync``. While it is low, or while the slave's own bridge
-reset is active, an access phase ends at once with ``PSLVERR``.
-
-Configuration, channel state, queues and every valid flag are reset. The
-delay-line data, prefetch words, rows, read registers and held APB fields are
-not, and no output depends on them before they are loaded.
+The registers whose values reach an SRAM input (the slot counters, the fetch
+and refill state, the queue counts, the playback address and due count, the
+channel's running flag and the APB requests) reset at ``clk`` edges from a
+two-flop copy of the core reset, two cycles after it asserts and after it
+releases, so that no SRAM input moves between clock edges when ``rst_n``
+asserts. Configuration, channel state, queues and every valid flag are reset.
+The delay-line data, prefetch words, rows, read registers and held APB fields
+are not, and no output depends on them before they are loaded.
 
 Scan
 ^^^^

@@ -114,3 +114,19 @@ Own checks
 resets held 60 ns, and fails on an unknown ``smp_vld``, ``smp_dat`` of an idle
 channel, ``scan_out``, ``apb_pready``, ``apb_pslverr`` or ``apb_prdata``
 after reset. It was seen to fail on a copy of the RTL with one reset removed.
+
+``make reset-check`` (``scripts/reset_check.py``) reads the RTL of both sizes
+with Yosys and checks the reset structure. No register that reaches an SRAM
+input through logic may have an asynchronous reset, unless that reset comes
+from a register on the same clock that has none (the core reset's clocked
+copy). Each reset port, asserted alone in functional mode, may clear at once
+only registers of its own clock. Both checks failed on the RTL before the
+reset repairs, where the bridge reset of each side was the AND of both ports
+and rst_n cleared 21 register groups of the sequencers, pairs and bank at
+once, and each failed on a copy of the current RTL with one such register
+put back. They read the RTL, not the netlists, and do not cover ``test_mode``.
+
+The sign-off's timing does not follow paths through reset pins. The targets
+script (``make checks``) therefore times the clocked reset's paths through
+the registers' reset pins into every SRAM input, for hold and setup at both
+corners.

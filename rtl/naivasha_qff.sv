@@ -35,8 +35,10 @@ module naivasha_qff #(
   // =========================================================================
 
   logic core_rst_n;
+  logic core_srst_n;
   logic bridge_clk_rst_n;
   logic bridge_pclk_rst_n;
+  logic bridge_pclk_por_n;
 
   qff_reset_sync u_core_reset (
     .clk       (clk),
@@ -45,19 +47,39 @@ module naivasha_qff #(
     .rst_out_n (core_rst_n)
   );
 
-  // Either reset restarts both sides of the bridge
-  qff_reset_sync u_bridge_clk_reset (
+  // The core reset again, asserted and released at clk edges, for the
+  // registers that reach SRAM inputs
+  qff_reset_clocked u_core_srst (
     .clk       (clk),
-    .rst_in_n  (rst_n & presetn),
+    .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (bridge_clk_rst_n)
+    .rst_out_n (core_srst_n)
+  );
+
+  // Each side of the bridge is reset by its own domain's reset at once and
+  // by the other domain's reset only at its own clock's edges: presetn
+  // through the clk side's first stage, rst_n through the core's ready flag
+  qff_bridge_reset u_bridge_clk_reset (
+    .clk         (clk),
+    .own_rst_n   (rst_n),
+    .other_rst_n (presetn),
+    .test_mode   (test_mode),
+    .rst_out_n   (bridge_clk_rst_n)
   );
 
   qff_reset_sync u_bridge_pclk_reset (
     .clk       (pclk),
-    .rst_in_n  (presetn & rst_n),
+    .rst_in_n  (presetn),
     .test_mode (test_mode),
     .rst_out_n (bridge_pclk_rst_n)
+  );
+
+  // The slave's request toggle is cleared only while both resets are low
+  qff_reset_sync u_bridge_pclk_por (
+    .clk       (pclk),
+    .rst_in_n  (rst_n | presetn),
+    .test_mode (test_mode),
+    .rst_out_n (bridge_pclk_por_n)
   );
 
   // =========================================================================
@@ -122,6 +144,7 @@ module naivasha_qff #(
   ) u_apb (
     .pclk              (pclk),
     .bridge_pclk_rst_n (bridge_pclk_rst_n),
+    .bridge_pclk_por_n (bridge_pclk_por_n),
     .apb_psel          (apb_psel),
     .apb_penable       (apb_penable),
     .apb_pwrite        (apb_pwrite),
@@ -132,6 +155,7 @@ module naivasha_qff #(
     .apb_pslverr       (apb_pslverr),
     .clk               (clk),
     .core_rst_n        (core_rst_n),
+    .core_srst_n       (core_srst_n),
     .bridge_clk_rst_n  (bridge_clk_rst_n),
     .scan_en           (scan_en),
     .delays            (delays),
@@ -168,6 +192,7 @@ module naivasha_qff #(
     ) u_pair (
       .clk           (clk),
       .rst_n         (core_rst_n),
+      .srst_n        (core_srst_n),
       .scan_en       (scan_en),
       .rx_vld        (rx_vld[4*BASE +: 4*PAIR_CH]),
       .rx_dat        (rx_dat[32*BASE +: 32*PAIR_CH]),

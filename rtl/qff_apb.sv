@@ -4,6 +4,7 @@ module qff_apb #(
 ) (
   input  logic                     pclk,
   input  logic                     bridge_pclk_rst_n,
+  input  logic                     bridge_pclk_por_n,
   input  logic                     apb_psel,
   input  logic                     apb_penable,
   input  logic                     apb_pwrite,
@@ -14,6 +15,7 @@ module qff_apb #(
   output logic                     apb_pslverr,
   input  logic                     clk,
   input  logic                     core_rst_n,
+  input  logic                     core_srst_n,
   input  logic                     bridge_clk_rst_n,
   input  logic                     scan_en,
   output logic [15:0]              delays,
@@ -82,26 +84,34 @@ module qff_apb #(
   end
 
   // Request toggle and response
-  // PREADY and PSLVERR reset high, so an access phase during a bridge reset
-  // ends at once with an error. A setup phase while the core is not ready
-  // sends no request and leaves them high.
+  // PREADY and PSLVERR reset high, so an access phase during the slave's
+  // reset ends at once with an error. A setup phase while the core is not
+  // ready sends no request and leaves them high. The toggle is cleared only
+  // while both resets are low: the core side takes it over after its own
+  // reset, so a reset of one side never shows the other a toggle.
   assign response_arrived = ~apb_pready & (request_toggle_q ~^ ack_sync);
+
+  always_ff @(posedge pclk or negedge bridge_pclk_por_n) begin
+    if (!bridge_pclk_por_n) begin
+      request_toggle_q <= 1'b0;
+    end else if (setup_phase) begin
+      request_toggle_q <= request_toggle_q ^ ready_sync;
+    end
+  end
 
   always_ff @(posedge pclk or negedge bridge_pclk_rst_n) begin
     if (!bridge_pclk_rst_n) begin
-      request_toggle_q <= 1'b0;
-      apb_pready       <= 1'b1;
-      apb_pslverr      <= 1'b1;
-      apb_prdata       <= '0;
+      apb_pready  <= 1'b1;
+      apb_pslverr <= 1'b1;
+      apb_prdata  <= '0;
     end else if (setup_phase) begin
-      request_toggle_q <= request_toggle_q ^ ready_sync;
-      apb_pready       <= ~ready_sync;
-      apb_pslverr      <= ~ready_sync;
-      apb_prdata       <= '0;
+      apb_pready  <= ~ready_sync;
+      apb_pslverr <= ~ready_sync;
+      apb_prdata  <= '0;
     end else if (response_arrived) begin
-      apb_pready       <= 1'b1;
-      apb_pslverr      <= response_error_q;
-      apb_prdata       <= response_data_q;
+      apb_pready  <= 1'b1;
+      apb_pslverr <= response_error_q;
+      apb_prdata  <= response_data_q;
     end
   end
 
@@ -120,14 +130,18 @@ module qff_apb #(
   logic        mem_busy_q;
   logic        respond;
 
+  // No reset, so it follows the toggle through a reset of the core side
   qff_sync u_request_sync (
     .clk   (clk),
-    .rst_n (bridge_clk_rst_n),
+    .rst_n (1'b1),
     .d     (request_toggle_q),
     .q     (request_sync)
   );
 
-  assign request = request_sync ^ request_seen_q;
+  // A toggle is a request only while the core is ready. One that arrives
+  // while it is not, or that was taken before a reset and not yet answered,
+  // is answered with an error instead.
+  assign request = core_ready_q & (request_sync ^ request_seen_q);
 
   // Command copy of the held fields, qualified by the request synchronizer
   qff_clock_gate u_command_gate (
@@ -232,39 +246,51 @@ module qff_apb #(
   // =========================================================================
 
   // Register and refused accesses answer in the decode cycle, SRAM accesses
-  // when the target reports done.
-  assign respond = (command_q & ~to_memory) | (mem_busy_q & mem_done);
+  // when the target reports done. While the core is not ready, every toggle
+  // that has no answer yet is answered with an error.
+  logic ready_wait_q;
+  logic refuse;
 
+  assign respond = (command_q & ~to_memory) | (mem_busy_q & mem_done);
+  assign refuse  = ~core_ready_q & (request_sync ^ ack_toggle_q);
+
+  // Bridge state: rst_n clears it at once, presetn at a clk edge through
+  // the bridge reset's first stage. The ready flag rises two cycles after
+  // the release, so a toggle sent before the release is refused.
   always_ff @(posedge clk or negedge bridge_clk_rst_n) begin
     if (!bridge_clk_rst_n) begin
-      core_ready_q     <= 1'b0;
-      request_seen_q   <= 1'b0;
-      command_q        <= 1'b0;
-      ack_toggle_q     <= 1'b0;
-      mem_busy_q       <= 1'b0;
-      response_error_q <= 1'b0;
+      ready_wait_q <= 1'b0;
+      core_ready_q <= 1'b0;
+      command_q    <= 1'b0;
+      mem_busy_q   <= 1'b0;
     end else begin
-      core_ready_q   <= 1'b1;
-      request_seen_q <= request_sync;
-      command_q      <= request;
-      ack_toggle_q   <= ack_toggle_q ^ respond;
+      ready_wait_q <= 1'b1;
+      core_ready_q <= ready_wait_q;
+      command_q    <= request;
 
       if (command_q & to_memory) begin
         mem_busy_q <= 1'b1;
       end else if (mem_done) begin
         mem_busy_q <= 1'b0;
       end
-
-      if (respond) begin
-        response_error_q <= command_q & access_error;
-      end
     end
   end
 
-  // Writes and refused accesses return zero
+  // Acknowledge toggle and request copy. They have no reset and change only
+  // at clk edges, so that neither reset moves what the pclk side reads.
+  // While the core is not ready, both follow the request toggle, which
+  // answers any open request with the refusal below.
   always_ff @(posedge clk) begin
-    if (respond) begin
-      response_data_q <= command_write_q ? 32'd0 : register_data | mem_rdata;
+    request_seen_q <= request_sync;
+    ack_toggle_q   <= core_ready_q ? ack_toggle_q ^ respond : request_sync;
+  end
+
+  // Response, read by the pclk side once the acknowledge toggle has crossed.
+  // Writes and refused accesses return zero.
+  always_ff @(posedge clk) begin
+    if (respond | refuse) begin
+      response_error_q <= refuse | (command_q & access_error);
+      response_data_q  <= (refuse | command_write_q) ? 32'd0 : register_data | mem_rdata;
     end
   end
 
@@ -289,8 +315,9 @@ module qff_apb #(
     end
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  // Reset at clk edges, since a stop request reaches the SRAM enables
+  always_ff @(posedge clk or negedge core_srst_n) begin
+    if (!core_srst_n) begin
       ch_start_req <= '0;
       ch_stop_req  <= '0;
       mem_wave_req <= '0;

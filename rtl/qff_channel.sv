@@ -2,6 +2,7 @@
 module qff_channel (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        srst_n,          // asserted and released at clk edges
   input  logic        scan_en,
 
   // receive register
@@ -79,6 +80,7 @@ module qff_channel (
   qff_sequencer u_sequencer (
     .clk           (clk),
     .rst_n         (rst_n),
+    .srst_n        (srst_n),
     .scan_en       (scan_en),
     .rx_tbase      (rx_tbase),
     .start_req     (start_req),

@@ -4,6 +4,7 @@ module qff_pair #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    srst_n,   // asserted and released at clk edges
   input  logic                    scan_en,
   input  logic [4*PAIR_CH-1:0]    rx_vld,
   input  logic [32*PAIR_CH-1:0]   rx_dat,
@@ -29,11 +30,13 @@ module qff_pair #(
 
   // TIMELINE SLOT OWNER
   // Channel 0 owns the cycles with the counter at 0 and words 0 to 127,
-  // channel 1 the others and words 128 to 255.
+  // channel 1 the others and words 128 to 255. The counter, the APB request
+  // and the read tags reach the timeline SRAM's inputs, so they reset at clk
+  // edges from srst_n.
   logic owner_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge srst_n) begin
+    if (!srst_n) begin
       owner_q <= 1'b0;
     end else begin
       owner_q <= ~owner_q;
@@ -53,6 +56,7 @@ module qff_pair #(
     qff_channel u_channel (
       .clk         (clk),
       .rst_n       (rst_n),
+      .srst_n      (srst_n),
       .scan_en     (scan_en),
       .rx_vld      (rx_vld[4*c +: 4]),
       .rx_dat      (rx_dat[32*c +: 32]),
@@ -109,8 +113,8 @@ module qff_pair #(
     assign fetch_grant[c] = grant_fetch & (owner_q == c);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge srst_n) begin
+    if (!srst_n) begin
       apb_pending_q <= 1'b0;
       apb_age_q     <= '0;
     end else if (mem_tl_req) begin
@@ -159,8 +163,8 @@ module qff_pair #(
     read_q <= tl_rdata;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge srst_n) begin
+    if (!srst_n) begin
       macro_fetch_q <= 1'b0;
       macro_apb_q   <= 1'b0;
       read_fetch_q  <= 1'b0;

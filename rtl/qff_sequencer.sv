@@ -1,7 +1,12 @@
-// Timeline sequencer and waveform slot arbiter of one channel.
+// Timeline sequencer and waveform slot arbiter of one channel. Every register
+// whose value reaches an input of the waveform SRAM or of the pair's timeline
+// SRAM (through the fetch request) resets at clk edges from srst_n, so that no
+// SRAM input moves between edges when rst_n asserts. The timebase and the
+// read tags reset asynchronously.
 module qff_sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        srst_n,          // asserted and released at clk edges
   input  logic        scan_en,
   input  logic        rx_tbase,
 
@@ -124,20 +129,29 @@ module qff_sequencer (
   assign head_free  = ~head_valid_q | head_pop;
 
   // INCOMING TIMELINE WORD
-  logic        expect_word1_q;
+  // Each read is tagged with its kind until its word arrives. A word read
+  // ahead of a full queue (a scout read) is not queued, but a BRANCH among
+  // such words loads the next-row buffer.
+  localparam logic [1:0] READ_ENTRY  = 2'd0;
+  localparam logic [1:0] READ_WORD1  = 2'd1;
+  localparam logic [1:0] READ_SCOUT  = 2'd2;
+  localparam logic [1:0] READ_MARKER = 2'd3;
+
+  logic [1:0]  read_kind_q;
+  logic        word_in;
   logic        entry_in;
+  logic        scout_in;
   logic        word1_in;
   logic [1:0]  entry_kind;
 
-  assign entry_in   = tl_valid & running_q & ~expect_word1_q;
-  assign word1_in   = tl_valid & running_q & expect_word1_q;
+  assign word_in    = tl_valid & running_q & (read_kind_q != READ_WORD1);
+  assign entry_in   = word_in & (read_kind_q != READ_SCOUT);
+  assign scout_in   = word_in & (read_kind_q == READ_SCOUT);
+  assign word1_in   = tl_valid & running_q & (read_kind_q == READ_WORD1);
   assign entry_kind = tl_data[63:62];
 
   // ENTRY QUEUE
-  // Five places behind the head entry. The next row's marker then fits
-  // behind three entries and the current row's marker even while an earlier
-  // entry still waits at the head, so the next row is fetched before the
-  // current one fires.
+  // Five places behind the head entry
   localparam int PLACES = 5;
 
   wire  [PLACES-1:0][33:0] place;
@@ -181,8 +195,8 @@ module qff_sequencer (
     assign place[i] = entry_q;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge srst_n) begin
+    if (!srst_n) begin
       read_ptr_q  <= '0;
       write_ptr_q <= '0;
       count_q     <= '0;
@@ -238,8 +252,8 @@ module qff_sequencer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge srst_n) begin
+    if (!srst_n) begin
       head_valid_q <= 1'b0;
     end else if (flush) begin
       head_valid_q <= 1'b0;
@@ -255,7 +269,7 @@ module qff_sequencer (
   logic word0_clk;
   logic word1_clk;
 
-  assign branch_in = entry_in & (entry_kind == KIND_BRANCH);
+  assign branch_in = word_in & (read_kind_q != READ_MARKER) & (entry_kind == KIND_BRANCH);
 
   qff_clock_gate u_word0_gate (
     .clk         (clk),
@@ -284,8 +298,8 @@ module qff_sequencer (
 
   assign row_load = nrow_full_q & ~current_valid_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge srst_n) begin
+    if (!srst_n) begin
       nrow_half_q     <= 1'b0;
       nrow_full_q     <= 1'b0;
       current_valid_q <= 1'b0;
@@ -315,8 +329,17 @@ module qff_sequencer (
   // FETCH
   // The word from the channel's previous slot sits in the pair's read
   // register during this slot, so it is counted before it reaches the queue.
+  // While the queue is full and the next-row buffer empty, fetch reads ahead
+  // (scout reads) for the next row, so that a row behind WAITs that pass at
+  // once is refilled in time. fetch_addr_q then runs ahead of the queued
+  // entries by skip_q words, which are read again in order. When they are,
+  // the found row's word 0 is read again for its marker only, and its word 1
+  // is skipped. Scout reads past a STOP are harmless, since the queue never
+  // reaches a row found there.
   logic       fetch_stop_q;
   logic       need_word1_q;
+  logic       marked_q;                // next-row buffer holds a scouted row
+  logic [2:0] skip_q;
   logic [6:0] fetch_addr_q;
   logic       pending_stop;
   logic       want_word1;
@@ -324,39 +347,74 @@ module qff_sequencer (
   logic       entry_room;
   logic       row_room;
   logic       want_entry;
+  logic       want_scout;
+  logic       grant_word1;
+  logic       grant_entry;
+  logic       grant_scout;
+  logic       grant_marker;
 
   assign pending_stop   = entry_in & (entry_kind == KIND_STOP);
   assign want_word1     = need_word1_q | branch_in;
   assign occupancy      = count_q + {2'b0, head_valid_q} + {2'b0, entry_in};
   assign entry_room     = (occupancy <= 3'(PLACES));
   assign row_room       = ~nrow_half_q & ~nrow_full_q & ~branch_in;
-  assign want_entry     = ~fetch_stop_q & ~pending_stop & entry_room & row_room;
-  assign fetch_req      = running_q & ~stop & (want_word1 | want_entry);
-  assign fetch_addr     = fetch_addr_q;
+  assign want_entry     = ~fetch_stop_q & ~pending_stop & entry_room & (row_room | marked_q);
+  assign want_scout     = ~fetch_stop_q & ~pending_stop & ~entry_room & row_room & ~marked_q
+                        & (skip_q <= 3'd5);
+  assign fetch_req      = running_q & ~stop & (want_word1 | want_entry | want_scout);
+  assign fetch_addr     = (~want_word1 & want_entry) ? fetch_addr_q - {4'd0, skip_q} : fetch_addr_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fetch_addr_q   <= '0;
-      fetch_stop_q   <= 1'b0;
-      need_word1_q   <= 1'b0;
-      expect_word1_q <= 1'b0;
+  assign grant_word1  = fetch_grant & want_word1;
+  assign grant_entry  = fetch_grant & ~want_word1 & want_entry;
+  assign grant_scout  = fetch_grant & ~want_word1 & ~want_entry;
+  assign grant_marker = grant_entry & marked_q & (skip_q == 3'd2);
+
+  always_ff @(posedge clk or negedge srst_n) begin
+    if (!srst_n) begin
+      fetch_addr_q <= '0;
+      fetch_stop_q <= 1'b0;
+      need_word1_q <= 1'b0;
+      read_kind_q  <= READ_ENTRY;
+      marked_q     <= 1'b0;
+      skip_q       <= '0;
     end else if (flush) begin
-      fetch_addr_q   <= start_addr;
-      fetch_stop_q   <= 1'b0;
-      need_word1_q   <= 1'b0;
-      expect_word1_q <= 1'b0;
+      fetch_addr_q <= start_addr;
+      fetch_stop_q <= 1'b0;
+      need_word1_q <= 1'b0;
+      read_kind_q  <= READ_ENTRY;
+      marked_q     <= 1'b0;
+      skip_q       <= '0;
     end else begin
-      if (fetch_grant) begin
+      if (grant_word1 | grant_scout | (grant_entry & (skip_q == 3'd0))) begin
         fetch_addr_q <= fetch_addr_q + 7'd1;
       end
+
+      if (grant_scout | (grant_word1 & (marked_q | scout_in))) begin
+        skip_q <= skip_q + 3'd1;
+      end else if (grant_marker) begin
+        skip_q <= '0;
+      end else if (grant_entry & (skip_q != 3'd0)) begin
+        skip_q <= skip_q - 3'd1;
+      end
+
+      if (scout_in & (entry_kind == KIND_BRANCH)) begin
+        marked_q <= 1'b1;
+      end else if (grant_marker) begin
+        marked_q <= 1'b0;
+      end
+
       if (pending_stop) begin
         fetch_stop_q <= 1'b1;
       end
+
       need_word1_q <= want_word1 & ~fetch_grant;
-      if (want_word1 & fetch_grant) begin
-        expect_word1_q <= 1'b1;
-      end else if (word1_in) begin
-        expect_word1_q <= 1'b0;
+      if (fetch_grant) begin
+        read_kind_q <= grant_word1  ? READ_WORD1
+                     : grant_scout  ? READ_SCOUT
+                     : grant_marker ? READ_MARKER
+                     : READ_ENTRY;
+      end else if (tl_valid) begin
+        read_kind_q <= READ_ENTRY;
       end
     end
   end
@@ -394,8 +452,8 @@ module qff_sequencer (
                    : grant_apb  ? mem_addr
                    : refill_addr;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge srst_n) begin
+    if (!srst_n) begin
       apb_pending_q <= 1'b0;
       apb_age_q     <= '0;
     end else if (mem_req) begin
@@ -412,8 +470,8 @@ module qff_sequencer (
   end
 
   // PLAYBACK ADDRESS AND DUE COUNT
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge srst_n) begin
+    if (!srst_n) begin
       play_addr_q <= '0;
       due_q       <= '0;
       fired_q     <= 1'b0;
@@ -481,8 +539,8 @@ module qff_sequencer (
   end
 
   // REFILL STATE
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge srst_n) begin
+    if (!srst_n) begin
       refill_count_q <= '0;
       loaded_q       <= '0;
     end else if (flush | row_load) begin
@@ -512,14 +570,14 @@ module qff_sequencer (
 
   assign next_branch = !head_advance ? (head_kind_q == KIND_BRANCH)
                      : !queue_empty  ? (queue_out[33:32] == KIND_BRANCH)
-                     : branch_in;
+                     : entry_in & (entry_kind == KIND_BRANCH);
 
   assign armed_next = running_q & ~flush & ~stop_pop & ~issue_play & ~fire & due_within_two
                     & next_branch & (&(loaded_q | prefetch_load));
 
   // CONTROL AND STATUS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge srst_n) begin
+    if (!srst_n) begin
       running_q <= 1'b0;
       done_q    <= 1'b0;
       armed_q   <= 1'b0;

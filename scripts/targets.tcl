@@ -132,6 +132,41 @@ foreach sram $srams {
        $corner $worst [$sram getName] $worst_pin $pins $parasitics $unclocked]
 }
 
+# CLOCKED RESET INTO THE SRAM INPUTS
+# The core reset's clocked copy (u_core_srst) clears the registers that reach
+# SRAM inputs through their reset pins, so when rst_n asserts, those inputs
+# move after a clk edge like data. STA leaves paths through reset pins out
+# unless asked, so they are timed here, hold and setup, to every SRAM input.
+set sta_preset_clear_arcs_enabled 1
+set reset_sources [get_cells {u_core_srst/stage2_q*}]
+set sram_pins {}
+foreach sram $srams {
+  foreach iterm [$sram getITerms] {
+    set name [[$iterm getMTerm] getName]
+    foreach pattern $sram_inputs {
+      if {[string match $pattern $name] && ![string match A_BIST* $name]} {
+        lappend sram_pins [sta::find_pin [$sram getName]/$name]
+      }
+    }
+  }
+}
+if {![llength $reset_sources] || ![llength $sram_pins]} {
+  check 0 "$corner: clocked reset or SRAM inputs not found ([llength $reset_sources] sources, [llength $sram_pins] pins)"
+} else {
+  foreach {delay label} {min hold max setup} {
+    set paths [find_timing_paths -path_delay $delay -from $reset_sources -to $sram_pins -group_path_count 1]
+    if {![llength $paths]} {
+      check 0 "$corner: no $label path from the clocked reset to an SRAM input"
+      continue
+    }
+    set path [lindex $paths 0]
+    check [expr {$tree && [$path slack] >= 0}] \
+      [format "%s: clocked reset to SRAM inputs, worst %s slack %.3f ns at %s (%s%s)" \
+         $corner $label [expr {[$path slack] * 1e9}] [get_full_name [$path pin]] $parasitics $unclocked]
+  }
+}
+set sta_preset_clear_arcs_enabled 0
+
 # Clock arrivals before the tree are not latencies, so the remaining targets
 # fail until the database has one.
 if {!$tree} {

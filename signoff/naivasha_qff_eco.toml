@@ -30,7 +30,7 @@ sdc = ["eco/naivasha_qff_eco_shift.sdc"]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "asynchronous resets, released through a reset synchronizer in each domain"
+reason = "asynchronous resets, each released through a reset synchronizer of its own domain; presetn enters the clk side of the bridge as data into its reset synchronizer, and both together clear the APB request toggle through a synchronizer of their OR"
 
 [[crossing]]
 scheme = "other"

@@ -1,0 +1,5 @@
+proc
+flatten
+memory_collect
+memory_map
+opt_clean
