@@ -59,11 +59,11 @@
       "+test=notwaiting",
       "+test=apberr",
       "+test=resets",
-      "+test=resets +seed=2",
-      "+test=delays +seed=2",
-      "+test=r1 +seed=3",
-      "+test=notwaiting +seed=3",
-      "+test=r5 +seed=2"
+      "+test=latebranch",
+      "+test=fetchrate",
+      "+test=delays+resets +seed=2",
+      "+test=r5+fetchrate +seed=2",
+      "+test=r1+notwaiting +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

@@ -246,16 +246,26 @@ fetch and refill keep up (see the slot schedule below):
 - the first entry after a start is a WAIT whose time is at least 64 cycles
   after the start and after the last ``tbase_start``,
 - in any stretch of consecutive entries after the start WAIT, the entries
-  number at most six more than a third of the samples played by the pulses
-  of all but its last entry (a branch row counts as one entry, and its
-  pulse as its shortest alternative).
+  number at most five more than a quarter of the samples played by the
+  pulses of all but its last entry (a branch row counts as one entry, and its
+  pulse as its shortest alternative), six more for a stretch that begins
+  with the entry after the start WAIT, and four more for a stretch that
+  ends at a branch row,
+- at most three consecutive entries are WAITs whose time has passed when
+  they reach the head.
 
-The last rule bounds the entries that leave the head at once, such as WAITs
-whose time has passed, wherever they stand: before the first row, between
-rows, after the last row and in timelines without rows. A stretch's last
+The last two rules bound the entries that leave the head at once, such as
+WAITs whose time has passed, wherever they stand: before the first row,
+between rows, after the last row and in timelines without rows. WAITs that
+pass at once leave one a cycle while fetch brings one word every other cycle,
+and those behind a PLAY leave while it plays, so its samples do not give
+fetch time for them. A stretch's last
 pulse is not counted, because its entry must be fetched before it plays. A
 branch row counts once, because its second word goes to the next-row buffer
-and decisions are at least 16 cycles apart. A timeline that
+and decisions are at least 16 cycles apart, but a stretch that ends at a row
+is held to a lower bound, because the row must arrive early enough for its
+four refill reads. The start WAIT leaves the queue full, which allows one
+more entry in the stretches that begin right after it. A timeline that
 breaks the rules still plays every pulse in order, but idle cycles may
 appear before a PLAY or while a branch waits for its first words. The
 reference model does not model such gaps, and the testbench keeps to the
@@ -329,11 +339,14 @@ sample a cycle, so fetch falls behind only on entries that leave the head at
 once. An APB read of the channel's half that has waited 8 cycles takes one
 of the channel's cycles, at most one for each access, and an access lasts
 more than 8 cycles, so fetch still gives at least 0.4 words a cycle. The
-last execution rule asks for a third of an entry a cycle over long stretches,
-and the decision spacing for at most one more word every 16 cycles. The rule
-bounds the shortfall to six entries in any stretch, which the five queue
-places and the fetch during the stretch cover, and the scout reads bring a
-row behind a full queue early enough for its refill. The testbench's fetch-rate run plays
+stretch rule asks for a quarter of an entry a cycle over long stretches, and
+the decision spacing for at most one more word every 16 cycles, which leaves
+room for the scout reads' second reads and the aged APB reads. The rule
+bounds the shortfall to what the head, the five queue places and the fetch
+during the stretch cover, and the scout reads bring a row behind a full
+queue early enough for its refill. The bounds were sized on the testbench's
+fetch-rate run, not derived as a proof: each rule case that a looser bound
+let through was seen to play late. The testbench's fetch-rate run plays
 timelines at the rules' bounds with such reads.
 
 Between two decisions 16 cycles apart a channel has 8 timeline cycles. The

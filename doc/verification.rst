@@ -12,8 +12,12 @@ comparison is exact.
 Runs
 ----
 
-The bench has twelve runs, selected by ``+test`` and ``+seed``. Together they
-take about 7 s of Verilator time.
+The bench has twelve runs, selected by ``+test`` and ``+seed``; a run may
+name several tests joined by ``+``, each later one starting after both
+resets. Together they take about 9 s of Verilator time. Every timeline that
+the bench starts is first held to the specification's timeline rules, and a
+run fails on a timeline that breaks one, so the model is never compared on a
+timeline whose gaps it does not model.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +35,7 @@ take about 7 s of Verilator time.
    * - ``r1``
      - multi-word alternatives with refills and APB reads of the same
        waveform SRAM on every channel, offset-0 alternatives, timeline reads
-       against a channel that fetches in every slot
+       against channels that fetch at the stretch rule's bound
    * - ``r5``
      - two-word pulses back to back on both channels of a pair with APB to
        that pair's SRAMs; every access phase is asserted to end within 16
@@ -42,16 +46,35 @@ take about 7 s of Verilator time.
        stopped in mid-pulse
    * - ``apberr``
      - every ``PSLVERR`` case, refused writes read back unchanged, RUN, STOP,
-       DONE and the decision count, timeline reads against a fetching channel
+       DONE and the decision count, timeline reads against fetching channels
    * - ``resets``
      - each reset alone in mid-traffic and both together at 60 ns, from a
        random start, swept over every cycle of a crossing transfer, with an
        access in the first cycle after each reset; ``DELAY_0`` written and
        read back at its reset value after ``rst_n`` alone, after odd and even
        numbers of accesses
-   * - five more
-     - ``resets``, ``delays``, ``r1``, ``notwaiting`` and ``r5`` with other
+   * - ``latebranch``
+     - on every channel, a start WAIT, one to three WAITs that pass at once,
+       a row, two such WAITs, a six-word PLAY and a second row, in both
+       parities of the pair's slot counter; besides the model, each channel
+       is asserted to show the 24 samples from the first row's pulse to the
+       second's end without a gap
+   * - ``fetchrate``
+     - first the rule checker on timelines that the rules refuse (among
+       them those that played late with looser bounds); then edge timelines
+       that bring a row to its bound, and random timelines at the bounds of
+       every rule with restarts and a stop in mid-timeline, on every channel,
+       while APB reads of each running channel's own timeline half follow
+       each other and take aged slots
+   * - three more
+     - ``delays+resets``, ``r5+fetchrate`` and ``r1+notwaiting`` with other
        seeds
+
+``latebranch`` fails on the RTL before the scout reads: with three WAITs the
+second row's pulse comes a cycle late on every channel, as the smp_vld
+assertion reports (``late branch, channel 1, cycle 19229 (sample 16 of the
+run ...): vld 0``). ``fetchrate`` with sixteen further seeds passes at both
+sizes.
 
 The figures of the workload run are 100% stream duty, 5 cycles of branch
 latency and 16 cycles of branch interval. Line and branch coverage of all

@@ -207,7 +207,14 @@ module naivasha_qff_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // A channel still at its start WAIT must wait at least 64 cycles past the new timebase start.
   task automatic pulse_tbase();
+    bit [63:0] entry;
+    for (int ch = 0; ch < N_CH; ch++) begin
+      entry = sb.mem.timeline[ch / 2][(ch % 2) * 128 + sb.hyps[0].ch_start[ch]];
+      if (sb.hyps[0].running[ch] && sb.hyps[0].head[ch] == sb.hyps[0].ch_start[ch] && entry[31:0] < 64)
+        fail($sformatf("channel %0d: tbase_start while its start WAIT waits for %0d, less than 64 cycles on", ch, entry[31:0]));
+    end
     @(posedge clk);
     tbase_request = 1;
     cycles(2);
@@ -323,13 +330,17 @@ module naivasha_qff_tb;
     int waits;
     bit [63:0] stored;
     bit [31:0] stored_half;
+    bit starts;
 
     decode(addr, kind, index, word, upper);
     expect_error = kind == DEC_ERROR || (write && (kind == DEC_ID || kind == DEC_STATUS));
     opens_write = write && (kind == DEC_DELAY || kind == DEC_CTRL || kind == DEC_START);
+    starts = write && kind == DEC_CTRL && data[0] && !sb.hyps[0].running[index];
     if (opens_write)
       sb.open_write(kind == DEC_DELAY ? WRITE_DELAY : (kind == DEC_CTRL ? WRITE_RUN : WRITE_START), index, data);
     apb_access(write, addr, data, opens_write, rdata, error, setup_time, ready_time, waits);
+    if (starts && !error)
+      check_started_timeline(index);
 
     if (bridge_settled && !lenient && waits < 1)
       fail($sformatf("APB access at %04h had no wait state", addr));
@@ -535,6 +546,226 @@ module naivasha_qff_tb;
 
   function automatic bit [63:0] entry_stop();
     return 64'b0;
+  endfunction
+
+  // TIMELINE RULES
+  // The six rules of the specification, read from the timeline as written and walked in execution
+  // order from its start word. A row counts as one entry, with the fewest samples among the
+  // alternatives that its table can choose, which is the chosen one for a row with no select.
+  // Spacing counts only pulses, never the time that a WAIT may add. Rule 1 holds by the entry
+  // format, since an offset of 0 plays as two words. A WAIT is expired when its time is at or
+  // below the latest time waited for so far, which starts as the start WAIT's, so a loop's second
+  // turn finds every WAIT expired.
+  localparam int RULE_SPACING = 2;
+  localparam int RULE_BETWEEN = 3;
+  localparam int RULE_START = 4;
+  localparam int RULE_STRETCH = 5;
+  localparam int RULE_EXPIRED = 6;
+  localparam int RULE_UNWRITTEN = 7;
+  localparam int ENTRY_WEIGHT = 4;     // samples that one entry of a stretch may use
+  localparam int STRETCH_SLACK = 5 * ENTRY_WEIGHT;
+  localparam int START_SLACK = 6 * ENTRY_WEIGHT;     // for a stretch from the entry after the start WAIT
+  localparam int ROW_SLACK = 4 * ENTRY_WEIGHT;       // for a stretch that ends at a branch row
+
+  int timelines_checked = 0;
+
+  function automatic int pulse_words(bit [7:0] offset);
+    return (offset == 0) ? 2 : int'(offset) + 1;
+  endfunction
+
+  function automatic int row_fewest_samples(bit [63:0] row_word, bit [63:0] alt_word);
+    bit [3:0] enables;
+    int fewest;
+    int choice;
+    for (int k = 0; k < 4; k++)
+      enables[k] = row_word[6*k+5];
+    fewest = 1 << 20;
+    for (int i = 0; i < 16; i++) begin
+      if ((4'(i) & ~enables) != 0)
+        continue;
+      choice = int'(row_word[24 + 2*i +: 2]);
+      if (2 * pulse_words(alt_word[16*choice+8 +: 8]) < fewest)
+        fewest = 2 * pulse_words(alt_word[16*choice+8 +: 8]);
+    end
+    return fewest;
+  endfunction
+
+  function automatic int entry_samples(bit [63:0] words [128], int word);
+    bit [63:0] entry;
+    entry = words[word];
+    if (entry[63:62] == KIND_PLAY)
+      return 2 * pulse_words(entry[15:8]);
+    if (entry[63:62] == KIND_BRANCH)
+      return row_fewest_samples(entry, words[(word + 1) % 128]);
+    return 0;
+  endfunction
+
+  // Returns the first rule in walk order that the timeline from word first breaks, or 0 when it
+  // keeps all of them. Rules set in waived are not checked.
+  // The stretch excess is 4 x entries minus the samples of all but the last entry: at most 20, 24
+  // for a stretch from the entry after the start WAIT and 16 for one that ends at a row. The walk
+  // keeps the largest sum of 4 - samples over the stretches that begin after the first entry and
+  // end at the entry before, and the sum from the first entry, so each entry closes its worst
+  // stretches at those sums plus 4. A timeline that loops is walked for two
+  // turns, and a turn may not add to the sum.
+  function automatic int timeline_break(bit [63:0] words [128], bit known [128], int first, bit [31:0] start_floor,
+                                        bit [7:0] waived, output string text);
+    int order [$];
+    int seen_at [128];
+    int loop_from;
+    int turn;
+    int word;
+    bit [63:0] entry;
+    int samples;
+    int excess;
+    int start_excess;
+    int worst_from;
+    int worst_limit;
+    int stretch_from;
+    int stretch_samples;
+    int since_row;
+    int gap;
+    int loop_excess;
+    bit [31:0] waited;
+    int expired;
+
+    text = "";
+    entry = words[first];
+    if (!known[first] || entry[63:62] != KIND_WAIT) begin
+      text = $sformatf("the first entry, word %0d, is no WAIT", first);
+      return RULE_START;
+    end
+    if (entry[31:0] < start_floor) begin
+      text = $sformatf("the start WAIT at word %0d waits for %0d, earlier than %0d", first, entry[31:0], start_floor);
+      return RULE_START;
+    end
+    waited = entry[31:0];
+
+    // execution order
+    foreach (seen_at[w])
+      seen_at[w] = -1;
+    loop_from = -1;
+    word = (first + 1) % 128;
+    forever begin
+      if (seen_at[word] >= 0) begin
+        loop_from = seen_at[word];
+        break;
+      end
+      entry = words[word];
+      if (!known[word] || (entry[63:62] == KIND_BRANCH && !known[(word + 1) % 128])) begin
+        text = $sformatf("the timeline runs into word %0d, which was never written", known[word] ? (word + 1) % 128 : word);
+        return RULE_UNWRITTEN;
+      end
+      seen_at[word] = order.size();
+      order.push_back(word);
+      if (entry[63:62] == KIND_STOP)
+        break;
+      word = (word + ((entry[63:62] == KIND_BRANCH) ? 2 : 1)) % 128;
+    end
+    turn = order.size();
+    if (loop_from >= 0)
+      for (int i = loop_from; i < turn; i++)
+        order.push_back(order[i]);
+
+    // spacing, entries between rows, stretches and expired WAITs in one pass
+    excess = 0;
+    start_excess = 0;
+    worst_from = -1;
+    worst_limit = 0;
+    expired = 0;
+    stretch_from = 1;
+    since_row = -1;
+    gap = 0;
+    loop_excess = 0;
+    foreach (order[i]) begin
+      entry = words[order[i]];
+      samples = entry_samples(words, order[i]);
+      if (entry[63:62] == KIND_BRANCH) begin
+        if (since_row > 3 && !waived[RULE_BETWEEN]) begin
+          text = $sformatf("%0d PLAY or WAIT entries stand before the row at word %0d", since_row, order[i]);
+          return RULE_BETWEEN;
+        end
+        if (since_row >= 0 && gap < 16 && !waived[RULE_SPACING]) begin
+          text = $sformatf("the row at word %0d can fire %0d cycles after the row before it", order[i], gap);
+          return RULE_SPACING;
+        end
+        since_row = 0;
+        gap = samples;
+      end else if (since_row >= 0) begin
+        since_row++;
+        gap += samples;
+      end
+
+      if (i < turn) begin
+        if (start_excess + ENTRY_WEIGHT > ((entry[63:62] == KIND_BRANCH) ? ROW_SLACK : START_SLACK)) begin
+          worst_from = 0;
+          worst_limit = (entry[63:62] == KIND_BRANCH) ? ROW_SLACK : START_SLACK;
+        end
+        start_excess += ENTRY_WEIGHT - samples;
+      end
+      if (i > 0 && excess + ENTRY_WEIGHT > ((entry[63:62] == KIND_BRANCH) ? ROW_SLACK : STRETCH_SLACK)) begin
+        worst_from = stretch_from;
+        worst_limit = (entry[63:62] == KIND_BRANCH) ? ROW_SLACK : STRETCH_SLACK;
+      end
+      if (worst_from >= 0 && !waived[RULE_STRETCH]) begin
+        stretch_samples = 0;
+        for (int k = worst_from; k < i; k++)
+          stretch_samples += entry_samples(words, order[k]);
+        text = $sformatf("the stretch from word %0d to word %0d has %0d entries for %0d samples before its last entry, over its bound of %0d%s",
+                         order[worst_from], order[i], i - worst_from + 1, stretch_samples, worst_limit / ENTRY_WEIGHT,
+                         (entry[63:62] == KIND_BRANCH) ? " for a stretch that ends at a row" : "");
+        return RULE_STRETCH;
+      end
+      worst_from = -1;
+      if (i > 0) begin
+        excess += ENTRY_WEIGHT - samples;
+        if (excess <= 0) begin
+          excess = 0;
+          stretch_from = i + 1;
+        end
+      end
+      if (loop_from >= 0 && i >= loop_from && i < turn)
+        loop_excess += ENTRY_WEIGHT - samples;
+
+      if (entry[63:62] != KIND_WAIT)
+        expired = 0;
+      else if (entry[31:0] <= waited)
+        expired++;
+      else begin
+        expired = 0;
+        waited = entry[31:0];
+      end
+      if (expired > 3 && !waived[RULE_EXPIRED]) begin
+        text = $sformatf("the WAITs at words %0d to %0d are %0d expired WAITs in a row",
+                         order[i - expired + 1], order[i], expired);
+        return RULE_EXPIRED;
+      end
+    end
+    if (loop_from >= 0 && loop_excess > 0 && !waived[RULE_STRETCH]) begin
+      text = $sformatf("each turn of the loop from word %0d adds %0d quarters of an entry", order[loop_from], loop_excess);
+      return RULE_STRETCH;
+    end
+    return 0;
+  endfunction
+
+  // Checked when a start takes effect, against the timebase at the end of the access.
+  function automatic void check_started_timeline(int ch);
+    bit [63:0] words [128];
+    bit known [128];
+    string text;
+    int rule;
+    for (int w = 0; w < 128; w++) begin
+      words[w] = sb.mem.timeline[ch / 2][(ch % 2) * 128 + w];
+      known[w] = sb.mem.timeline_known[ch / 2][(ch % 2) * 128 + w];
+    end
+    rule = timeline_break(words, known, sb.hyps[0].ch_start[ch], model_timebase() + 64, 0, text);
+    if (rule == RULE_UNWRITTEN)
+      fail($sformatf("channel %0d: the timeline from word %0d is not fully written: %s",
+                     ch, sb.hyps[0].ch_start[ch], text));
+    else if (rule != 0)
+      fail($sformatf("channel %0d: the timeline from word %0d breaks timeline rule %0d: %s",
+                     ch, sb.hyps[0].ch_start[ch], rule, text));
+    timelines_checked++;
   endfunction
 
   // random branch row: selects from enable_mask, alternatives of the given length in words
@@ -903,30 +1134,43 @@ module naivasha_qff_tb;
   endtask
 
   // TIMELINE READS AGAINST A FETCHING CHANNEL
-  // Every word of a busy half but the start WAIT is an expired WAIT, so its channel fetches in each of
-  // its own slots and a read of that half is served only once it has waited 8 cycles. A read of an idle
-  // half takes its next slot. The two differ by at least 7 clk cycles, which is more than two pclk cycles.
+  // A busy half loops over runs of three expired WAITs and a six-word PLAY, as dense as the stretch
+  // rule allows, so its channel fetches four words in a row once every 12 cycles. A read of that
+  // half that meets such a burst is served only once it has waited 8 cycles, while a read of an
+  // idle half takes its next slot, which is more than two pclk cycles sooner. The loop passes the
+  // start WAIT as an expired WAIT, so it counts as the first of a run.
   task automatic fetch_bound_reads(int parity, int reads);
     bit [N_CH-1:0] busy;
     int busy_fastest [PAIRS];
+    int busy_slowest [PAIRS];
     int idle_fastest [PAIRS];
     int busy_channel;
     int idle_channel;
+    int first;
 
     busy = 0;
     for (int ch = parity; ch < N_CH; ch += 2)
       busy[ch] = 1;
-    for (int ch = 0; ch < N_CH; ch++)
-      if (busy[ch])
-        for (int w = 0; w < 128; w++)
-          write_timeline(ch, w, entry_wait(0));
+    first = rand_range(0, 127);
+    for (int ch = 0; ch < N_CH; ch++) begin
+      if (!busy[ch])
+        continue;
+      fill_wave(ch, 12);
+      for (int i = 1; i < 128; i++) begin
+        if (i % 4 == 3)
+          write_timeline(ch, (first + i) % 128, entry_play(rand_range(0, 4), 7));
+        else
+          write_timeline(ch, (first + i) % 128, entry_wait(0));
+      end
+    end
 
     // The start WAIT holds every channel until all start cycles that the model allows have merged.
-    start_channels(busy, rand_range(0, 127));
+    start_channels(busy, first);
     cycles(220 + 100 * $countones(busy));
 
     for (int p = 0; p < PAIRS; p++) begin
       busy_fastest[p] = 1000;
+      busy_slowest[p] = 0;
       idle_fastest[p] = 1000;
     end
     for (int k = 0; k < reads; k++) begin
@@ -937,20 +1181,24 @@ module naivasha_qff_tb;
           apb_read(timeline_addr(busy_channel, rand_range(0, 127), rand32() % 2));
           if (reply_waits < busy_fastest[p])
             busy_fastest[p] = reply_waits;
+          if (reply_waits > busy_slowest[p])
+            busy_slowest[p] = reply_waits;
+          cycles(rand_range(0, 10));
           apb_read(timeline_addr(idle_channel, rand_range(0, 127), rand32() % 2));
           if (reply_waits < idle_fastest[p])
             idle_fastest[p] = reply_waits;
+          cycles(rand_range(0, 10));
         end
       end
     end
     stop_channels(busy);
 
     for (int p = 0; p < PAIRS && 2 * p + parity < N_CH; p++) begin
-      $display("pair %0d: fastest timeline read %0d wait states with channel %0d fetching, %0d with channel %0d idle",
-               p, busy_fastest[p], 2 * p + parity, idle_fastest[p], 2 * p + 1 - parity);
-      if (busy_fastest[p] < idle_fastest[p] + 2)
-        fail($sformatf("pair %0d: a read of the fetching channel's half took %0d wait states, the idle half %0d",
-                       p, busy_fastest[p], idle_fastest[p]));
+      $display("pair %0d: timeline reads %0d to %0d wait states with channel %0d fetching, fastest %0d with channel %0d idle",
+               p, busy_fastest[p], busy_slowest[p], 2 * p + parity, idle_fastest[p], 2 * p + 1 - parity);
+      if (busy_slowest[p] < idle_fastest[p] + 2)
+        fail($sformatf("pair %0d: no read of the fetching channel's half waited for it (%0d wait states at most, the idle half %0d)",
+                       p, busy_slowest[p], idle_fastest[p]));
     end
   endtask
 
@@ -1404,7 +1652,7 @@ module naivasha_qff_tb;
     expect_cleared();
 
     // the timebase must still count from the reset, which the WAIT shows when it leaves
-    write_timeline(4, 0, entry_wait(model_timebase() + 200));
+    write_timeline(4, 0, entry_wait(model_timebase() + 400));
     write_timeline(4, 1, entry_play(0, 3));
     write_timeline(4, 2, entry_stop());
     apb_write(ctrl_addr(4), 1);
@@ -1425,24 +1673,633 @@ module naivasha_qff_tb;
     traffic_percent = 0;
   endtask
 
+  // LATE BRANCH ROW
+  // Every channel runs its start WAIT, one to three expired WAITs, a row of two-word alternatives
+  // with no select, two expired WAITs, a six-word PLAY, a row of four-word alternatives with no
+  // select and STOP. The second row is fetched while the start WAIT's followers drain and must
+  // fire 16 cycles after the first, so the three pulses show as one run of 24 samples. The run is
+  // checked here against the written waveform words as well as by the model.
+  localparam int LATE_SAMPLES = 24;
+
+  bit late_watch [N_CH];
+  longint late_from [N_CH];
+  bit [31:0] late_expect [N_CH][LATE_SAMPLES];
+  int late_seen [N_CH];
+  bit late_broken [N_CH];
+
+  always @(negedge clk) begin
+    longint offset;
+    for (int ch = 0; ch < N_CH; ch++) begin
+      if (!late_watch[ch])
+        continue;
+      offset = sb.cycle - late_from[ch];
+      if (offset == -1 || offset == LATE_SAMPLES) begin
+        late_quiet: assert (!smp_vld[ch])
+          else begin
+            fail($sformatf("late branch, channel %0d: a sample in cycle %0d, next to the run of 24 from cycle %0d",
+                           ch, sb.cycle, late_from[ch]));
+            late_broken[ch] = 1;
+          end
+        late_seen[ch]++;
+      end else if (offset >= 0 && offset < LATE_SAMPLES) begin
+        late_run: assert (smp_vld[ch] && smp_dat[32*ch +: 32] == late_expect[ch][offset])
+          else begin
+            fail($sformatf("late branch, channel %0d, cycle %0d (sample %0d of the run from cycle %0d): vld %0b dat %08h, expected vld 1 dat %08h",
+                           ch, sb.cycle, offset, late_from[ch], smp_vld[ch], smp_dat[32*ch +: 32], late_expect[ch][offset]));
+            late_broken[ch] = 1;
+          end
+        late_seen[ch]++;
+      end
+    end
+  end
+
+  function automatic bit [31:0] wave_sample(bit [63:0] word, int half);
+    return half ? word[63:32] : word[31:0];
+  endfunction
+
+  task automatic test_latebranch();
+    bit [63:0] wave [N_CH][32];
+    int first_word [N_CH][3];
+    bit [31:0] expect_run [N_CH][3][LATE_SAMPLES];
+    bit [63:0] row_word;
+    bit [63:0] alt_word;
+    bit [63:0] entries [$];
+    bit [31:0] start_time [N_CH];
+    bit [31:0] base_time;
+    int choice;
+    int first;
+    int n;
+    int rounds [$];
+    int round;
+    int variant;
+    int parity;
+    int broken;
+
+    // waveforms kept here for the explicit check
+    for (int ch = 0; ch < N_CH; ch++) begin
+      for (int w = 0; w < 32; w++) begin
+        wave[ch][w] = {rand32(), rand32()};
+        write_wave(ch, w, wave[ch][w]);
+      end
+    end
+    for (int m = 0; m < 4; m++)
+      apb_write(16'h0010 + 16'(4 * m), rand_range(0, 15));
+
+    // three timelines per channel, with one to three WAITs after the start WAIT
+    for (int ch = 0; ch < N_CH; ch++) begin
+      for (int v = 0; v < 3; v++) begin
+        first_word[ch][v] = 12 + 40 * v + rand_range(0, 28);
+        entries = {};
+        for (int k = 0; k <= v; k++)
+          entries.push_back(entry_wait(0));
+        n = 0;
+
+        random_row(4'b0000, 2, 2, 32, row_word, alt_word);
+        choice = int'(row_word[25:24]);
+        entries.push_back(row_word);
+        entries.push_back(alt_word);
+        for (int w = 0; w < 4; w++)
+          expect_run[ch][v][n++] = wave_sample(wave[ch][alt_word[16*choice +: 8] + w / 2], w % 2);
+
+        entries.push_back(entry_wait(0));
+        entries.push_back(entry_wait(0));
+        first = rand_range(0, 26);
+        entries.push_back(entry_play(first, 5));
+        for (int w = 0; w < 12; w++)
+          expect_run[ch][v][n++] = wave_sample(wave[ch][first + w / 2], w % 2);
+
+        random_row(4'b0000, 4, 4, 32, row_word, alt_word);
+        choice = int'(row_word[25:24]);
+        entries.push_back(row_word);
+        entries.push_back(alt_word);
+        for (int w = 0; w < 8; w++)
+          expect_run[ch][v][n++] = wave_sample(wave[ch][alt_word[16*choice +: 8] + w / 2], w % 2);
+        entries.push_back(entry_stop());
+
+        foreach (entries[i])
+          write_timeline(ch, (first_word[ch][v] + 1 + i) % 128, entries[i]);
+      end
+    end
+
+    // each variant with the start WAIT leaving in both parities of the slot counter
+    for (int r = 0; r < 6; r++)
+      rounds.insert(rand_range(0, r), r);
+    foreach (rounds[i]) begin
+      round = rounds[i];
+      variant = round % 3;
+      parity = round / 3;
+      base_time = (model_timebase() + 200 + 80 * N_CH) & ~32'd1;
+      for (int ch = 0; ch < N_CH; ch++) begin
+        start_time[ch] = base_time + 2 * rand_range(0, 12) + parity;
+        write_timeline(ch, first_word[ch][variant], entry_wait(start_time[ch]));
+        apb_write(ctrl_addr(ch) + 4, first_word[ch][variant]);
+      end
+      traffic_percent = rand_range(0, 100);
+      for (int ch = 0; ch < N_CH; ch++) begin
+        cycles(rand_range(0, 5));
+        apb_write(ctrl_addr(ch), 1);
+      end
+
+      // The start WAIT leaves in cycle tbase_cycle + 3 + T and the first row fires after its followers.
+      for (int ch = 0; ch < N_CH; ch++) begin
+        late_from[ch] = tbase_cycle + 3 + longint'(start_time[ch]) + variant + 1 + 3;
+        for (int k = 0; k < LATE_SAMPLES; k++)
+          late_expect[ch][k] = expect_run[ch][variant][k];
+        late_seen[ch] = 0;
+        late_broken[ch] = 0;
+        late_watch[ch] = 1;
+      end
+      wait_stopped({N_CH{1'b1}}, 3000);
+      cycles(4);
+      for (int ch = 0; ch < N_CH; ch++) begin
+        late_watch[ch] = 0;
+        if (late_seen[ch] != LATE_SAMPLES + 2)
+          fail($sformatf("late branch, channel %0d: %0d of the %0d cycles around the run were checked",
+                         ch, late_seen[ch], LATE_SAMPLES + 2));
+      end
+      for (int ch = 0; ch < N_CH; ch++)
+        apb_read(ctrl_addr(ch) + 8);
+      broken = 0;
+      for (int ch = 0; ch < N_CH; ch++)
+        broken += late_broken[ch];
+      $display("latebranch: %0d WAITs after the start WAIT, start WAIT times of parity %0d, run of %0d samples broken on %0d of %0d channels",
+               variant + 1, parity, LATE_SAMPLES, broken, N_CH);
+    end
+    traffic_percent = 0;
+  endtask
+
+  // BOUND TIMELINES
+  // Entries after a start WAIT at the bounds of the timeline rules: a part without rows, rows with
+  // zero to three entries between them, another part without rows, then STOP. Expired WAITs come
+  // in runs of up to three, as often as the stretch rule allows. The excess is the largest sum of
+  // 4 - samples over the stretches that end at the last entry, and is kept at 20 at most, so that
+  // any entry, STOP included, may follow with an excess of 24 at most.
+  localparam int FOLLOW_SLACK = STRETCH_SLACK - ENTRY_WEIGHT;
+  localparam int EXPIRED_RUN = 3;
+
+  typedef struct {
+    int excess;
+    int expired;
+  } plan_bounds;
+
+  function automatic int excess_after(int excess, int samples);
+    return (excess + ENTRY_WEIGHT - samples > 0) ? excess + ENTRY_WEIGHT - samples : 0;
+  endfunction
+
+  // expired WAITs that may follow under both rules
+  function automatic int wait_room(plan_bounds bounds);
+    int room;
+    room = (FOLLOW_SLACK - bounds.excess) / ENTRY_WEIGHT;
+    if (room > EXPIRED_RUN - bounds.expired)
+      room = EXPIRED_RUN - bounds.expired;
+    return (room > 0) ? room : 0;
+  endfunction
+
+  function automatic bit [63:0] bound_play(int words, int wave_words);
+    return entry_play(rand_range(0, wave_words - words), (words == 2 && rand_range(0, 3) == 0) ? 0 : words - 1);
+  endfunction
+
+  function automatic int bound_play_words(int wave_words);
+    return (rand_range(0, 1) == 0) ? 2 : rand_range(3, (wave_words < 32) ? wave_words : 32);
+  endfunction
+
+  function automatic void push_play(inout bit [63:0] plan [$], inout plan_bounds bounds, input int words,
+                                    input int wave_words);
+    plan.push_back(bound_play(words, wave_words));
+    bounds.excess = excess_after(bounds.excess, 2 * words);
+    bounds.expired = 0;
+  endfunction
+
+  function automatic void push_wait(inout bit [63:0] plan [$], inout plan_bounds bounds, input bit [31:0] time_value);
+    plan.push_back(entry_wait(time_value));
+    bounds.excess = excess_after(bounds.excess, 0);
+    bounds.expired++;
+  endfunction
+
+  // A PLAY long enough to bring the excess under the row bound
+  function automatic void row_room(inout bit [63:0] plan [$], inout plan_bounds bounds, input int wave_words);
+    int words;
+    if (bounds.excess + ENTRY_WEIGHT <= ROW_SLACK)
+      return;
+    words = (bounds.excess + 2 * ENTRY_WEIGHT - ROW_SLACK + 1) / 2;
+    if (words < 2)
+      words = 2;
+    push_play(plan, bounds, words, wave_words);
+  endfunction
+
+  function automatic void push_row(inout bit [63:0] plan [$], inout plan_bounds bounds, input bit [63:0] row_word,
+                                   input bit [63:0] alt_word);
+    plan.push_back(row_word);
+    plan.push_back(alt_word);
+    bounds.excess = excess_after(bounds.excess, row_fewest_samples(row_word, alt_word));
+    bounds.expired = 0;
+  endfunction
+
+  function automatic void free_entries(inout bit [63:0] plan [$], inout plan_bounds bounds, input int budget,
+                                       input int wave_words);
+    int run;
+    while (budget > 0) begin
+      run = wait_room(bounds);
+      if (run > budget)
+        run = budget;
+      if (run > 0 && rand_range(0, 9) < 6) begin
+        if (rand_range(0, 3) == 0)
+          run = rand_range(1, run);
+        repeat (run)
+          push_wait(plan, bounds, (rand_range(0, 1) == 0) ? 0 : rand_range(0, 63));
+        budget -= run;
+      end else begin
+        push_play(plan, bounds, bound_play_words(wave_words), wave_words);
+        budget--;
+      end
+    end
+  endfunction
+
+  function automatic void bound_timeline(int room, int wave_words, output bit [63:0] plan [$]);
+    plan_bounds bounds;
+    int rows;
+    int between [$];
+    int gap;
+    int need;
+    int words;
+    int words_low;
+    int words_high;
+    bit [3:0] enables;
+    bit [63:0] row_word;
+    bit [63:0] alt_word;
+
+    plan = {};
+    bounds = '{0, 0};
+    free_entries(plan, bounds, rand_range(0, room / 3), wave_words);
+
+    // rows, 16 cycles apart by the pulses between them
+    rows = rand_range(0, (room - 1 - plan.size()) / 6);
+    if (rows > 10)
+      rows = 10;
+    for (int r = 0; r < rows; r++)
+      between.push_back(rand_range(0, 3));
+    gap = 0;
+    for (int r = 0; r < rows; r++) begin
+      if (r > 0) begin
+        need = 16 - gap;
+        for (int k = 0; k < between[r]; k++) begin
+          if (k == between[r] - 1 && need > 0) begin
+            words = (need + 1) / 2;
+            if (words < 2)
+              words = 2;
+            if (rand_range(0, 2) == 0)
+              words += rand_range(0, 8);
+            push_play(plan, bounds, words, wave_words);
+            need -= 2 * words;
+          end else if (rand_range(0, 1) == 0 && wait_room(bounds) > 0) begin
+            push_wait(plan, bounds, 0);
+          end else begin
+            words = bound_play_words(wave_words);
+            push_play(plan, bounds, words, wave_words);
+            need -= 2 * words;
+          end
+        end
+      end
+
+      // A row followed at once by another plays 16 samples at least.
+      if (r + 1 < rows && between[r + 1] == 0) begin
+        words_low = 8;
+        words_high = rand_range(8, 12);
+      end else if (rand_range(0, 1) == 0) begin
+        words_low = 1;
+        words_high = 2;
+      end else begin
+        words_low = 1;
+        words_high = 12;
+      end
+      enables = (rand_range(0, 2) == 0) ? 4'b0000 : 4'(rand32());
+      random_row(enables, words_low, words_high, wave_words, row_word, alt_word);
+      if (r == 0)
+        row_room(plan, bounds, wave_words);
+      push_row(plan, bounds, row_word, alt_word);
+      gap = row_fewest_samples(row_word, alt_word);
+    end
+
+    free_entries(plan, bounds, room - 1 - plan.size(), wave_words);
+    plan.push_back(entry_stop());
+  endfunction
+
+  // EDGE TIMELINES
+  // Two-word PLAYs, three expired WAITs and more two-word PLAYs, then runs of expired WAITs
+  // between two-word PLAYs up to the stretch bound, fill the queue behind the start WAIT, so the
+  // next row is fetched only while they leave. The first row has two- or three-word alternatives,
+  // and a second row follows 16 cycles later.
+  function automatic void edge_timeline(int leading, int trailing, int wave_words, output bit [63:0] plan [$]);
+    bit [63:0] row_word;
+    bit [63:0] alt_word;
+    plan_bounds bounds;
+    int words;
+
+    plan = {};
+    bounds = '{0, 0};
+    repeat (leading)
+      push_play(plan, bounds, 2, wave_words);
+    repeat (EXPIRED_RUN)
+      push_wait(plan, bounds, 0);
+    repeat (trailing)
+      push_play(plan, bounds, 2, wave_words);
+    while (bounds.excess + ENTRY_WEIGHT < ROW_SLACK) begin
+      if (wait_room(bounds) > 0)
+        push_wait(plan, bounds, 0);
+      else
+        push_play(plan, bounds, 2, wave_words);
+    end
+    row_room(plan, bounds, wave_words);
+
+    words = 2 + (leading + trailing) % 2;
+    random_row(4'b0000, words, words, wave_words, row_word, alt_word);
+    push_row(plan, bounds, row_word, alt_word);
+    repeat (3)
+      push_play(plan, bounds, 2, wave_words);
+    random_row(4'b0000, 2, 2, wave_words, row_word, alt_word);
+    push_row(plan, bounds, row_word, alt_word);
+    push_play(plan, bounds, 8, wave_words);
+    plan.push_back(entry_stop());
+  endfunction
+
+  // RULE CASES
+  // Timelines that break the stretch rule or the expired WAIT rule. The checker must refuse each of
+  // them for one of the rules that it names; none is played. The report also names the rule that
+  // refuses the timeline once the first is waived.
+  function automatic void expect_refused(bit [63:0] plan [$], bit [7:0] accepted, string name);
+    bit [63:0] words [128];
+    bit known [128];
+    string text;
+    string other_text;
+    string expected;
+    int rule;
+    int other;
+
+    foreach (known[w])
+      known[w] = 0;
+    words[0] = entry_wait(1000);
+    known[0] = 1;
+    foreach (plan[i]) begin
+      words[1 + i] = plan[i];
+      known[1 + i] = 1;
+    end
+
+    rule = timeline_break(words, known, 0, 64, 0, text);
+    if (rule == 0 || !accepted[rule]) begin
+      expected = "";
+      for (int r = 1; r < 8; r++)
+        if (accepted[r])
+          expected = {expected, (expected == "") ? "" : " or ", $sformatf("%0d", r)};
+      fail($sformatf("rule check: %s is %s, expected a refusal by rule %s", name,
+                     (rule == 0) ? "taken as legal" : $sformatf("refused by rule %0d (%s)", rule, text), expected));
+      return;
+    end
+    other = timeline_break(words, known, 0, 64, 8'(1 << rule), other_text);
+    $display("rule check: %s refused by rule %0d: %s; %s", name, rule, text,
+             (other == 0) ? "no other rule refuses it" : $sformatf("rule %0d as well: %s", other, other_text));
+  endfunction
+
+  task automatic check_rule_cases();
+    bit [63:0] plan [$];
+    bit [63:0] row_word;
+    bit [63:0] alt_word;
+    bit [7:0] either;
+
+    either = 0;
+    either[RULE_STRETCH] = 1;
+    either[RULE_EXPIRED] = 1;
+
+    plan = {};
+    repeat (8)
+      plan.push_back(entry_wait(0));
+    plan.push_back(entry_play(0, 1));
+    plan.push_back(entry_stop());
+    expect_refused(plan, either, "eight expired WAITs, a two-word PLAY and STOP");
+
+    plan = {};
+    random_row(4'(rand32()), 8, 8, 32, row_word, alt_word);
+    plan.push_back(row_word);
+    plan.push_back(alt_word);
+    repeat (10)
+      plan.push_back(entry_wait(0));
+    plan.push_back(entry_play(0, 1));
+    plan.push_back(entry_stop());
+    expect_refused(plan, either, "a row of eight-word alternatives, ten expired WAITs and a PLAY");
+
+    plan = {};
+    for (int p = 0; p < 9; p++) begin
+      plan.push_back(entry_play(0, 1));
+      if (p < 8)
+        repeat (3)
+          plan.push_back(entry_wait(0));
+    end
+    plan.push_back(entry_stop());
+    expect_refused(plan, either, "nine two-word PLAYs with three expired WAITs between each");
+
+    plan = {};
+    plan.push_back(entry_play(0, 1));
+    repeat (6)
+      plan.push_back(entry_wait(0));
+    plan.push_back(entry_play(2, 1));
+    plan.push_back(entry_stop());
+    expect_refused(plan, either, "a two-word PLAY, six expired WAITs and a two-word PLAY");
+
+    plan = {};
+    plan.push_back(entry_play(0, 1));
+    repeat (6)
+      plan.push_back(entry_wait(0));
+    random_row(4'b0000, 3, 3, 32, row_word, alt_word);
+    plan.push_back(row_word);
+    plan.push_back(alt_word);
+    repeat (3)
+      plan.push_back(entry_play(4, 1));
+    random_row(4'b0000, 2, 2, 32, row_word, alt_word);
+    plan.push_back(row_word);
+    plan.push_back(alt_word);
+    plan.push_back(entry_play(8, 7));
+    plan.push_back(entry_stop());
+    expect_refused(plan, either, "a two-word PLAY, six expired WAITs and a row of three-word alternatives");
+
+    // The stretch rule allows this one, so only the expired WAIT rule refuses it.
+    plan = {};
+    plan.push_back(entry_play(0, 1));
+    repeat (5)
+      plan.push_back(entry_wait(0));
+    random_row(4'b0000, 3, 3, 32, row_word, alt_word);
+    plan.push_back(row_word);
+    plan.push_back(alt_word);
+    repeat (3)
+      plan.push_back(entry_play(4, 1));
+    random_row(4'b0000, 2, 2, 32, row_word, alt_word);
+    plan.push_back(row_word);
+    plan.push_back(alt_word);
+    plan.push_back(entry_play(8, 7));
+    plan.push_back(entry_stop());
+    expect_refused(plan, 8'(1 << RULE_EXPIRED), "a two-word PLAY, five expired WAITs and a row of three-word alternatives");
+
+    // Only the bound of a stretch that ends at a row refuses this one.
+    plan = {};
+    repeat (3)
+      plan.push_back(entry_wait(0));
+    plan.push_back(entry_play(0, 1));
+    repeat (2)
+      plan.push_back(entry_wait(0));
+    random_row(4'b0000, 2, 2, 32, row_word, alt_word);
+    plan.push_back(row_word);
+    plan.push_back(alt_word);
+    repeat (3)
+      plan.push_back(entry_play(4, 1));
+    random_row(4'b0000, 2, 2, 32, row_word, alt_word);
+    plan.push_back(row_word);
+    plan.push_back(alt_word);
+    plan.push_back(entry_play(8, 7));
+    plan.push_back(entry_stop());
+    expect_refused(plan, 8'(1 << RULE_STRETCH), "three expired WAITs, a PLAY, two WAITs, a row, three PLAYs and a row");
+  endtask
+
+  // FETCH RATE AT THE RULES' BOUNDS
+  // Every channel plays bound timelines while reads of its own timeline half follow each other,
+  // so fetch meets reads that have aged. The first two rounds give each channel an edge timeline.
+  // Random timelines follow, reloaded every other round; the rounds in between restart the same
+  // ones, and one of them stops a channel in mid-timeline.
+  task automatic test_fetchrate();
+    localparam int WAVE_WORDS = 48;
+    bit [63:0] plan [$];
+    int first_word [N_CH];
+    bit [31:0] base_time;
+    int idle_waits;
+    int reads;
+    int slow_reads;
+    int timelines;
+    int victim;
+    longint halt_at;
+    int ch;
+
+    check_rule_cases();
+    for (ch = 0; ch < N_CH; ch++)
+      fill_wave(ch, WAVE_WORDS);
+
+    // reads of halves whose channels are stopped, for reference
+    idle_waits = 1000;
+    for (int k = 0; k < 8; k++) begin
+      apb_read(timeline_addr(rand_range(0, N_CH - 1), rand_range(0, 127), rand32() % 2));
+      if (reply_waits < idle_waits)
+        idle_waits = reply_waits;
+    end
+
+    traffic_percent = 100;
+    reads = 0;
+    slow_reads = 0;
+    timelines = 0;
+    for (int round = 0; round < 8; round++) begin
+      if (round < 2 || round % 2 == 0) begin
+        for (ch = 0; ch < N_CH; ch++) begin
+          if (round < 2)
+            edge_timeline((ch + round) % 3, (ch + 2 * round) % 4, WAVE_WORDS, plan);
+          else
+            bound_timeline(rand_range(24, 80), WAVE_WORDS, plan);
+          first_word[ch] = rand_range(0, 127);
+          foreach (plan[i])
+            write_timeline(ch, (first_word[ch] + 1 + i) % 128, plan[i]);
+          apb_write(timeline_addr(ch, first_word[ch], 1), 32'h8000_0000);
+          apb_write(ctrl_addr(ch) + 4, first_word[ch]);
+        end
+      end
+      base_time = model_timebase() + 100 + 40 * N_CH;
+      for (ch = 0; ch < N_CH; ch++)
+        apb_write(timeline_addr(ch, first_word[ch], 0), base_time + rand_range(0, 40));
+      for (ch = 0; ch < N_CH; ch++)
+        apb_write(ctrl_addr(ch), 1);
+      timelines += N_CH;
+
+      victim = (round > 2 && round % 3 == 2) ? rand_range(0, N_CH - 1) : -1;
+      halt_at = sb.cycle + 60 + rand_range(0, 300);
+      while (any_running({N_CH{1'b1}})) begin
+        ch = rand_range(0, N_CH - 1);
+        for (int k = 0; k < N_CH && !sb.hyps[0].running[ch]; k++)
+          ch = (ch + 1) % N_CH;
+        apb_read(timeline_addr(ch, rand_range(0, 127), rand32() % 2));
+        reads++;
+        if (reply_waits >= idle_waits + 2)
+          slow_reads++;
+        if (victim >= 0 && sb.cycle >= halt_at) begin
+          apb_write(ctrl_addr(victim), 0);
+          victim = -1;
+        end
+      end
+      for (ch = 0; ch < N_CH; ch++)
+        apb_read(ctrl_addr(ch) + 8);
+    end
+    traffic_percent = 0;
+    $display("fetchrate: %0d timelines, %0d reads of running channels' halves, %0d of them at least 2 wait states over the %0d of an idle half",
+             timelines, reads, slow_reads, idle_waits);
+    if (slow_reads == 0)
+      fail("fetchrate: no read of a running channel's half waited longer than a read of an idle half");
+  endtask
+
   // WATCHDOG
+  int parts = 0;
+
   initial begin
-    #(3.0e6);
+    wait (parts > 0);
+    #(3.0e6 * parts);
     fail("watchdog: the run did not finish");
     $display("BENCH FAIL watchdog");
     $fatal(1, "watchdog");
   end
 
+  // TEST SEQUENCE
+  // A run may name several tests joined by '+', which keeps the bench within its run count.
+  // Each later test starts from both resets, as the first does.
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "delays": test_delays();
+      "r1": test_r1();
+      "r5": test_r5();
+      "notwaiting": test_notwaiting();
+      "apberr": test_apberr();
+      "resets": test_resets();
+      "latebranch": test_latebranch();
+      "fetchrate": test_fetchrate();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+    cycles(30);
+    if (name == "resets")
+      $display("resets: %0d accesses ended with PSLVERR around a reset", reset_errors);
+  endtask
+
+  task automatic restart_between_tests();
+    traffic_percent = 0;
+    traffic_modules = 4'hf;
+    stop_channels({N_CH{1'b1}});
+    cycles(10);
+    both_reset_pulse(RESET_NS + 40.0);
+    settle_after_core_reset();
+    check_identity();
+    pulse_tbase();
+  endtask
+
   // MAIN
   initial begin
     real period;
     int decisions;
+    string names [$];
+    int from;
     if ($value$plusargs("test=%s", test_name))
       ;
     if ($value$plusargs("seed=%d", seed))
       ;
     if ($value$plusargs("period_ns=%f", period))
       clk_period = period;
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name.getc(i) == "+") begin
+        names.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    parts = names.size();
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0001_0000_01b3);
     void'(rand32());
     pclk_period = 19.9 + 0.01 * rand_range(0, 19);
@@ -1451,19 +2308,11 @@ module naivasha_qff_tb;
     $display("test %s seed %0d clk %0.3f ns pclk %0.3f ns", test_name, seed, clk_period, pclk_period);
 
     bring_up();
-    case (test_name)
-      "workload": test_workload();
-      "delays": test_delays();
-      "r1": test_r1();
-      "r5": test_r5();
-      "notwaiting": test_notwaiting();
-      "apberr": test_apberr();
-      "resets": test_resets();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    cycles(30);
-    if (test_name == "resets")
-      $display("resets: %0d accesses ended with PSLVERR around a reset", reset_errors);
+    foreach (names[k]) begin
+      if (k > 0)
+        restart_between_tests();
+      run_test(names[k]);
+    end
 
     if (sb.rule_breaks() != 0)
       fail($sformatf("stimulus left the timeline rules %0d times", sb.rule_breaks()));
@@ -1474,8 +2323,8 @@ module naivasha_qff_tb;
       decisions = 0;
       for (int ch = 0; ch < N_CH; ch++)
         decisions += sb.hyps[0].fires[ch];
-      $display("test %s: %0d cycles, %0d samples, %0d decisions, longest APB access %0d pclk cycles",
-               test_name, sb.cycle, samples_seen, decisions, longest_access);
+      $display("test %s: %0d cycles, %0d samples, %0d decisions, %0d timelines checked, longest APB access %0d pclk cycles",
+               test_name, sb.cycle, samples_seen, decisions, timelines_checked, longest_access);
       $display("BENCH PASS");
     end
     $finish(0);
