@@ -121,10 +121,11 @@ test or run that shows it closed, or says that it is still open.
        release, and ``presetn`` alone can clear the held address while the
        core samples it.
      - high
-     - The bridge has a reset of its own in each domain, the AND of both
-       reset inputs, so either reset returns both toggles to 0 and drops a
-       pending request. The held address, data and write flag have no
-       reset. While either side is in reset an access ends with ``PSLVERR``.
+     - The core's side of the bridge marks every request toggle seen while
+       its ready flag is low and answers it with ``PSLVERR``, so no access is
+       repeated after a reset; the toggles are cleared only while both
+       resets are low (see R13). The held address, data and write flag have
+       no reset.
      - Bench run ``resets``: each reset alone after odd and even numbers of
        accesses, ``DELAY_0`` read back at its reset value, and resets swept
        over every cycle of a crossing transfer.
@@ -140,6 +141,50 @@ test or run that shows it closed, or says that it is still open.
        effect. A start clears and reloads every prefetch word and row.
      - Bench run ``apberr``: writes to a running channel's waveform and
        timeline words end with ``PSLVERR`` and read back unchanged.
+   * - R12
+     - A start WAIT holds the head while three WAITs that pass at once, a
+       row's marker and one more such WAIT fill the five queue places. The
+       next PLAY and the second row are then read only after the start WAIT
+       leaves, one word every other cycle, and the second row fires a cycle
+       late, with ``smp_vld`` low for a cycle between the pulses, on every
+       channel at both sizes. The rules let any number of WAITs that pass
+       at once stand anywhere outside the three entries between rows.
+     - high
+     - Fetch reads ahead of a full queue for the next row (scout reads) and
+       loads it into the next-row buffer, then reads the skipped words
+       again in order. Two execution rules bound the entries that leave the
+       head at once, sized with the fetch-rate run (run fetch-02).
+     - Bench runs ``latebranch`` (fails on the RTL before the repair,
+       passes now) and ``fetchrate`` (timelines at the rules' bounds, with
+       aged APB reads).
+   * - R13
+     - Each side's bridge reset was the AND of both reset inputs, asserted
+       asynchronously, so ``rst_n`` moved ``PREADY``, ``PSLVERR`` and
+       ``PRDATA`` between ``pclk`` edges (a master could complete a dropped
+       write with OKAY, or go metastable), and ``presetn`` cleared
+       ``command_q`` between ``clk`` edges, which feeds the channel start and
+       stop requests and the enables of clock gates.
+     - high
+     - Each reset clears its own domain at once and reaches the other only
+       at that domain's edges: ``presetn`` as data into the first stage of
+       the core side's bridge reset, ``rst_n`` through the ready flag and the
+       acknowledge. An access in progress when ``rst_n`` asserts ends with
+       ``PSLVERR`` within 4 ``clk`` plus 4 ``pclk`` cycles unless the core had
+       answered it.
+     - ``make reset-check`` (reset domains): fails on the RTL before the
+       repair, passes now; bench run ``resets``.
+   * - R14
+     - ``rst_n`` cleared the registers that drive the SRAMs' enables, write
+       enables and addresses at once, so it could move ``A_ADDR`` inside its
+       hold window after ``A_WEN`` had been taken and write a half word to a
+       refill address.
+     - high
+     - Those registers are cleared by a copy of the core reset that asserts
+       and releases at ``clk`` edges (``qff_reset_clocked``), so the SRAM
+       inputs move only after an edge, on timed paths.
+     - ``make reset-check`` (SRAM inputs): fails on the RTL before the
+       repair, passes now; the targets script times those paths through
+       the reset pins at both corners.
    * - C1
      - The routed ECO repaired on its own extraction, which read +0.160 ns
        where the sign-off read -0.229 ns on the same database (route-04 A).

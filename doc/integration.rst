@@ -166,8 +166,11 @@ pins, run route-10, extracted).
      - 60 ns
      - two-flop synchronizer on ``pclk``
 
-Both resets are asserted asynchronously. The APB bridge has its own reset
-in each domain, the AND of both inputs, so either reset restarts it. In
+Each reset is asserted asynchronously in its own domain and reaches the
+other only at that domain's clock edges: ``presetn`` resets the core's side
+of the APB bridge at a ``clk`` edge, and ``rst_n`` reaches the APB slave only
+through the core's ready flag. The registers that drive SRAM inputs are
+cleared by a copy of the core reset taken at ``clk`` edges. In
 ``test_mode`` every reset synchronizer is bypassed, and the tester drives
 the resets directly. In ``shift`` both clocks run at 40 ns with
 ``scan_en`` and ``test_mode`` high.

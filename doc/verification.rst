@@ -123,10 +123,18 @@ These stay, each for the reason given:
    * - ready synchronizer stuck at 1
      - Only an access in the 3rd or 4th ``pclk`` cycle after reset changes,
        which the interface specification allows either way.
-   * - fetch timing mutants (aged APB blocking the other channel, fetch after
-       STOP, every entry through the queue)
-     - They shift fetch timing only. Timelines that keep the specification's
-       rules absorb it.
+   * - fetch timing mutants of earlier draws (an aged APB access blocking
+       the other channel's fetch, fetch after STOP)
+     - The first shifts fetch timing only; the fetch-rate run showed it once,
+       on a seed outside the bench's runs. The second fetches words behind a
+       STOP, which are never played. The third of these earlier survivors,
+       every entry through the queue, is caught by ``latebranch``.
+   * - queue count ``count_q`` without reset
+     - A start clears the queue, and no channel runs between a reset and its
+       start.
+   * - ``test_mode`` bypass of the bridge's clk-side reset stuck at 0
+     - The functional runs hold ``test_mode`` at 0, and the scan shift
+       simulation holds both resets high.
    * - timebase bit 22 never carries
      - Needs 2^22 cycles, beyond the bench's time budget.
 
