@@ -1826,6 +1826,75 @@ module naivasha_qff_tb;
                variant + 1, parity, LATE_SAMPLES, broken, N_CH);
     end
     traffic_percent = 0;
+    scouted_rows();
+  endtask
+
+  // SCOUTED ROW BEHIND AN AGED READ
+  // Every channel runs its start WAIT, a four-word PLAY, five two-word PLAYs and three rows, each
+  // followed by a six-word PLAY, then STOP. Scout reads during the start WAIT find the first row.
+  // Once the WAIT and the four-word PLAY leave, the first row's marker fills the queue again, and
+  // the next PLAY and the second row are scouted. A read of the channel's timeline half that
+  // reaches the pair as the start WAIT leaves has aged when the second row's word 0 arrives and
+  // takes the slot of its word 1, which is then read as the entry behind the four-word PLAY
+  // leaves the head. The in-order fetch must still take the second row's word 0 as its marker.
+  // Each channel's read is sent a swept number of cycles before its start WAIT's time, since a
+  // read reaches the pair 7 to 10 cycles after it is sent, by the phase of pclk.
+  localparam int SCOUT_TRIALS = 16;
+  localparam int SCOUT_LEAD_LOW = 7;
+  localparam int SCOUT_LEADS = 4;
+  localparam int SCOUT_SPACING = 48;
+
+  task automatic scouted_rows();
+    bit [63:0] row_word;
+    bit [63:0] alt_word;
+    bit [63:0] entries [$];
+    int first_word [N_CH];
+    bit [31:0] start_time [N_CH];
+    bit [31:0] base_time;
+    int lead;
+
+    // timelines
+    for (int ch = 0; ch < N_CH; ch++) begin
+      entries = {};
+      entries.push_back(entry_play(rand_range(0, 28), 3));
+      repeat (5)
+        entries.push_back(entry_play(rand_range(0, 30), rand_range(0, 1)));
+      repeat (3) begin
+        random_row(4'(rand32()), 2, 4, 32, row_word, alt_word);
+        entries.push_back(row_word);
+        entries.push_back(alt_word);
+        entries.push_back(entry_play(rand_range(0, 26), 5));
+      end
+      entries.push_back(entry_stop());
+      first_word[ch] = rand_range(0, 127);
+      foreach (entries[i])
+        write_timeline(ch, (first_word[ch] + 1 + i) % 128, entries[i]);
+      apb_write(timeline_addr(ch, first_word[ch], 1), 32'h8000_0000);
+      apb_write(ctrl_addr(ch) + 4, first_word[ch]);
+    end
+
+    // trials, with start WAIT times of both parities and at several phases of pclk
+    traffic_percent = 100;
+    for (int trial = 0; trial < SCOUT_TRIALS; trial++) begin
+      base_time = model_timebase() + 100 + 40 * N_CH;
+      for (int ch = 0; ch < N_CH; ch++) begin
+        start_time[ch] = base_time + SCOUT_SPACING * ch + rand_range(0, 3);
+        apb_write(timeline_addr(ch, first_word[ch], 0), start_time[ch]);
+      end
+      for (int ch = 0; ch < N_CH; ch++)
+        apb_write(ctrl_addr(ch), 1);
+
+      for (int ch = 0; ch < N_CH; ch++) begin
+        lead = SCOUT_LEAD_LOW + (trial + ch) % SCOUT_LEADS;
+        while (model_timebase() + lead < start_time[ch])
+          cycles(1);
+        apb_read(timeline_addr(ch, rand_range(0, 127), rand32() % 2));
+      end
+      wait_stopped({N_CH{1'b1}}, 2000);
+      for (int ch = 0; ch < N_CH; ch++)
+        apb_read(ctrl_addr(ch) + 8);
+    end
+    traffic_percent = 0;
   endtask
 
   // BOUND TIMELINES
