@@ -58,7 +58,9 @@ timeline whose gaps it does not model.
        a row, two such WAITs, a six-word PLAY and a second row, in both
        parities of the pair's slot counter; besides the model, each channel
        is asserted to show the 24 samples from the first row's pulse to the
-       second's end without a gap
+       second's end without a gap. Then rows found by scout reads behind a
+       full queue, with a timeline read of the channel's half that ages into
+       the second row's word 1 slot as the head frees, over 16 trials
    * - ``fetchrate``
      - first the rule checker on timelines that the rules refuse (among
        them those that played late with looser bounds); then edge timelines
@@ -87,11 +89,14 @@ the define ``QFF_N_CH`` to 8 for the RTL and the testbench alike, and the
 bench overrides no parameter. At eight channels every run passes, the
 workload run gives the same figures on all eight channels, and the
 coverage and mutant bars pass (``signoff run signoff/naivasha_qff_ch8.toml
---only mutants,coverage``). The derivative's draw left four survivors, each
-of a kind in the table below: a channel's APB read data not zeroed on a
-write (``mem_read_done``), the read enable high during a write to a
+--only mutants,coverage``). Both sizes' draws leave the same five survivors,
+each of a kind in the table below: a channel's APB read data not zeroed on
+a write (``mem_read_done``), the read enable high during a write to a
 timeline SRAM, the aging of a waveform APB access changed
-(``apb_age_q[3]``), and ``fired_q`` without reset.
+(``apb_age_q[3]``), the queue count without reset, and the ``test_mode``
+bypass of the bridge reset. The derivative's draw also took the grant of
+an in-order read during a second word's read, which survived until the
+``latebranch`` run had its scouted-row trials.
 CI runs the derivative's bench (``make derivative-bench``) beside the
 base's.
 
