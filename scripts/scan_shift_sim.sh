@@ -11,8 +11,9 @@ fail() {
 }
 
 # FLOW FOLDERS
+# The flow appends its variables on every make run, so the last setting wins
 flow_var() {
-  sed -n "s/^set env($1) \"\(.*\)\"\$/\1/p" "$FLOW_VARS"
+  sed -n "s/^set env($1) \"\(.*\)\"\$/\1/p" "$FLOW_VARS" | tail -n 1
 }
 [[ -f $FLOW_VARS ]] || fail "missing input '$FLOW_VARS'"
 results=$(flow_var RESULTS_DIR)
