@@ -371,3 +371,39 @@ area without the SRAMs.
      - sign-off routing, LVS and DRC pass on both
      - as ch8-route-04 and ch8-eco-03 (databases equal byte for byte)
      - e5e00f3
+   * - `fetch-01 <fetch-01-queue-area.rst>`_
+     - synthesis and floorplan of repair trials for the late branch row: eight queue places, five with scout reads, the SRAM cone's reset in the D logic or through the reset pins
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - floorplan cells 899,946 (chosen) against 898,641 before; eight places 961,048 (die 3,914,500 um2, over the limit)
+     - a6d88a8
+   * - `fetch-02 <fetch-02-rule.rst>`_
+     - bench at both sizes under five versions of the fetch rule (fetchrate run, extra seeds)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as fetch-01
+     - c16cc53
+   * - `route-11 <route-11.rst>`_
+     - repaired RTL, base flow to GDS, whole sign-off: SIGNOFF FAIL on clocks (port skew 0.527 ns against 0.5 ns)
+     - +0.173 (flow's own after the touch-up; sign-off slack check passes)
+     - 0
+     - +0.001 fast (flow's own; sign-off slack check passes)
+     - 0
+     - 0 router violations; sign-off routing and LVS pass
+     - 1,078,265 (tree stage)
+     - a26a7f9
+   * - `ch8-route-05 <ch8-route-05.rst>`_
+     - repaired RTL, derivative's flow to GDS, partial sign-off (slack, corners, clocks, electrical, antenna, routing, parasitics): all pass
+     - +0.209 (sign-off, partial run)
+     - 0 (sign-off, partial run)
+     - +0.085 fast (sign-off, partial run)
+     - 0
+     - 0 router violations; sign-off routing passes; DRC and LVS not run
+     - not read
+     - a26a7f9

@@ -29,16 +29,66 @@ column against the east edge, and the strips' Metal5 routing (yellow).
 
 ## RTL freeze
 
-The RTL is frozen at commit `08b5358`. No run since has called for an RTL
-change: the misses were in the clock tree, the repair and the routing. A
-later RTL change needs a reason from a report, a review or a failing test,
-named in its commit. The one change since, for the derivative (commit
-`8b4ccbe`), takes the top's channel count from the define `QFF_N_CH` on the
-same source line, 7 without it. The seven-channel synthesized netlist came
-out equal to release 1.0's apart from the source paths in its attributes,
-and `1_synth.odb` equal byte for byte (run release-1.0-check).
+The RTL was frozen at commit `08b5358`. Two changes have followed, each
+with its reason in its commit: the derivative's channel count from the
+define `QFF_N_CH` (commit `8b4ccbe`), and the repairs of commit `a6d88a8`
+for three faults that reports and failing cases showed (design review
+R12 to R14): a branch row fired a cycle late behind WAITs that pass at
+once, each reset cleared the other clock domain's bridge registers
+asynchronously, and `rst_n` could move an SRAM's address inside its hold
+window. A later RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
 
-## Targets and figures
+## State of the repaired RTL
+
+The figures of the tables below the layout sections, and both releases,
+belong to the RTL before the repairs. The repaired RTL (commit `a6d88a8`,
+testbench of commits `c16cc53` and `9358f51`) stands as follows:
+
+- Function: the bench passes at both sizes with the new runs
+  `latebranch` (fails on the RTL before the repairs) and `fetchrate`;
+  coverage and mutants pass at both sizes (26 of 30, 19 of 20; survivors
+  argued in the verification notes); `make reset-check` passes at both
+  sizes and fails on the RTL before the repairs; the X-propagation check
+  passes.
+- Base layout, run route-11 (the flow of this commit, 8 threads): routed
+  with no router violation and no antenna net; whole
+  `signoff run signoff/naivasha_qff.toml`: SIGNOFF FAIL on one item,
+  `clocks` port skew 0.527 ns against 0.5 ns at slow (14 of 274 port
+  registers over; the derivative's port-register clock cells are not set
+  for the base); every other check passes (see `runs/route-11.rst` for
+  DRC and LVS). Own checks: scan shift of all eight chains passes; the
+  targets script passes but for the timing of the clocked reset into the
+  SRAM inputs through the registers' reset pins, which takes more than a
+  cycle at slow (setup -2.055 ns).
+- Derivative layout, run ch8-route-05: the flow of this commit to GDS,
+  and a partial sign-off (slack, corners, clocks, electrical, antenna,
+  routing, parasitics) that passes: setup +0.209 ns at slow, hold
+  +0.085 ns at fast, port skew within its bound. DRC, LVS and the rest of
+  the sign-off were not run.
+
+![layout of route-11](runs/layout_route11.png)
+
+The routed GDS of run route-11 (the base of the repaired RTL), drawn as
+release 1.0's below.
+- Second stepping: no ECO of the repaired RTL's layouts yet.
+- Not done yet: the views, the release notes and a clean-checkout
+  `make signoff` of the repaired RTL.
+
+What the next runs must bring (the open list below gives causes):
+- the clocked reset's clear reaches the SRAM pins in more than a cycle at
+  slow, so an SRAM access enable that falls a cycle before the clear is to
+  go into the RTL (tried in a scratch copy: the reset checks and the
+  base's bench pass, the derivative's bench as the next item says);
+- the fetch rule's bound for a stretch that ends at a row is not safe at
+  both phases of the pair's slot counter: with the trial above, which
+  releases the SRAM-side reset a cycle later, one edge timeline of the
+  `fetchrate` run at eight channels fired its second row two cycles late
+  (a row found by scout reads must be read again for its marker, and the
+  next row is read in order behind three PLAYs);
+- the base's port registers' clock cells, as the derivative has them.
+
+## Targets and figures (release 1.0, RTL before the repairs)
 
 Base figures come from run route-10: the flow of commit `af48433` (8
 threads), whose clock tree, global and detailed route are run route-07's,
@@ -169,8 +219,10 @@ The routed GDS of run ch8-route-04, drawn as the base's above (800 px).
 
 ## What is closed and what is open
 
-Both configurations of both releases are signed off (figures of this
-section from runs release-1.0 and release-1.1 and the runs named). One
+Both configurations of both releases are signed off, on the RTL before the
+repairs of commit `a6d88a8` (figures of this section from runs release-1.0
+and release-1.1 and the runs named); the repaired RTL is not signed off
+yet (see "State of the repaired RTL" and the open list). One
 `make signoff CHANNELS=8` on a clean checkout of commit `e5e00f3` (run
 release-1.1, `runs/release-1.1.rst`) rebuilt the derivative's base and
 second stepping's databases, equal byte for byte to those of runs
@@ -184,7 +236,10 @@ runs route-10 and eco-02 (the GDS apart from its date records), and gave
 SIGNOFF PASS for `naivasha_qff` (29 checks) and `naivasha_qff_eco` (30
 checks) with every own script passing. The release runs of both pass
 (`runs/signoff-route-10-release.txt`, `runs/signoff-eco-02-release.txt`).
-The pending list is empty. DRC density is not checked by the sign-off.
+The pending list (`signoff/pending`) holds the repaired RTL's two misses
+on run route-11: the base's port skew and the own targets script's timing
+of the clocked reset into the SRAM inputs. DRC density is not checked by
+the sign-off.
 
 Closed (records in `runs/`):
 - release 1.1 (release-1.1): the derivative's clean-checkout
@@ -235,6 +290,27 @@ Closed (records in `runs/`):
   checksums from the script of commit `e75eece` (release-1.0-check-3)
 
 Open:
+- the repaired RTL is not signed off: the base (run route-11) fails the
+  sign-off's port skew at slow (0.527 ns against 0.5 ns, 14 of 274 port
+  registers), the derivative (run ch8-route-05) has not been signed off,
+  the second stepping's ECOs of both have not run, and no views, release
+  notes or clean-checkout `make signoff` exist for it
+- the clocked reset's clear of the SRAM inputs' registers reaches the SRAM
+  pins after more than a cycle at slow (setup -2.055 ns in the targets
+  script on route-11), so at some corner it can land in an SRAM's setup
+  and hold window; an SRAM access enable that falls a cycle before the
+  clear is the planned repair, not yet in the RTL
+- the fetch rule is sized by the `fetchrate` run, not proved: its bound for
+  a stretch that ends at a row failed one edge timeline at eight channels
+  when a trial RTL moved the pair's slot counter by a cycle (second row two
+  cycles late, behind a scouted first row and three PLAYs). The bench
+  passes on this commit's RTL at both sizes, but that timeline's shape is
+  legal under the rules, so the rule or the fetch (scout reads for two
+  rows, or a marker without a second read) must change
+- the flow appends its variables file on every make run (seven copies in
+  route-11's build); the scan shift script, the one reader that parses it
+  outside Tcl, now takes the last setting, and why the file grows was not
+  traced
 - setup margin of the base: +0.005 ns at slow (met, but thin)
 - register spread: 0.955 ns at slow against the aim of about 0.4 ns; the
   middle bands' timeline and waveform trees spread 0.6 to 0.84 ns inside
@@ -352,7 +428,7 @@ SG13G2 PDK under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench of both sizes, mutants, coverage, flow to placement, early sign-off in both modes, floorplan check |
+| `make ci` | the test command: bench of both sizes, reset checks, mutants, coverage, flow to placement, early sign-off in both modes, floorplan check |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
 | `make final` | the flow to GDS (clock tree, route, the finish stage's timing ECO and touch-up, GDS) |
@@ -366,6 +442,7 @@ SG13G2 PDK under `$PDK_ROOT`.
 | `make clock-balance` | what shifting the west column's registers to the other columns' mean clock arrival would cost in setup and hold on the final database, at slow and at fast (`scripts/clock_balance_probe.tcl`; a report, the database unchanged) |
 | `CHANNELS=8` | given to any of these, the same for the eight-channel derivative: `build/flow_ch8`, `build/eco_ch8`, `build/views/ch8` and `build/views/ch8_eco`, `signoff/naivasha_qff_ch8*.toml`; `make signoff CHANNELS=8` signs the base off beside the ECO on the threads that the ECO leaves, then the ECO's database on the threads that the ECO frees (with `SIGNOFF_JOBS=14`: 6 and 8) |
 | `make derivative-bench` | the derivative's `signoff run --only lock,design,bench` (part of `make ci`) |
+| `make reset-check` | structural checks of both sizes' RTL (`scripts/reset_check.py`): no register that reaches an SRAM input has an asynchronous reset but the core reset's clocked copy, and each reset port acts at once only on its own clock's registers (part of `make ci`) |
 
 `build/` holds everything generated. Nothing generated is committed except the
 layout pictures and short report excerpts in `runs/`, `runs/signoff.csv`
