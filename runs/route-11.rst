@@ -28,8 +28,14 @@ Result
                                                                                 0 router violations, 1 antenna net
    touch-up                 +0.173 ns           +0.039 ns       +0.001 ns       2 rounds, 0 antenna nets (flow's own figures)
 
-Sign-off (``runs/signoff-route-11.txt``): every check passes but
-``clocks``::
+Sign-off (``runs/signoff-route-11.txt``, the lines printed before the
+session ended): LVS, routing, antenna, slack, corners, electrical, IR,
+power, bench, gate-level simulation, coverage, mutants, equivalence and
+crossings pass. DRC was still running at the end of the session: of its
+decks, the main ones (front, back, wells) and five of the six extra rule
+decks had finished with no marker, the sixth had run 70 minutes. So the
+whole run has no verdict and no row in ``runs/signoff.csv``. The one check
+that failed::
 
    FAIL  clocks       15 of 16 items passed, 698 s
            fail port_skew/func/slow_1p08V_125C/clk: 0.52668 ns (at most 0.5),

@@ -53,11 +53,12 @@ testbench of commits `c16cc53` and `9358f51`) stands as follows:
   passes.
 - Base layout, run route-11 (the flow of this commit, 8 threads): routed
   with no router violation and no antenna net; whole
-  `signoff run signoff/naivasha_qff.toml`: SIGNOFF FAIL on one item,
-  `clocks` port skew 0.527 ns against 0.5 ns at slow (14 of 274 port
-  registers over; the derivative's port-register clock cells are not set
-  for the base); every other check passes (see `runs/route-11.rst` for
-  DRC and LVS). Own checks: scan shift of all eight chains passes; the
+  `signoff run signoff/naivasha_qff.toml`: one check fails, `clocks`
+  port skew 0.527 ns against 0.5 ns at slow (14 of 274 port registers
+  over; the derivative's port-register clock cells are not set for the
+  base); every other finished check passes, LVS among them, and DRC had
+  not finished when the session ended (its finished decks found nothing;
+  `runs/route-11.rst`). Own checks: scan shift of all eight chains passes; the
   targets script passes but for the timing of the clocked reset into the
   SRAM inputs through the registers' reset pins, which takes more than a
   cycle at slow (setup -2.055 ns).
