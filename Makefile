@@ -103,9 +103,11 @@ clock-balance: final
 
 # Asynchronous resets of the RTL, both sizes (scripts/reset_check.py): no
 # register that reaches an SRAM input has one, and each reset port acts at
-# once only on its own clock's registers.
+# once only on its own clock's registers. Then the proof that the SRAM access
+# enable is low while the clocked reset's clear starts (scripts/reset_gate.sby).
 reset-check:
 	scripts/reset_check.py --out build/reset_check design.json design_ch8.json
+	rm -rf build/reset_gate && cd scripts && sby -f -d ../build/reset_gate reset_gate.sby
 
 # The floorplan check (flow.mk) holds the database to the size's channel
 # count and to the die area of its locked limits.

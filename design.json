@@ -59,7 +59,7 @@
       "+test=notwaiting",
       "+test=apberr",
       "+test=resets",
-      "+test=latebranch",
+      "+test=latebranch+scoutrow",
       "+test=fetchrate",
       "+test=delays+resets +seed=2",
       "+test=r5+fetchrate +seed=2",

@@ -153,7 +153,7 @@ test or run that shows it closed, or says that it is still open.
      - Fetch reads ahead of a full queue for the next row (scout reads) and
        loads it into the next-row buffer, then reads the skipped words
        again in order. Two execution rules bound the entries that leave the
-       head at once, sized with the fetch-rate run (run fetch-02).
+       head at once (see R15).
      - Bench runs ``latebranch`` (fails on the RTL before the repair,
        passes now) and ``fetchrate`` (timelines at the rules' bounds, with
        aged APB reads).
@@ -181,10 +181,38 @@ test or run that shows it closed, or says that it is still open.
      - high
      - Those registers are cleared by a copy of the core reset that asserts
        and releases at ``clk`` edges (``qff_reset_clocked``), so the SRAM
-       inputs move only after an edge, on timed paths.
-     - ``make reset-check`` (SRAM inputs): fails on the RTL before the
-       repair, passes now; the targets script times those paths through
-       the reset pins at both corners.
+       inputs move only after an edge, on timed paths. The clear takes more
+       than a cycle to settle at the SRAM pins at slow, so an access enable
+       of the same block gates ``A_MEN`` and ``A_REN``: it is low from the
+       cycle before the clear starts until the release, and the clear has
+       two cycles.
+     - ``make reset-check``: the SRAM-input cones fail on the RTL before
+       the repair and pass now, and a proof (``scripts/reset_gate.sby``)
+       shows the enable low in the cycle before the clear and while it
+       lasts (it fails on copies without either half of the enable); the
+       targets script times the clear into the SRAM inputs through the
+       reset pins at both corners, setup over two cycles.
+   * - R15
+     - Within the stretch rule, a start WAIT holds two two-word PLAYs and
+       three WAITs that pass at once in the queue places, so scout reads
+       find the first row; a WAIT, a six-word PLAY, a WAIT and a second row
+       follow. Once the start WAIT leaves, fetch read the first row's word 0
+       again for its marker, and the second row was read one fetch slot
+       later and fired a cycle late on the channels of one slot phase. With
+       the marker read saved, an aged APB read of the channel's half in the
+       same window still made the second row late. The rule also did not
+       say which bound holds for a stretch that begins after the start WAIT
+       and ends at a row.
+     - high
+     - A scouted row gets its marker as a position behind the queued
+       entries, without a read or a queue place, and fetch reads on behind
+       the row. A head entry that leaves in a
+       cycle (but for a decision) frees a place for that cycle's read. The
+       row bound holds for a stretch that ends at a row wherever it
+       begins.
+     - Bench run ``scoutrow`` (both slot phases, with and without aged
+       reads; fails on the RTL before the change at both sizes, passes
+       now); the rule checker refuses the five-entry reading's case.
    * - C1
      - The routed ECO repaired on its own extraction, which read +0.160 ns
        where the sign-off read -0.229 ns on the same database (route-04 A).

@@ -170,7 +170,11 @@ Each reset is asserted asynchronously in its own domain and reaches the
 other only at that domain's clock edges: ``presetn`` resets the core's side
 of the APB bridge at a ``clk`` edge, and ``rst_n`` reaches the APB slave only
 through the core's ready flag. The registers that drive SRAM inputs are
-cleared by a copy of the core reset taken at ``clk`` edges. In
+cleared by a copy of the core reset taken at ``clk`` edges, and an access
+enable of the same block holds every SRAM's ``A_MEN`` and ``A_REN`` low from
+the cycle before that clear until its release; the clear's paths through
+the reset pins into the SRAM inputs have two cycles for setup (targets
+script). In
 ``test_mode`` every reset synchronizer is bypassed, and the tester drives
 the resets directly. In ``shift`` both clocks run at 40 ns with
 ``scan_en`` and ``test_mode`` high.

@@ -112,11 +112,9 @@ skipped once. No other state depends on the delay.
 The timebase start follows the same ranks. ``tbase_start`` high in cycle
 ``n`` is in its input register in cycle ``n + 1`` and in every channel's
 receive register in cycle ``n + 2``. Each channel's 32-bit timebase is then 0
-in cycle ``n + 3`` and counts up by one each cycle, wrapping at 2^32. The
-``clk`` domain leaves reset at the second ``clk`` edge after ``rst_n`` rises
-(the third when the rise falls within a flop's setup time of an edge). Results
-and ``tbase_start`` are ignored before the cycle that begins at that edge and
-are taken from it, and the timebase is 0 in that cycle.
+in cycle ``n + 3`` and counts up by one each cycle, wrapping at 2^32. After
+a reset the timebase is 0 in the first cycle in which the ``clk`` domain takes
+results (Naivasha-QFF interface, Resets).
 
 Timeline
 --------
@@ -250,7 +248,7 @@ fetch and refill keep up (see the slot schedule below):
   pulses of all but its last entry (a branch row counts as one entry, and its
   pulse as its shortest alternative), six more for a stretch that begins
   with the entry after the start WAIT, and four more for a stretch that
-  ends at a branch row,
+  ends at a branch row, wherever it begins,
 - at most three consecutive entries are WAITs whose time has passed when
   they reach the head.
 
@@ -265,7 +263,8 @@ branch row counts once, because its second word goes to the next-row buffer
 and decisions are at least 16 cycles apart, but a stretch that ends at a row
 is held to a lower bound, because the row must arrive early enough for its
 four refill reads. The start WAIT leaves the queue full, which allows one
-more entry in the stretches that begin right after it. A timeline that
+more entry in the stretches that begin right after it and do not end at a
+row. A timeline that
 breaks the rules still plays every pulse in order, but idle cycles may
 appear before a PLAY or while a branch waits for its first words. The
 reference model does not model such gaps, and the testbench keeps to the
@@ -320,19 +319,24 @@ to APB in odd cycles.
 The timeline read register loads on every read, tagged with its owner, and
 the owner takes the word one cycle later. Fetch runs ahead of execution by up
 to six entries (the head and five queue places) and one branch row beyond
-the current row. In order, it reads a word only when the queue has a free
-place and the next-row buffer is empty, so a branch row always finds room. A
-BRANCH word puts a marker in the queue and its row into the next-row buffer,
-and the row moves to the current row as soon as the previous branch has
-fired. Fetch stops after a STOP.
+the current row. In order, it reads a word only when the queue will have a
+free place when the word arrives (a head entry that leaves in the read's
+cycle frees one, unless it is a decision, which settles too late) and the
+next-row buffer is empty, so a branch row always finds room. A BRANCH word
+puts a marker in the queue and its row into the next-row buffer, and the row
+moves to the current row as soon as the previous branch has fired. Fetch
+stops after a STOP.
 
 While the queue is full and the next-row buffer is empty, fetch reads ahead
 of the queue (scout reads), up to six words, for the next branch row. A row
 found so is loaded into the next-row buffer at once. The scouted words are
-read again in order when the queue has room, the row's first word for its
-queue marker only, and the row's second word is skipped. A start WAIT, or a
-long pulse at the head, therefore lets the next row be refilled even when
-WAITs that pass at once fill the queue ahead of its marker.
+read again in order when the queue has room. When the in-order reads reach
+the row, its marker is set behind the entries queued so far, without a read
+and without a queue place, and the row's two words are skipped; the marker
+waits while the marker of an earlier scouted row is still outside the queue
+or five entries are ahead of it. A start WAIT, or a long pulse at the head,
+therefore lets the next row be refilled even when WAITs that pass at once
+fill the queue ahead of its marker.
 
 Fetch gives a channel one word every other cycle, while a pulse plays one
 sample a cycle, so fetch falls behind only on entries that leave the head at
@@ -341,13 +345,10 @@ of the channel's cycles, at most one for each access, and an access lasts
 more than 8 cycles, so fetch still gives at least 0.4 words a cycle. The
 stretch rule asks for a quarter of an entry a cycle over long stretches, and
 the decision spacing for at most one more word every 16 cycles, which leaves
-room for the scout reads' second reads and the aged APB reads. The rule
+room for the second reads of scouted words and the aged APB reads. The rule
 bounds the shortfall to what the head, the five queue places and the fetch
 during the stretch cover, and the scout reads bring a row behind a full
-queue early enough for its refill. The bounds were sized on the testbench's
-fetch-rate run, not derived as a proof: each rule case that a looser bound
-let through was seen to play late. The testbench's fetch-rate run plays
-timelines at the rules' bounds with such reads.
+queue early enough for its refill.
 
 Between two decisions 16 cycles apart a channel has 8 timeline cycles. The
 rules above need at most a two-word row and three single entries, so at least
@@ -416,11 +417,14 @@ only at ``clk`` edges in which the acknowledge toggles.
 ``test_mode`` bypasses every reset synchronizer.
 
 The registers whose values reach an SRAM input (the slot counters, the fetch
-and refill state, the queue counts, the playback address and due count, the
-channel's running flag and the APB requests) reset at ``clk`` edges from a
-two-flop copy of the core reset, two cycles after it asserts and after it
-releases, so that no SRAM input moves between clock edges when ``rst_n``
-asserts. Configuration, channel state, queues and every valid flag are reset.
+and refill state, the queue counts and marker position, the playback address
+and due count, the channel's running flag and the APB requests) reset at
+``clk`` edges from a two-flop copy of the core reset, two cycles after it
+asserts and after it releases, so that no SRAM input moves between clock
+edges when ``rst_n`` asserts. Every SRAM's ``A_MEN`` and ``A_REN`` are gated
+by an access enable that is low from the cycle before that copy asserts
+until it releases, so the edge that ends the clear's first cycle starts no
+access, and the clear has two cycles to settle at the SRAM pins. Configuration, channel state, queues and every valid flag are reset.
 The delay-line data, prefetch words, rows, read registers and held APB fields
 are not, and no output depends on them before they are loaded.
 

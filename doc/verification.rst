@@ -61,6 +61,20 @@ timeline whose gaps it does not model.
        second's end without a gap. Then rows found by scout reads behind a
        full queue, with a timeline read of the channel's half that ages into
        the second row's word 1 slot as the head frees, over 16 trials
+   * - ``scoutrow``
+     - (in one run with ``latebranch``) on every channel, a start WAIT, two
+       two-word PLAYs, three WAITs that pass at once, a row, a WAIT, a
+       six-word PLAY, a WAIT and a second row, and the same without the
+       second PLAY, so that scout reads find the first row; in both
+       parities of the pair's slot counter, with rows of no select or with
+       selects while every module is valid, and with and without
+       back-to-back reads of each channel's own timeline half around its
+       run; besides the model, each channel is asserted to show its 28 (24)
+       samples without a gap from the first PLAY, with the rows deciding
+       when the execution rules give. The rule checker takes both
+       timelines as legal and refuses the case that is legal only if the
+       row bound did not hold for a stretch that begins after the start
+       WAIT
    * - ``fetchrate``
      - first the rule checker on timelines that the rules refuse (among
        them those that played late with looser bounds); then edge timelines
@@ -75,8 +89,11 @@ timeline whose gaps it does not model.
 ``latebranch`` fails on the RTL before the scout reads: with three WAITs the
 second row's pulse comes a cycle late on every channel, as the smp_vld
 assertion reports (``late branch, channel 1, cycle 19229 (sample 16 of the
-run ...): vld 0``). ``fetchrate`` with sixteen further seeds passes at both
-sizes.
+run ...): vld 0``). ``scoutrow`` fails on the RTL before the marker without
+a read and the head's freed place: row 2's first sample is missing on the
+channels of one slot phase at both sizes (``scoutrow, channel 1, cycle 26375
+(sample 24 of the run from cycle 26351): vld 0``). ``fetchrate`` and
+``scoutrow`` with twelve further seeds each pass at both sizes.
 
 The figures of the workload run are 100% stream duty, 5 cycles of branch
 latency and 16 cycles of branch interval. Line and branch coverage of all
@@ -162,7 +179,15 @@ and rst_n cleared 21 register groups of the sequencers, pairs and bank at
 once, and each failed on a copy of the current RTL with one such register
 put back. They read the RTL, not the netlists, and do not cover ``test_mode``.
 
+``make reset-check`` then proves with SymbiYosys
+(``scripts/reset_gate.sby``, k-induction) that the SRAM access enable of the
+clocked reset is low while its reset output is low and in the cycle before
+it falls. The proof fails on copies with either half of the enable left
+out.
+
 The sign-off's timing does not follow paths through reset pins. The targets
 script (``make checks``) therefore times the clocked reset's paths through
 the registers' reset pins into every SRAM input, for hold and setup at both
-corners.
+corners. Setup is timed to the second edge after the clear starts, since the
+proof above keeps the enable low at the first; hold to the edge at which it
+starts.

@@ -198,6 +198,16 @@ export QFF_ECO_WEAK_SLEW = 0.5
 # the clock skew rose from 0.953 to 1.241 ns and the port registers' skew
 # to 0.527 ns against 0.5, so the rules stay.)
 export QFF_ECO_HOLD_MARGIN = 0.1
+# Port registers' clock (qff_port_register_clocks, in the ECO): sign-off
+# read ingress registers in the west column ahead of the clock's mean
+# arrival at slow by more than its 0.5 ns, up to 0.514 ns in run
+# ch8-route-03 (16 of 307 port registers more than 0.45 ns ahead) and
+# 0.527 ns in run route-11 (14 of 274 over), where the base had no such
+# setting. Each port register more than the target ahead gets a cell of the
+# list on its clock pin, the next one while it is still early (a buf_1 moved
+# them by 0.09 to 0.11 ns on the ch8-route-03 database).
+export QFF_PORT_CLOCK_TARGET = 0.45
+export QFF_PORT_CLOCK_CELLS = sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
 # The ECO's routes were still converging at the sixth iteration in run
 # route-03 (771, 578, 448, 388 violations after the antenna round).
 export QFF_ECO_ROUTE_ITERATIONS = 10

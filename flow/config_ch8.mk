@@ -21,15 +21,6 @@ export QFF_DATAPATH_CELLS = */u_sequencer/fires*
 # Each register joins the tap of the column that it stands in (cts_pre.tcl).
 export QFF_CLOCK_TAP_BY_COLUMN = 1
 # FINISH
-# Port registers' clock (qff_port_register_clocks, in the finish stage's
-# ECO): in run ch8-route-03 sign-off read three ingress registers in the west
-# column up to 0.514 ns ahead of the clock's mean arrival at slow (2.208
-# against 2.722 ns), over its 0.5 ns, and 16 of the 307 port registers more
-# than 0.45 ns ahead. Each of those gets a cell of the list on its clock pin,
-# the next one while it is still early (a buf_1 moved them by 0.09 to
-# 0.11 ns on that database).
-export QFF_PORT_CLOCK_TARGET = 0.45
-export QFF_PORT_CLOCK_CELLS = sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
 # Antenna buffers (qff_antenna_buffers, in the touch-up): in run
 # ch8-route-03 one net kept a Metal3 ratio of 350 against 200 at a nand3_1
 # input through every round of diode repair, and sign-off's antenna check

@@ -36,6 +36,7 @@ module naivasha_qff #(
 
   logic core_rst_n;
   logic core_srst_n;
+  logic sram_allow;
   logic bridge_clk_rst_n;
   logic bridge_pclk_rst_n;
   logic bridge_pclk_por_n;
@@ -48,12 +49,13 @@ module naivasha_qff #(
   );
 
   // The core reset again, asserted and released at clk edges, for the
-  // registers that reach SRAM inputs
+  // registers that reach SRAM inputs, and the SRAM access enable
   qff_reset_clocked u_core_srst (
     .clk       (clk),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (core_srst_n)
+    .rst_out_n (core_srst_n),
+    .access_allow (sram_allow)
   );
 
   // Each side of the bridge is reset by its own domain's reset at once and
@@ -193,6 +195,7 @@ module naivasha_qff #(
       .clk           (clk),
       .rst_n         (core_rst_n),
       .srst_n        (core_srst_n),
+      .sram_allow    (sram_allow),
       .scan_en       (scan_en),
       .rx_vld        (rx_vld[4*BASE +: 4*PAIR_CH]),
       .rx_dat        (rx_dat[32*BASE +: 32*PAIR_CH]),

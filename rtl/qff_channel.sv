@@ -3,6 +3,7 @@ module qff_channel (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        srst_n,          // asserted and released at clk edges
+  input  logic        sram_allow,      // SRAM accesses allowed
   input  logic        scan_en,
 
   // receive register
@@ -123,6 +124,7 @@ module qff_channel (
   qff_sram u_wave (
     .clk      (clk),
     .enable   (sram_enable),
+    .allow    (sram_allow),
     .write    (sram_write),
     .addr     (sram_addr),
     .wdata    ({mem_wdata, mem_wdata}),

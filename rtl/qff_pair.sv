@@ -5,6 +5,7 @@ module qff_pair #(
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    srst_n,   // asserted and released at clk edges
+  input  logic                    sram_allow,
   input  logic                    scan_en,
   input  logic [4*PAIR_CH-1:0]    rx_vld,
   input  logic [32*PAIR_CH-1:0]   rx_dat,
@@ -57,6 +58,7 @@ module qff_pair #(
       .clk         (clk),
       .rst_n       (rst_n),
       .srst_n      (srst_n),
+      .sram_allow  (sram_allow),
       .scan_en     (scan_en),
       .rx_vld      (rx_vld[4*c +: 4]),
       .rx_dat      (rx_dat[32*c +: 32]),
@@ -141,6 +143,7 @@ module qff_pair #(
   qff_sram u_timeline (
     .clk      (clk),
     .enable   (grant_fetch | grant_apb),
+    .allow    (sram_allow),
     .write    (grant_apb & mem_write),
     .addr     (tl_addr),
     .wdata    ({mem_wdata, mem_wdata}),

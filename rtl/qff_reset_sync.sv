@@ -55,12 +55,17 @@ module qff_bridge_reset (
 endmodule
 
 // Copy of a reset that asserts and releases at clock edges, for registers
-// that must not change between edges. test_mode bypasses it.
+// that reach SRAM inputs, and the SRAM access enable that goes with it. The
+// enable is low in the cycle before the registers are cleared and while
+// they are, so the SRAM edge at the end of the clear's first cycle starts no
+// access and the clear has two cycles to reach the SRAM pins (timed by the
+// targets script). test_mode bypasses both.
 module qff_reset_clocked (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic access_allow
 );
 
   logic stage1_q;
@@ -72,6 +77,7 @@ module qff_reset_clocked (
   end
 
   // Scan bypass
-  assign rst_out_n = test_mode ? rst_in_n : stage2_q;
+  assign rst_out_n    = test_mode ? rst_in_n : stage2_q;
+  assign access_allow = test_mode ? 1'b1 : stage1_q & stage2_q;
 
 endmodule

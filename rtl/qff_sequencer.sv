@@ -135,7 +135,6 @@ module qff_sequencer (
   localparam logic [1:0] READ_ENTRY  = 2'd0;
   localparam logic [1:0] READ_WORD1  = 2'd1;
   localparam logic [1:0] READ_SCOUT  = 2'd2;
-  localparam logic [1:0] READ_MARKER = 2'd3;
 
   logic [1:0]  read_kind_q;
   logic        word_in;
@@ -151,7 +150,10 @@ module qff_sequencer (
   assign entry_kind = tl_data[63:62];
 
   // ENTRY QUEUE
-  // Five places behind the head entry
+  // Five places behind the head entry. The marker of a row found by scout
+  // reads may stand outside the places, as the position at which it comes
+  // (marker_pending_q, marker_ptr_q): in front of the place that marker_ptr_q
+  // names, once the entries ahead of it have left.
   localparam int PLACES = 5;
 
   wire  [PLACES-1:0][33:0] place;
@@ -165,10 +167,16 @@ module qff_sequencer (
   logic [33:0] queue_out;
   logic [2:0]  read_ptr_next;
   logic [2:0]  write_ptr_next;
+  logic        marker_pending_q;
+  logic [2:0]  marker_ptr_q;
+  logic        marker_next;            // the marker comes next to the head
+  logic        take_marker;
 
   assign queue_empty    = (count_q == 3'd0);
-  assign take_queue     = head_free & ~queue_empty;
-  assign take_entry     = head_free & queue_empty & entry_in;
+  assign marker_next    = marker_pending_q & (read_ptr_q == marker_ptr_q);
+  assign take_marker    = head_free & marker_next;
+  assign take_queue     = head_free & ~marker_next & ~queue_empty;
+  assign take_entry     = head_free & ~marker_next & queue_empty & entry_in;
   assign push           = entry_in & ~take_entry;
   assign queue_out      = place[read_ptr_q];
   assign read_ptr_next  = (read_ptr_q == 3'(PLACES - 1)) ? 3'd0 : read_ptr_q + 3'd1;
@@ -219,7 +227,7 @@ module qff_sequencer (
   logic head_clk;
   logic head_load;
 
-  assign head_load = take_queue | take_entry;
+  assign head_load = take_queue | take_entry | take_marker;
 
   qff_clock_gate u_head_gate (
     .clk         (clk),
@@ -228,22 +236,20 @@ module qff_sequencer (
     .gated_clk   (head_clk)
   );
 
-  always_ff @(posedge head_clk) begin
-    if (take_queue) begin
-      head_kind_q    <= queue_out[33:32];
-      head_payload_q <= queue_out[31:0];
-    end else begin
-      head_kind_q    <= entry_kind;
-      head_payload_q <= tl_data[31:0];
-    end
-  end
-
-  // WAIT compare for the head of the next cycle. A loaded entry comes from
-  // the queue unless it is empty.
+  // A loaded entry comes from the queue unless it is empty, or is the
+  // marker, whose payload is not used.
+  logic [1:0]  load_kind;
   logic [31:0] load_payload;
 
+  assign load_kind    = (queue_empty ? entry_kind : queue_out[33:32]) | {2{marker_next}};
   assign load_payload = queue_empty ? tl_data[31:0] : queue_out[31:0];
 
+  always_ff @(posedge head_clk) begin
+    head_kind_q    <= load_kind;
+    head_payload_q <= load_payload;
+  end
+
+  // WAIT compare for the head of the next cycle
   always_ff @(posedge clk) begin
     if (head_load) begin
       wait_reached_q <= (timebase_next >= load_payload);
@@ -269,7 +275,7 @@ module qff_sequencer (
   logic word0_clk;
   logic word1_clk;
 
-  assign branch_in = word_in & (read_kind_q != READ_MARKER) & (entry_kind == KIND_BRANCH);
+  assign branch_in = word_in & (entry_kind == KIND_BRANCH);
 
   qff_clock_gate u_word0_gate (
     .clk         (clk),
@@ -329,12 +335,19 @@ module qff_sequencer (
   // FETCH
   // The word from the channel's previous slot sits in the pair's read
   // register during this slot, so it is counted before it reaches the queue.
+  // A head entry that leaves in this cycle (but for a decision, which
+  // settles too late) frees a place for the word read now, which arrives
+  // two cycles later, unless a marker outside the places replaces it.
   // While the queue is full and the next-row buffer empty, fetch reads ahead
   // (scout reads) for the next row, so that a row behind WAITs that pass at
   // once is refilled in time. fetch_addr_q then runs ahead of the queued
-  // entries by skip_q words, which are read again in order. When they are,
-  // the found row's word 0 is read again for its marker only, and its word 1
-  // is skipped. Scout reads past a STOP are harmless, since the queue never
+  // entries by skip_q words, which are read again in order. When they reach
+  // the found row, the row's marker takes its position behind the entries
+  // queued so far, without a read and without a place, and the row's two
+  // words are skipped. That happens in a cycle after no grant, so that the
+  // last word read before it has arrived, with the marker position free and
+  // at most four entries ahead of it; a read past the row may go in the
+  // same cycle. Scout reads past a STOP are harmless, since the queue never
   // reaches a row found there.
   logic       fetch_stop_q;
   logic       need_word1_q;
@@ -343,31 +356,38 @@ module qff_sequencer (
   logic [6:0] fetch_addr_q;
   logic       pending_stop;
   logic       want_word1;
+  logic       head_stays;              // no place frees at the head in this cycle, unless it fires
   logic [2:0] occupancy;
   logic       entry_room;
+  logic       last_grant_q;            // a read was granted in the previous cycle
+  logic       marker_due;
+  logic       set_marker;
   logic       row_room;
   logic       want_entry;
   logic       want_scout;
   logic       grant_word1;
   logic       grant_entry;
   logic       grant_scout;
-  logic       grant_marker;
 
   assign pending_stop   = entry_in & (entry_kind == KIND_STOP);
   assign want_word1     = need_word1_q | branch_in;
-  assign occupancy      = count_q + {2'b0, head_valid_q} + {2'b0, entry_in};
+  assign head_stays     = head_valid_q & (~(issue_play | wait_pop | stop_pop) | marker_next);
+  assign occupancy      = count_q + {2'b0, head_stays} + {2'b0, entry_in};
   assign entry_room     = (occupancy <= 3'(PLACES));
   assign row_room       = ~nrow_half_q & ~nrow_full_q & ~branch_in;
-  assign want_entry     = ~fetch_stop_q & ~pending_stop & entry_room & (row_room | marked_q);
+  assign marker_due     = marked_q & ~need_word1_q & (skip_q == 3'd2);
+  assign set_marker     = marker_due & ~last_grant_q & ~marker_pending_q
+                        & ((count_q + {2'b0, entry_in}) <= 3'(PLACES - 1));
+  assign want_entry     = ~fetch_stop_q & ~pending_stop & entry_room
+                        & (marker_due ? set_marker & row_room : row_room | marked_q);
   assign want_scout     = ~fetch_stop_q & ~pending_stop & ~entry_room & row_room & ~marked_q
                         & (skip_q <= 3'd5);
   assign fetch_req      = running_q & ~stop & (want_word1 | want_entry | want_scout);
-  assign fetch_addr     = (~want_word1 & want_entry) ? fetch_addr_q - {4'd0, skip_q} : fetch_addr_q;
+  assign fetch_addr     = (~want_word1 & want_entry & ~marker_due) ? fetch_addr_q - {4'd0, skip_q} : fetch_addr_q;
 
   assign grant_word1  = fetch_grant & want_word1;
   assign grant_entry  = fetch_grant & ~want_word1 & want_entry;
   assign grant_scout  = fetch_grant & ~want_word1 & ~want_entry;
-  assign grant_marker = grant_entry & marked_q & (skip_q == 3'd2);
 
   always_ff @(posedge clk or negedge srst_n) begin
     if (!srst_n) begin
@@ -377,6 +397,7 @@ module qff_sequencer (
       read_kind_q  <= READ_ENTRY;
       marked_q     <= 1'b0;
       skip_q       <= '0;
+      last_grant_q <= 1'b0;
     end else if (flush) begin
       fetch_addr_q <= start_addr;
       fetch_stop_q <= 1'b0;
@@ -384,14 +405,17 @@ module qff_sequencer (
       read_kind_q  <= READ_ENTRY;
       marked_q     <= 1'b0;
       skip_q       <= '0;
+      last_grant_q <= 1'b0;
     end else begin
-      if (grant_word1 | grant_scout | (grant_entry & (skip_q == 3'd0))) begin
+      last_grant_q <= fetch_grant;
+
+      if (grant_word1 | grant_scout | (grant_entry & ((skip_q == 3'd0) | marker_due))) begin
         fetch_addr_q <= fetch_addr_q + 7'd1;
       end
 
       if (grant_scout | (grant_word1 & (marked_q | scout_in))) begin
         skip_q <= skip_q + 3'd1;
-      end else if (grant_marker) begin
+      end else if (set_marker) begin
         skip_q <= '0;
       end else if (grant_entry & (skip_q != 3'd0)) begin
         skip_q <= skip_q - 3'd1;
@@ -399,7 +423,7 @@ module qff_sequencer (
 
       if (scout_in & (entry_kind == KIND_BRANCH)) begin
         marked_q <= 1'b1;
-      end else if (grant_marker) begin
+      end else if (set_marker) begin
         marked_q <= 1'b0;
       end
 
@@ -409,13 +433,27 @@ module qff_sequencer (
 
       need_word1_q <= want_word1 & ~fetch_grant;
       if (fetch_grant) begin
-        read_kind_q <= grant_word1  ? READ_WORD1
-                     : grant_scout  ? READ_SCOUT
-                     : grant_marker ? READ_MARKER
+        read_kind_q <= grant_word1 ? READ_WORD1
+                     : grant_scout ? READ_SCOUT
                      : READ_ENTRY;
       end else if (tl_valid) begin
         read_kind_q <= READ_ENTRY;
       end
+    end
+  end
+
+  // The marker takes its position behind the word arriving in this cycle.
+  always_ff @(posedge clk or negedge srst_n) begin
+    if (!srst_n) begin
+      marker_pending_q <= 1'b0;
+      marker_ptr_q     <= '0;
+    end else if (flush) begin
+      marker_pending_q <= 1'b0;
+    end else if (set_marker) begin
+      marker_pending_q <= 1'b1;
+      marker_ptr_q     <= push ? write_ptr_next : write_ptr_q;
+    end else if (take_marker) begin
+      marker_pending_q <= 1'b0;
     end
   end
 
@@ -569,6 +607,7 @@ module qff_sequencer (
   assign head_advance = ~head_valid_q | wait_pop;
 
   assign next_branch = !head_advance ? (head_kind_q == KIND_BRANCH)
+                     : marker_next   ? 1'b1
                      : !queue_empty  ? (queue_out[33:32] == KIND_BRANCH)
                      : entry_in & (entry_kind == KIND_BRANCH);
 

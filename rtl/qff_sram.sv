@@ -2,6 +2,7 @@
 module qff_sram (
   input  logic        clk,
   input  logic        enable,
+  input  logic        allow,           // low while the core reset clears the SRAM's drivers
   input  logic        write,
   input  logic [7:0]  addr,
   input  logic [63:0] wdata,
@@ -11,9 +12,9 @@ module qff_sram (
 
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (enable),
+    .A_MEN       (enable & allow),
     .A_WEN       (write),
-    .A_REN       (enable & ~write),
+    .A_REN       (enable & allow & ~write),
     .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),

@@ -137,6 +137,10 @@ foreach sram $srams {
 # SRAM inputs through their reset pins, so when rst_n asserts, those inputs
 # move after a clk edge like data. STA leaves paths through reset pins out
 # unless asked, so they are timed here, hold and setup, to every SRAM input.
+# The SRAM access enable is low in the cycle in which the clear starts and in
+# the cycle before (proved by scripts/reset_gate.sby), so the SRAM edge that
+# ends the clear's first cycle starts no access: setup is timed to the edge
+# after it, hold to the edge at which the clear starts.
 set sta_preset_clear_arcs_enabled 1
 set reset_sources [get_cells {u_core_srst/stage2_q*}]
 set sram_pins {}
@@ -153,6 +157,8 @@ foreach sram $srams {
 if {![llength $reset_sources] || ![llength $sram_pins]} {
   check 0 "$corner: clocked reset or SRAM inputs not found ([llength $reset_sources] sources, [llength $sram_pins] pins)"
 } else {
+  set_multicycle_path -setup 2 -from $reset_sources -to $sram_pins
+  set_multicycle_path -hold 1 -from $reset_sources -to $sram_pins
   foreach {delay label} {min hold max setup} {
     set paths [find_timing_paths -path_delay $delay -from $reset_sources -to $sram_pins -group_path_count 1]
     if {![llength $paths]} {

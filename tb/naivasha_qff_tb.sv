@@ -187,6 +187,12 @@ module naivasha_qff_tb;
   end
 
   // RESULT LINKS AND TIMEBASE START
+  // The port values of the last PORT_HISTORY cycles are kept by cycle, for checks that predict
+  // a decision from the results.
+  localparam int PORT_HISTORY = 64;
+  bit [3:0] port_vld_seen [PORT_HISTORY];
+  bit [31:0] port_dat_seen [PORT_HISTORY];
+
   always @(negedge clk) begin
     for (int m = 0; m < 4; m++)
       res_vld[m] = traffic_modules[m] && (rand_range(0, 99) < traffic_percent);
@@ -201,6 +207,10 @@ module naivasha_qff_tb;
     if (tbase_request)
       tbase_cycle = sb.cycle;
     tbase_request = 0;
+    if (sb != null) begin
+      port_vld_seen[int'(sb.cycle % PORT_HISTORY)] = res_vld;
+      port_dat_seen[int'(sb.cycle % PORT_HISTORY)] = res_dat;
+    end
   end
 
   task automatic cycles(int count);
@@ -1679,11 +1689,18 @@ module naivasha_qff_tb;
   // select and STOP. The second row is fetched while the start WAIT's followers drain and must
   // fire 16 cycles after the first, so the three pulses show as one run of 24 samples. The run is
   // checked here against the written waveform words as well as by the model.
+  // The explicit check follows one run of late_length[ch] samples per channel from cycle
+  // late_from[ch], and the cycle before and after it. With late_once set, only the first break of
+  // each run is reported.
   localparam int LATE_SAMPLES = 24;
+  localparam int RUN_MAX = 32;         // longest run that the explicit check follows
 
+  string late_label = "late branch";
+  bit late_once = 0;
   bit late_watch [N_CH];
+  int late_length [N_CH];
   longint late_from [N_CH];
-  bit [31:0] late_expect [N_CH][LATE_SAMPLES];
+  bit [31:0] late_expect [N_CH][RUN_MAX];
   int late_seen [N_CH];
   bit late_broken [N_CH];
 
@@ -1693,19 +1710,21 @@ module naivasha_qff_tb;
       if (!late_watch[ch])
         continue;
       offset = sb.cycle - late_from[ch];
-      if (offset == -1 || offset == LATE_SAMPLES) begin
+      if (offset == -1 || offset == late_length[ch]) begin
         late_quiet: assert (!smp_vld[ch])
           else begin
-            fail($sformatf("late branch, channel %0d: a sample in cycle %0d, next to the run of 24 from cycle %0d",
-                           ch, sb.cycle, late_from[ch]));
+            if (!late_once || !late_broken[ch])
+              fail($sformatf("%s, channel %0d: a sample in cycle %0d, next to the run of %0d from cycle %0d",
+                             late_label, ch, sb.cycle, late_length[ch], late_from[ch]));
             late_broken[ch] = 1;
           end
         late_seen[ch]++;
-      end else if (offset >= 0 && offset < LATE_SAMPLES) begin
+      end else if (offset >= 0 && offset < late_length[ch]) begin
         late_run: assert (smp_vld[ch] && smp_dat[32*ch +: 32] == late_expect[ch][offset])
           else begin
-            fail($sformatf("late branch, channel %0d, cycle %0d (sample %0d of the run from cycle %0d): vld %0b dat %08h, expected vld 1 dat %08h",
-                           ch, sb.cycle, offset, late_from[ch], smp_vld[ch], smp_dat[32*ch +: 32], late_expect[ch][offset]));
+            if (!late_once || !late_broken[ch])
+              fail($sformatf("%s, channel %0d, cycle %0d (sample %0d of the run from cycle %0d): vld %0b dat %08h, expected vld 1 dat %08h",
+                             late_label, ch, sb.cycle, offset, late_from[ch], smp_vld[ch], smp_dat[32*ch +: 32], late_expect[ch][offset]));
             late_broken[ch] = 1;
           end
         late_seen[ch]++;
@@ -1734,6 +1753,9 @@ module naivasha_qff_tb;
     int variant;
     int parity;
     int broken;
+
+    late_label = "late branch";
+    late_once = 0;
 
     // waveforms kept here for the explicit check
     for (int ch = 0; ch < N_CH; ch++) begin
@@ -1803,6 +1825,7 @@ module naivasha_qff_tb;
       // The start WAIT leaves in cycle tbase_cycle + 3 + T and the first row fires after its followers.
       for (int ch = 0; ch < N_CH; ch++) begin
         late_from[ch] = tbase_cycle + 3 + longint'(start_time[ch]) + variant + 1 + 3;
+        late_length[ch] = LATE_SAMPLES;
         for (int k = 0; k < LATE_SAMPLES; k++)
           late_expect[ch][k] = expect_run[ch][variant][k];
         late_seen[ch] = 0;
@@ -2128,6 +2151,94 @@ module naivasha_qff_tb;
              (other == 0) ? "no other rule refuses it" : $sformatf("rule %0d as well: %s", other, other_text));
   endfunction
 
+  // The checker must take each of these timelines as legal.
+  function automatic void expect_accepted(bit [63:0] plan [$], string name);
+    bit [63:0] words [128];
+    bit known [128];
+    string text;
+    int rule;
+
+    foreach (known[w])
+      known[w] = 0;
+    words[0] = entry_wait(1000);
+    known[0] = 1;
+    foreach (plan[i]) begin
+      words[1 + i] = plan[i];
+      known[1 + i] = 1;
+    end
+
+    rule = timeline_break(words, known, 0, 64, 0, text);
+    if (rule != 0)
+      fail($sformatf("rule check: %s is refused by rule %0d (%s), expected to be taken as legal", name, rule, text));
+    else
+      $display("rule check: %s taken as legal", name);
+  endfunction
+
+  // A row with no select (every table entry alternative 0) and four two-word alternatives
+  function automatic void plain_row(output bit [63:0] row_word, output bit [63:0] alt_word);
+    row_word = {2'b11, 62'b0};
+    alt_word = 0;
+    for (int a = 0; a < 4; a++) begin
+      alt_word[16*a +: 8] = 8'(2 * a);
+      alt_word[16*a+8 +: 8] = 8'd1;
+    end
+  endfunction
+
+  // Timeline A of the scoutrow run after its start WAIT: two two-word PLAYs, three WAITs that
+  // pass at once, a row, a WAIT, a six-word PLAY, a WAIT, a second row and STOP. Timeline A'
+  // (shortened) leaves out the second PLAY.
+  function automatic void scoutrow_plan(input bit shortened, input bit [63:0] play_first, input bit [63:0] play_second,
+                                        input bit [63:0] play_long, input bit [63:0] row_word [2],
+                                        input bit [63:0] alt_word [2], output bit [63:0] plan [$]);
+    plan = {};
+    plan.push_back(play_first);
+    if (!shortened)
+      plan.push_back(play_second);
+    repeat (3)
+      plan.push_back(entry_wait(0));
+    plan.push_back(row_word[0]);
+    plan.push_back(alt_word[0]);
+    plan.push_back(entry_wait(0));
+    plan.push_back(play_long);
+    plan.push_back(entry_wait(0));
+    plan.push_back(row_word[1]);
+    plan.push_back(alt_word[1]);
+    plan.push_back(entry_stop());
+  endfunction
+
+  // Timelines A and A' of the scoutrow run, which keep every rule: the stretch from the entry
+  // after the start WAIT to the first row is at the bound of a stretch that ends at a row.
+  // Timeline B has the same rows behind a WAIT, a two-word PLAY and three WAITs: that stretch has
+  // six entries for four samples, over the bound of a stretch that ends at a row, which holds
+  // wherever the stretch begins.
+  function automatic void scoutrow_rule_cases();
+    bit [63:0] plan [$];
+    bit [63:0] row_word [2];
+    bit [63:0] alt_word [2];
+
+    plain_row(row_word[0], alt_word[0]);
+    plain_row(row_word[1], alt_word[1]);
+    scoutrow_plan(0, entry_play(0, 1), entry_play(2, 1), entry_play(4, 5), row_word, alt_word, plan);
+    expect_accepted(plan, "scoutrow timeline A");
+    scoutrow_plan(1, entry_play(0, 1), entry_play(2, 1), entry_play(4, 5), row_word, alt_word, plan);
+    expect_accepted(plan, "scoutrow timeline A'");
+
+    plan = {};
+    plan.push_back(entry_wait(0));
+    plan.push_back(entry_play(0, 1));
+    repeat (3)
+      plan.push_back(entry_wait(0));
+    plan.push_back(row_word[0]);
+    plan.push_back(alt_word[0]);
+    plan.push_back(entry_wait(0));
+    plan.push_back(entry_play(4, 2));
+    plan.push_back(entry_play(8, 3));
+    plan.push_back(row_word[1]);
+    plan.push_back(alt_word[1]);
+    plan.push_back(entry_stop());
+    expect_refused(plan, 8'(1 << RULE_STRETCH), "scoutrow timeline B, a WAIT, a PLAY and three WAITs before its first row");
+  endfunction
+
   task automatic check_rule_cases();
     bit [63:0] plan [$];
     bit [63:0] row_word;
@@ -2224,6 +2335,8 @@ module naivasha_qff_tb;
     plan.push_back(entry_play(8, 7));
     plan.push_back(entry_stop());
     expect_refused(plan, 8'(1 << RULE_STRETCH), "three expired WAITs, a PLAY, two WAITs, a row, three PLAYs and a row");
+
+    scoutrow_rule_cases();
   endtask
 
   // FETCH RATE AT THE RULES' BOUNDS
@@ -2306,6 +2419,259 @@ module naivasha_qff_tb;
       fail("fetchrate: no read of a running channel's half waited longer than a read of an idle half");
   endtask
 
+  // SCOUTED ROWS BEHIND PASSING WAITS
+  // Every channel runs timeline A: its start WAIT at T, two two-word PLAYs, three WAITs that pass
+  // at once, a row of two-word alternatives, a WAIT, a six-word PLAY, a WAIT, a second such row
+  // and STOP; or timeline A', without the second PLAY. By the execution rules the pulses show as
+  // one run of 28 samples in the cycles in which the timebase is T + 4 to T + 31, with the rows
+  // deciding at T + 10 and T + 26 (in A', 24 samples to T + 27, rows at T + 6 and T + 22). The
+  // run is checked here against the written waveform words as well as by the model. Each
+  // timeline plays with start WAIT times of both parities, since the pair's timeline SRAM serves
+  // its two channels in alternate cycles, and with and without back-to-back reads of each
+  // channel's own timeline half around its run, so that fetch meets aged reads. Its rows have no
+  // select, or random selects while every module is valid in every cycle, so that each row fires
+  // in its first armed cycle.
+  localparam int SCOUTROW_ROUNDS = 8;
+  localparam int SCOUTROW_SPACING = 56;    // cycles between channels' start WAIT times in rounds with reads
+  localparam int SCOUTROW_LEAD = 10;       // reads of a channel's half start this many cycles before its T
+  localparam int SCOUTROW_TAIL = 28;       // and are sent until this many cycles after it
+
+  bit [63:0] scout_wave [N_CH][32];
+  bit [3:0] scout_delay [4];
+  longint scout_decide [N_CH][2];          // cycle in which row r fires by the execution rules, -1 when none
+  int scout_offset [N_CH][2];              // place of the row's first sample in the run
+  bit [63:0] scout_row [N_CH][2];
+  bit [63:0] scout_alt [N_CH][2];
+
+  initial
+    foreach (scout_decide[ch, r])
+      scout_decide[ch][r] = -1;
+
+  // A row's samples are expected from the cycle t in which it fires by the execution rules, with
+  // the table index from the receive register of that cycle, which holds module m's result from
+  // port cycle t - 3 - DELAY_m.
+  always @(negedge clk) begin
+    bit [3:0] index;
+    bit [1:0] choice;
+    bit [63:0] row_word;
+    bit [63:0] alt_word;
+    int bit_index;
+    int module_index;
+    int slot;
+    for (int ch = 0; ch < N_CH; ch++) begin
+      for (int r = 0; r < 2; r++) begin
+        if (!late_watch[ch] || scout_decide[ch][r] != sb.cycle)
+          continue;
+        row_word = scout_row[ch][r];
+        alt_word = scout_alt[ch][r];
+        index = 0;
+        for (int k = 0; k < 4; k++) begin
+          if (!row_word[6*k+5])
+            continue;
+          bit_index = int'(row_word[6*k +: 5]);
+          module_index = bit_index / 8;
+          slot = int'((sb.cycle - 3 - longint'(scout_delay[module_index])) % PORT_HISTORY);
+          if (!port_vld_seen[slot][module_index])
+            fail($sformatf("scoutrow, channel %0d: row %0d cannot fire in cycle %0d, module %0d shows no valid",
+                           ch, r + 1, sb.cycle, module_index));
+          index[k] = port_dat_seen[slot][bit_index];
+        end
+        choice = row_word[24 + 2 * int'(index) +: 2];
+        for (int k = 0; k < 4; k++)
+          late_expect[ch][scout_offset[ch][r] + k] = wave_sample(scout_wave[ch][int'(alt_word[16*choice +: 8]) + k / 2], k % 2);
+        scout_decide[ch][r] = -1;
+      end
+    end
+  end
+
+  task automatic test_scoutrow();
+    bit [63:0] plan [$];
+    bit [63:0] row_word [2];
+    bit [63:0] alt_word [2];
+    int play_word [3];
+    int first_word [N_CH][4];
+    bit [63:0] rows [N_CH][4][2];
+    bit [63:0] alts [N_CH][4][2];
+    bit [31:0] expect_run [N_CH][4][RUN_MAX];
+    int run_length [2];
+    int row_offset [2][2];
+    bit [31:0] start_time [N_CH];
+    bit [31:0] base_time;
+    int origin;
+    int rounds [$];
+    int round;
+    int shortened;
+    int parity;
+    bit reads_on;
+    bit selects;
+    int copy;
+    int n;
+    int broken;
+    int idle_waits;
+    int reads;
+    int slow_reads;
+    string timeline_name;
+    string reads_name;
+    string selects_name;
+
+    late_label = "scoutrow";
+    late_once = 1;
+    scoutrow_rule_cases();
+
+    // waveforms kept here for the explicit check
+    for (int ch = 0; ch < N_CH; ch++) begin
+      for (int w = 0; w < 32; w++) begin
+        scout_wave[ch][w] = {rand32(), rand32()};
+        write_wave(ch, w, scout_wave[ch][w]);
+      end
+    end
+    for (int m = 0; m < 4; m++) begin
+      scout_delay[m] = 4'(rand_range(0, 15));
+      apb_write(16'h0010 + 16'(4 * m), scout_delay[m]);
+    end
+
+    // Four timelines per channel, each in its own 32 words of the half: copy 2 * shortened + selects.
+    origin = rand_range(0, 127);
+    for (int ch = 0; ch < N_CH; ch++) begin
+      for (copy = 0; copy < 4; copy++) begin
+        shortened = copy / 2;
+        selects = copy % 2;
+        for (int r = 0; r < 2; r++) begin
+          random_row(selects ? 4'(rand_range(1, 15)) : 4'b0000, 2, 2, 32, row_word[r], alt_word[r]);
+          rows[ch][copy][r] = row_word[r];
+          alts[ch][copy][r] = alt_word[r];
+        end
+        play_word[0] = rand_range(0, 30);
+        play_word[1] = rand_range(0, 30);
+        play_word[2] = rand_range(0, 26);
+        scoutrow_plan(shortened, entry_play(play_word[0], 1), entry_play(play_word[1], 1), entry_play(play_word[2], 5),
+                      row_word, alt_word, plan);
+        first_word[ch][copy] = (origin + 32 * copy + rand_range(0, 18)) % 128;
+        foreach (plan[i])
+          write_timeline(ch, (first_word[ch][copy] + 1 + i) % 128, plan[i]);
+
+        // the run: PLAY, PLAY (not in A'), row 1, PLAY, row 2; the rows' samples are set as they fire
+        n = 0;
+        for (int k = 0; k < 4; k++)
+          expect_run[ch][copy][n++] = wave_sample(scout_wave[ch][play_word[0] + k / 2], k % 2);
+        if (!shortened)
+          for (int k = 0; k < 4; k++)
+            expect_run[ch][copy][n++] = wave_sample(scout_wave[ch][play_word[1] + k / 2], k % 2);
+        row_offset[shortened][0] = n;
+        for (int k = 0; k < 4; k++)
+          expect_run[ch][copy][n++] = 0;
+        for (int k = 0; k < 12; k++)
+          expect_run[ch][copy][n++] = wave_sample(scout_wave[ch][play_word[2] + k / 2], k % 2);
+        row_offset[shortened][1] = n;
+        for (int k = 0; k < 4; k++)
+          expect_run[ch][copy][n++] = 0;
+        run_length[shortened] = n;
+      end
+    end
+
+    // reads of halves whose channels are stopped, for reference
+    idle_waits = 1000;
+    for (int k = 0; k < 8; k++) begin
+      apb_read(timeline_addr(rand_range(0, N_CH - 1), rand_range(0, 127), rand32() % 2));
+      if (reply_waits < idle_waits)
+        idle_waits = reply_waits;
+    end
+    reads = 0;
+    slow_reads = 0;
+
+    // each timeline with start WAIT times of both parities, with reads and without
+    for (int r = 0; r < SCOUTROW_ROUNDS; r++)
+      rounds.insert(rand_range(0, r), r);
+    foreach (rounds[i]) begin
+      round = rounds[i];
+      shortened = round % 2;
+      parity = (round / 2) % 2;
+      reads_on = round / 4;
+      selects = parity ^ reads_on;
+      copy = 2 * shortened + selects;
+      base_time = (model_timebase() + 200 + 80 * N_CH) & ~32'd1;
+      for (int ch = 0; ch < N_CH; ch++) begin
+        if (reads_on)
+          start_time[ch] = base_time + SCOUTROW_SPACING * ch + 2 * rand_range(0, 3) + parity;
+        else
+          start_time[ch] = base_time + 2 * rand_range(0, 12) + parity;
+        write_timeline(ch, first_word[ch][copy], entry_wait(start_time[ch]));
+        apb_write(ctrl_addr(ch) + 4, first_word[ch][copy]);
+      end
+      traffic_percent = selects ? 100 : rand_range(0, 100);
+      for (int ch = 0; ch < N_CH; ch++) begin
+        cycles(rand_range(0, 5));
+        apb_write(ctrl_addr(ch), 1);
+      end
+
+      // The start WAIT leaves in cycle tbase_cycle + 3 + T and the first PLAY in the next one.
+      for (int ch = 0; ch < N_CH; ch++) begin
+        late_from[ch] = tbase_cycle + 3 + longint'(start_time[ch]) + 4;
+        late_length[ch] = run_length[shortened];
+        for (int k = 0; k < run_length[shortened]; k++)
+          late_expect[ch][k] = expect_run[ch][copy][k];
+        for (int r = 0; r < 2; r++) begin
+          scout_row[ch][r] = rows[ch][copy][r];
+          scout_alt[ch][r] = alts[ch][copy][r];
+          scout_offset[ch][r] = row_offset[shortened][r];
+          scout_decide[ch][r] = late_from[ch] + row_offset[shortened][r] - 2;
+        end
+        late_seen[ch] = 0;
+        late_broken[ch] = 0;
+        late_watch[ch] = 1;
+      end
+
+      if (reads_on) begin
+        for (int ch = 0; ch < N_CH; ch++) begin
+          while (model_timebase() + SCOUTROW_LEAD < start_time[ch])
+            cycles(1);
+          while (model_timebase() < start_time[ch] + SCOUTROW_TAIL) begin
+            apb_read(timeline_addr(ch, rand_range(0, 127), rand32() % 2));
+            reads++;
+            if (reply_waits >= idle_waits + 2)
+              slow_reads++;
+          end
+        end
+      end
+      wait_stopped({N_CH{1'b1}}, 3000);
+      cycles(4);
+      for (int ch = 0; ch < N_CH; ch++) begin
+        late_watch[ch] = 0;
+        scout_decide[ch][0] = -1;
+        scout_decide[ch][1] = -1;
+        if (late_seen[ch] != late_length[ch] + 2)
+          fail($sformatf("scoutrow, channel %0d: %0d of the %0d cycles around the run were checked",
+                         ch, late_seen[ch], late_length[ch] + 2));
+      end
+      for (int ch = 0; ch < N_CH; ch++)
+        apb_read(ctrl_addr(ch) + 8);
+      broken = 0;
+      for (int ch = 0; ch < N_CH; ch++)
+        broken += late_broken[ch];
+      timeline_name = "A";
+      if (shortened)
+        timeline_name = "A'";
+      reads_name = "off";
+      if (reads_on)
+        reads_name = "on";
+      selects_name = "without";
+      if (selects)
+        selects_name = "with";
+      $display("scoutrow: timeline %s, parity %0d, reads %s, run of %0d samples broken on %0d of %0d channels (rows %s selects)",
+               timeline_name, parity, reads_name, run_length[shortened], broken, N_CH, selects_name);
+      if (broken != 0)
+        fail($sformatf("scoutrow: timeline %s, parity %0d, reads %s: the run broke on %0d channels",
+                       timeline_name, parity, reads_name, broken));
+    end
+    traffic_percent = 0;
+    late_label = "late branch";
+    late_once = 0;
+    $display("scoutrow: %0d reads of running channels' halves, %0d of them at least 2 wait states over the %0d of an idle half",
+             reads, slow_reads, idle_waits);
+    if (slow_reads == 0)
+      fail("scoutrow: no read of a running channel's half waited longer than a read of an idle half");
+  endtask
+
   // WATCHDOG
   int parts = 0;
 
@@ -2331,6 +2697,7 @@ module naivasha_qff_tb;
       "resets": test_resets();
       "latebranch": test_latebranch();
       "fetchrate": test_fetchrate();
+      "scoutrow": test_scoutrow();
       default: fail($sformatf("unknown test %s", name));
     endcase
     cycles(30);

@@ -259,63 +259,60 @@ package qff_model_pkg;
         entry = mem.timeline[ch / 2][(ch % 2) * 128 + head[ch]];
         if (!mem.timeline_known[ch / 2][(ch % 2) * 128 + head[ch]])
           rule_break($sformatf("channel %0d executes timeline word %0d, which was never written", ch, head[ch]));
-        if (halt[ch]) begin
-          if (entry[63:62] == KIND_STOP && last_due[ch] <= cycle)
-            done[ch] = 1;
-        end else begin
-          case (entry[63:62])
-            KIND_WAIT: begin
-              if (timebase >= entry[31:0])
-                leave(ch, 1);
+        // The effect cycle of RUN = 0 still does its work (Naivasha-QFF interface, Channel control).
+        case (entry[63:62])
+          KIND_WAIT: begin
+            if (timebase >= entry[31:0])
+              leave(ch, 1);
+          end
+          KIND_PLAY: begin
+            if (last_due[ch] <= cycle + 2) begin
+              add_pulse(ch, cycle + 3, entry[7:0], entry[15:8]);
+              leave(ch, 1);
             end
-            KIND_PLAY: begin
-              if (last_due[ch] <= cycle + 2) begin
-                add_pulse(ch, cycle + 3, entry[7:0], entry[15:8]);
-                leave(ch, 1);
-              end
+          end
+          KIND_STOP: begin
+            if (last_due[ch] <= cycle) begin
+              running[ch] = 0;
+              done[ch] = 1;
+              pulse_count[ch] = 0;
             end
-            KIND_STOP: begin
-              if (last_due[ch] <= cycle) begin
-                running[ch] = 0;
-                done[ch] = 1;
-                pulse_count[ch] = 0;
-              end
-            end
-            default: begin
-              if (last_due[ch] <= cycle + 1) begin
-                armed = 1;
-                armed_free = cycle < trusted_from[ch];
-                fire = 1;
-                index = 0;
-                for (int k = 0; k < 4; k++) begin
-                  if (entry[6*k+5]) begin
-                    if (!rx_vld[entry[6*k+3 +: 2]])
-                      fire = 0;
-                    index[k] = rx_dat[entry[6*k +: 5]];
-                  end
-                end
-                if (fire) begin
-                  if (armed_free)
-                    rule_break($sformatf("channel %0d fires %0d cycles after its previous decision", ch, cycle - last_fire[ch]));
-                  choice = entry[24 + 2*index +: 2];
-                  if (!mem.timeline_known[ch / 2][(ch % 2) * 128 + ((head[ch] + 1) & 127)])
-                    rule_break($sformatf("channel %0d reads row word %0d, which was never written", ch, (head[ch] + 1) & 127));
-                  alternatives = mem.timeline[ch / 2][(ch % 2) * 128 + ((head[ch] + 1) & 127)];
-                  add_pulse(ch, cycle + 2, alternatives[16*choice +: 8], alternatives[16*choice+8 +: 8]);
-                  decisions[ch] = decisions[ch] + 1;
-                  trusted_from[ch] = cycle + 16;
-                  if (cycle - last_fire[ch] < fire_gap_min[ch])
-                    fire_gap_min[ch] = cycle - last_fire[ch];
-                  last_fire[ch] = cycle;
-                  fires[ch]++;
-                  leave(ch, 2);
+          end
+          default: begin
+            if (last_due[ch] <= cycle + 1) begin
+              armed = 1;
+              armed_free = cycle < trusted_from[ch];
+              fire = 1;
+              index = 0;
+              for (int k = 0; k < 4; k++) begin
+                if (entry[6*k+5]) begin
+                  if (!rx_vld[entry[6*k+3 +: 2]])
+                    fire = 0;
+                  index[k] = rx_dat[entry[6*k +: 5]];
                 end
               end
+              if (fire) begin
+                if (armed_free)
+                  rule_break($sformatf("channel %0d fires %0d cycles after its previous decision", ch, cycle - last_fire[ch]));
+                choice = entry[24 + 2*index +: 2];
+                if (!mem.timeline_known[ch / 2][(ch % 2) * 128 + ((head[ch] + 1) & 127)])
+                  rule_break($sformatf("channel %0d reads row word %0d, which was never written", ch, (head[ch] + 1) & 127));
+                alternatives = mem.timeline[ch / 2][(ch % 2) * 128 + ((head[ch] + 1) & 127)];
+                add_pulse(ch, cycle + 2, alternatives[16*choice +: 8], alternatives[16*choice+8 +: 8]);
+                decisions[ch] = decisions[ch] + 1;
+                trusted_from[ch] = cycle + 16;
+                if (cycle - last_fire[ch] < fire_gap_min[ch])
+                  fire_gap_min[ch] = cycle - last_fire[ch];
+                last_fire[ch] = cycle;
+                fires[ch]++;
+                leave(ch, 2);
+              end
             end
-          endcase
-        end
+          end
+        endcase
       end
 
+      // stopped from the next cycle: nothing issued in the effect cycle is shown
       if (halt[ch]) begin
         halt[ch] = 0;
         running[ch] = 0;

@@ -76,18 +76,10 @@ release 1.0's below.
 - Not done yet: the views, the release notes and a clean-checkout
   `make signoff` of the repaired RTL.
 
-What the next runs must bring (the open list below gives causes):
-- the clocked reset's clear reaches the SRAM pins in more than a cycle at
-  slow, so an SRAM access enable that falls a cycle before the clear is to
-  go into the RTL (tried in a scratch copy: the reset checks and the
-  base's bench pass, the derivative's bench as the next item says);
-- the fetch rule's bound for a stretch that ends at a row is not safe at
-  both phases of the pair's slot counter: with the trial above, which
-  releases the SRAM-side reset a cycle later, one edge timeline of the
-  `fetchrate` run at eight channels fired its second row two cycles late
-  (a row found by scout reads must be read again for its marker, and the
-  next row is read in order behind three PLAYs);
-- the base's port registers' clock cells, as the derivative has them.
+The RTL of this commit adds the SRAM access enable of the clocked reset
+and the scouted row's marker without a read (design review R14 and R15);
+its layouts (runs route-12 and ch8-route-06) are not yet recorded, so the
+figures above belong to the RTL before them.
 
 ## Targets and figures (release 1.0, RTL before the repairs)
 
