@@ -17,6 +17,12 @@ export VERILOG_DEFINES = -DQFF_N_CH=8
 # and band 3's missed setup by 0.34 ns in run ch8-route-01.
 export QFF_DATAPATH_CELLS = */u_sequencer/fires*
 
+# PLACEMENT
+# Cells join a datapath region's group by their location clamped into the
+# core (region_members.tcl): in run ch8-route-06 a clock buffer above the
+# core's edge was left out and could not be legalized.
+export QFF_REGION_CLAMP = 1
+
 # CLOCK TREE
 # Each register joins the tap of the column that it stands in (cts_pre.tcl).
 export QFF_CLOCK_TAP_BY_COLUMN = 1

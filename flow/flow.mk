@@ -88,8 +88,12 @@ run_stage = cd $(FLOW_ROOT) && \
 .PHONY: synth floorplan place cts grt route final flow-vars check-floorplan \
   layout-images clean-flow
 
+# The flow's generate-vars.sh writes vars.sh anew but appends to vars.tcl
+# and vars.gdb, so they are removed first; otherwise every make run adds a
+# copy of every variable (seven in run route-11's build).
 flow-vars:
 	mkdir -p $(FLOW_WORK)
+	rm -f $(FLOW_OBJECTS)/vars.tcl $(FLOW_OBJECTS)/vars.gdb
 	$(ORFS) vars
 
 synth: flow-vars

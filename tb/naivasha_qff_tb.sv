@@ -1502,6 +1502,71 @@ module naivasha_qff_tb;
     // reads of a timeline half while its channel fetches in every slot
     fetch_bound_reads(0, 10);
     fetch_bound_reads(1, 10);
+
+    // reads of a waveform SRAM while its channel is armed at a row
+    armed_wave_reads(2, 1, 8);
+  endtask
+
+  // WAVEFORM READS OF A CHANNEL ARMED AT A ROW
+  // The channel runs a start WAIT, one row whose only select names a module that shows no valid,
+  // and STOP, so it stays armed at the row with no playback once the row's four first words are
+  // refilled. By the slot schedule a read of its waveform SRAM then takes the next cycle, as on a
+  // stopped channel, while a refill that went on would hold it until it has waited 8 cycles, 2 to
+  // 3 pclk cycles more. Reads of the armed channel alternate with reads of the stopped one, whose
+  // slowest sets the bound with one wait state for the clock crossing.
+  task automatic armed_wave_reads(int ch, int idle_ch, int reads);
+    bit [63:0] row_word;
+    bit [63:0] alt_word;
+    int first;
+    int armed_fastest;
+    int armed_slowest;
+    int idle_fastest;
+    int idle_slowest;
+
+    traffic_percent = 0;
+    first = rand_range(0, 124);
+    random_row(4'b0001, 2, 2, 12, row_word, alt_word);
+    write_timeline(ch, first + 1, row_word);
+    write_timeline(ch, first + 2, alt_word);
+    write_timeline(ch, first + 3, entry_stop());
+    start_channels(1 << ch, first);
+    repeat (1000) begin
+      if (model_armed(ch))
+        break;
+      cycles(1);
+    end
+    if (!model_armed(ch))
+      fail($sformatf("channel %0d never armed at its row", ch));
+    cycles(20);
+
+    armed_fastest = 1000;
+    armed_slowest = 0;
+    idle_fastest = 1000;
+    idle_slowest = 0;
+    for (int k = 0; k < reads; k++) begin
+      apb_read(wave_addr(ch, rand_range(0, 11), rand32() % 2));
+      if (reply_waits < armed_fastest)
+        armed_fastest = reply_waits;
+      if (reply_waits > armed_slowest)
+        armed_slowest = reply_waits;
+      cycles(rand_range(0, 6));
+      apb_read(wave_addr(idle_ch, rand_range(0, 11), rand32() % 2));
+      if (reply_waits < idle_fastest)
+        idle_fastest = reply_waits;
+      if (reply_waits > idle_slowest)
+        idle_slowest = reply_waits;
+      cycles(rand_range(0, 6));
+    end
+    if (!model_armed(ch))
+      fail($sformatf("channel %0d left its row during the waveform reads", ch));
+    apb_read(ctrl_addr(ch) + 8);
+    stop_channels(1 << ch);
+
+    $display("channel %0d: waveform reads %0d to %0d wait states armed at a row, %0d to %0d with channel %0d stopped",
+             ch, armed_fastest, armed_slowest, idle_fastest, idle_slowest, idle_ch);
+    if (armed_slowest > idle_slowest + 1)
+      fail($sformatf("channel %0d: a waveform read took %0d wait states while armed at a refilled row, a stopped channel's at most %0d",
+                     ch, armed_slowest, idle_slowest));
   endtask
 
   // RESETS

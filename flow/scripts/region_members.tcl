@@ -2,10 +2,16 @@
 # Detailed placement keeps every cell outside a region unless it belongs to the
 # region's group. Before each detailed placement, the cells that global
 # placement or repair has put inside a region (playback logic, repair buffers)
-# therefore join its group.
+# therefore join its group. With QFF_REGION_CLAMP set, a cell's location is
+# first clamped into the core: in run ch8-route-06 the clock tree put a
+# buf_16 of a prefetch clock gate above the core's top edge over a datapath
+# column, where it lay in no region, stayed out of the group, and found no
+# site outside the region within the legalizer's reach (DPL-0036).
 proc ::qff_adopt_region_cells {} {
   ::qff_keep_off_srams
   set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set clamp [expr {[info exists ::env(QFF_REGION_CLAMP)] && $::env(QFF_REGION_CLAMP)}]
   set adopted 0
   foreach region [$block getRegions] {
     set group [lindex [$region getGroups] 0]
@@ -13,6 +19,11 @@ proc ::qff_adopt_region_cells {} {
       foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} { continue }
         lassign [$inst getLocation] x y
+        if {$clamp} {
+          set master [$inst getMaster]
+          set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+          set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+        }
         if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
           $group addInst $inst
           incr adopted
