@@ -47,9 +47,9 @@ timeline whose gaps it does not model.
    * - ``apberr``
      - every ``PSLVERR`` case, refused writes read back unchanged, RUN, STOP,
        DONE and the decision count, timeline reads against fetching channels;
-       waveform reads of a channel armed at a row whose first words are
-       refilled take at most one wait state more than a stopped channel's
-       (the refill ends after its four reads)
+       waveform reads of every channel, armed at a row whose first words
+       are refilled, take at most one wait state more than reads of stopped
+       channels (the refill ends after its four reads)
    * - ``resets``
      - each reset alone in mid-traffic and both together at 60 ns, from a
        random start, swept over every cycle of a crossing transfer, with an

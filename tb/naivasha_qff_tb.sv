@@ -1503,70 +1503,93 @@ module naivasha_qff_tb;
     fetch_bound_reads(0, 10);
     fetch_bound_reads(1, 10);
 
-    // reads of a waveform SRAM while its channel is armed at a row
-    armed_wave_reads(2, 1, 8);
+    // reads of every waveform SRAM while its channel is armed at a row
+    armed_wave_reads(2, 4);
   endtask
 
-  // WAVEFORM READS OF A CHANNEL ARMED AT A ROW
-  // The channel runs a start WAIT, one row whose only select names a module that shows no valid,
+  // WAVEFORM READS OF CHANNELS ARMED AT A ROW
+  // Every channel runs a start WAIT, one row whose only select names a module that shows no valid,
   // and STOP, so it stays armed at the row with no playback once the row's four first words are
   // refilled. By the slot schedule a read of its waveform SRAM then takes the next cycle, as on a
   // stopped channel, while a refill that went on would hold it until it has waited 8 cycles, 2 to
-  // 3 pclk cycles more. Reads of the armed channel alternate with reads of the stopped one, whose
-  // slowest sets the bound with one wait state for the clock crossing.
-  task automatic armed_wave_reads(int ch, int idle_ch, int reads);
+  // 3 pclk cycles more. Reads of each waveform SRAM while every channel is stopped set the bound:
+  // their slowest, with one wait state more for the clock crossing.
+  task automatic armed_wave_reads(int stopped_reads, int armed_reads);
     bit [63:0] row_word;
     bit [63:0] alt_word;
+    bit all_armed;
     int first;
-    int armed_fastest;
-    int armed_slowest;
-    int idle_fastest;
-    int idle_slowest;
+    int stopped_fastest;
+    int stopped_slowest;
+    int armed_fastest [N_CH];
+    int armed_slowest [N_CH];
+    string text;
 
     traffic_percent = 0;
+    stopped_fastest = 1000;
+    stopped_slowest = 0;
+    for (int k = 0; k < stopped_reads; k++) begin
+      for (int ch = 0; ch < N_CH; ch++) begin
+        apb_read(wave_addr(ch, rand_range(0, 11), rand32() % 2));
+        if (reply_waits < stopped_fastest)
+          stopped_fastest = reply_waits;
+        if (reply_waits > stopped_slowest)
+          stopped_slowest = reply_waits;
+        cycles(rand_range(0, 6));
+      end
+    end
+
     first = rand_range(0, 124);
-    random_row(4'b0001, 2, 2, 12, row_word, alt_word);
-    write_timeline(ch, first + 1, row_word);
-    write_timeline(ch, first + 2, alt_word);
-    write_timeline(ch, first + 3, entry_stop());
-    start_channels(1 << ch, first);
-    repeat (1000) begin
-      if (model_armed(ch))
+    for (int ch = 0; ch < N_CH; ch++) begin
+      random_row(4'b0001, 2, 2, 12, row_word, alt_word);
+      write_timeline(ch, first + 1, row_word);
+      write_timeline(ch, first + 2, alt_word);
+      write_timeline(ch, first + 3, entry_stop());
+    end
+    start_channels({N_CH{1'b1}}, first);
+    repeat (3000) begin
+      all_armed = 1;
+      for (int ch = 0; ch < N_CH; ch++)
+        all_armed &= model_armed(ch);
+      if (all_armed)
         break;
       cycles(1);
     end
-    if (!model_armed(ch))
-      fail($sformatf("channel %0d never armed at its row", ch));
+    for (int ch = 0; ch < N_CH; ch++)
+      if (!model_armed(ch))
+        fail($sformatf("channel %0d never armed at its row", ch));
     cycles(20);
 
-    armed_fastest = 1000;
-    armed_slowest = 0;
-    idle_fastest = 1000;
-    idle_slowest = 0;
-    for (int k = 0; k < reads; k++) begin
-      apb_read(wave_addr(ch, rand_range(0, 11), rand32() % 2));
-      if (reply_waits < armed_fastest)
-        armed_fastest = reply_waits;
-      if (reply_waits > armed_slowest)
-        armed_slowest = reply_waits;
-      cycles(rand_range(0, 6));
-      apb_read(wave_addr(idle_ch, rand_range(0, 11), rand32() % 2));
-      if (reply_waits < idle_fastest)
-        idle_fastest = reply_waits;
-      if (reply_waits > idle_slowest)
-        idle_slowest = reply_waits;
-      cycles(rand_range(0, 6));
+    for (int ch = 0; ch < N_CH; ch++) begin
+      armed_fastest[ch] = 1000;
+      armed_slowest[ch] = 0;
     end
-    if (!model_armed(ch))
-      fail($sformatf("channel %0d left its row during the waveform reads", ch));
-    apb_read(ctrl_addr(ch) + 8);
-    stop_channels(1 << ch);
+    for (int k = 0; k < armed_reads; k++) begin
+      for (int ch = 0; ch < N_CH; ch++) begin
+        apb_read(wave_addr(ch, rand_range(0, 11), rand32() % 2));
+        if (reply_waits < armed_fastest[ch])
+          armed_fastest[ch] = reply_waits;
+        if (reply_waits > armed_slowest[ch])
+          armed_slowest[ch] = reply_waits;
+        cycles(rand_range(0, 6));
+      end
+    end
+    for (int ch = 0; ch < N_CH; ch++) begin
+      if (!model_armed(ch))
+        fail($sformatf("channel %0d left its row during the waveform reads", ch));
+      apb_read(ctrl_addr(ch) + 8);
+    end
+    stop_channels({N_CH{1'b1}});
 
-    $display("channel %0d: waveform reads %0d to %0d wait states armed at a row, %0d to %0d with channel %0d stopped",
-             ch, armed_fastest, armed_slowest, idle_fastest, idle_slowest, idle_ch);
-    if (armed_slowest > idle_slowest + 1)
-      fail($sformatf("channel %0d: a waveform read took %0d wait states while armed at a refilled row, a stopped channel's at most %0d",
-                     ch, armed_slowest, idle_slowest));
+    text = "";
+    for (int ch = 0; ch < N_CH; ch++)
+      text = {text, $sformatf(" %0d:%0d-%0d", ch, armed_fastest[ch], armed_slowest[ch])};
+    $display("waveform reads armed at a row, wait states by channel%s; %0d to %0d with every channel stopped",
+             text, stopped_fastest, stopped_slowest);
+    for (int ch = 0; ch < N_CH; ch++)
+      if (armed_slowest[ch] > stopped_slowest + 1)
+        fail($sformatf("channel %0d: a waveform read took %0d wait states while armed at a refilled row, a stopped channel's at most %0d",
+                       ch, armed_slowest[ch], stopped_slowest));
   endtask
 
   // RESETS
