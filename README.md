@@ -413,7 +413,7 @@ constraint, flow and ECO files are those of `59724f8`.
 ## Tools
 
 The project needs the machine's tools and no others: `signoff` (the sign-off
-command), Yosys with `read_slang`, Verilator, Icarus Verilog, OpenROAD and
+command), Yosys with `read_slang`, SymbiYosys with Yices, Verilator, Icarus Verilog, OpenROAD and
 OpenROAD-flow-scripts with the `ihp-sg13g2` platform, KLayout, and the IHP
 SG13G2 PDK under `$PDK_ROOT`.
 
@@ -435,7 +435,7 @@ SG13G2 PDK under `$PDK_ROOT`.
 | `make clock-balance` | what shifting the west column's registers to the other columns' mean clock arrival would cost in setup and hold on the final database, at slow and at fast (`scripts/clock_balance_probe.tcl`; a report, the database unchanged) |
 | `CHANNELS=8` | given to any of these, the same for the eight-channel derivative: `build/flow_ch8`, `build/eco_ch8`, `build/views/ch8` and `build/views/ch8_eco`, `signoff/naivasha_qff_ch8*.toml`; `make signoff CHANNELS=8` signs the base off beside the ECO on the threads that the ECO leaves, then the ECO's database on the threads that the ECO frees (with `SIGNOFF_JOBS=14`: 6 and 8) |
 | `make derivative-bench` | the derivative's `signoff run --only lock,design,bench` (part of `make ci`) |
-| `make reset-check` | structural checks of both sizes' RTL (`scripts/reset_check.py`): no register that reaches an SRAM input has an asynchronous reset but the core reset's clocked copy, and each reset port acts at once only on its own clock's registers (part of `make ci`) |
+| `make reset-check` | structural checks of both sizes' RTL (`scripts/reset_check.py`): no register that reaches an SRAM input has an asynchronous reset but the core reset's clocked copy, and each reset port acts at once only on its own clock's registers; then the SymbiYosys proof that the SRAM access enable is low while the clocked reset clears and in the cycle before (`scripts/reset_gate.sby`) (part of `make ci`) |
 
 `build/` holds everything generated. Nothing generated is committed except the
 layout pictures and short report excerpts in `runs/`, `runs/signoff.csv`
