@@ -150,10 +150,13 @@ These stay, each for the reason given:
        which the interface specification allows either way.
    * - fetch timing mutants of earlier draws (an aged APB access blocking
        the other channel's fetch, fetch after STOP)
-     - The first shifts fetch timing only; the fetch-rate run showed it once,
-       on a seed outside the bench's runs. The second fetches words behind a
-       STOP, which are never played. The third of these earlier survivors,
-       every entry through the queue, is caught by ``latebranch``.
+     - The first only takes one more fetch slot for each aged access: a copy
+       of the current RTL with that change passed ``fetchrate`` and
+       ``scoutrow`` with seeds 1 to 16 each at seven channels, so fetch keeps
+       the rules' bounds with those slots lost too, and no port shows it.
+       The second fetches words behind a STOP, which are never played. The
+       third of these earlier survivors, every entry through the queue, is
+       caught by ``latebranch``.
    * - queue count ``count_q`` without reset
      - A start clears the queue, and no channel runs between a reset and its
        start.
