@@ -98,12 +98,11 @@ module qff_sequencer (
   logic       fired_q;                 // cycle after a decision
   logic       due_zero;
   logic       due_within_one;
-  logic       due_within_two;
+  logic       due_within_two;          // due_q at most 2, registered
   logic       play_read;
 
   assign due_zero       = (due_q == 10'd0);
   assign due_within_one = (due_q[9:1] == 9'd0);
-  assign due_within_two = due_within_one | (due_q == 10'd2);
   assign play_read      = (due_q[9:2] != 8'd0) & ~due_q[0];
 
   // HEAD ENTRY
@@ -357,7 +356,6 @@ module qff_sequencer (
   logic       pending_stop;
   logic       want_word1;
   logic       head_stays;              // no place frees at the head in this cycle, unless it fires
-  logic [2:0] occupancy;
   logic       entry_room;
   logic       last_grant_q;            // a read was granted in the previous cycle
   logic       marker_due;
@@ -372,8 +370,10 @@ module qff_sequencer (
   assign pending_stop   = entry_in & (entry_kind == KIND_STOP);
   assign want_word1     = need_word1_q | branch_in;
   assign head_stays     = head_valid_q & (~(issue_play | wait_pop | stop_pop) | marker_next);
-  assign occupancy      = count_q + {2'b0, head_stays} + {2'b0, entry_in};
-  assign entry_room     = (occupancy <= 3'(PLACES));
+  // count_q + head_stays + entry_in <= PLACES, with the late head_stays last
+  assign entry_room     = (count_q <= 3'(PLACES - 2))
+                        | ((count_q == 3'(PLACES - 1)) & ~(head_stays & entry_in))
+                        | ((count_q == 3'(PLACES)) & ~head_stays & ~entry_in);
   assign row_room       = ~nrow_half_q & ~nrow_full_q & ~branch_in;
   assign marker_due     = marked_q & ~need_word1_q & (skip_q == 3'd2);
   assign set_marker     = marker_due & ~last_grant_q & ~marker_pending_q
@@ -383,7 +383,7 @@ module qff_sequencer (
   assign want_scout     = ~fetch_stop_q & ~pending_stop & ~entry_room & row_room & ~marked_q
                         & (skip_q <= 3'd5);
   assign fetch_req      = running_q & ~stop & (want_word1 | want_entry | want_scout);
-  assign fetch_addr     = (~want_word1 & want_entry & ~marker_due) ? fetch_addr_q - {4'd0, skip_q} : fetch_addr_q;
+  assign fetch_addr     = (want_word1 | marker_due | ~entry_room) ? fetch_addr_q : fetch_addr_q - {4'd0, skip_q};
 
   assign grant_word1  = fetch_grant & want_word1;
   assign grant_entry  = fetch_grant & ~want_word1 & want_entry;
@@ -508,6 +508,19 @@ module qff_sequencer (
   end
 
   // PLAYBACK ADDRESS AND DUE COUNT
+  // due_within_two is registered with the count: a decision, the cycle after
+  // it and a PLAY start load at least 3, and otherwise the count steps down
+  // from at most 3.
+  always_ff @(posedge clk or negedge srst_n) begin
+    if (!srst_n) begin
+      due_within_two <= 1'b1;
+    end else if (flush) begin
+      due_within_two <= 1'b1;
+    end else begin
+      due_within_two <= ~fire & ~fired_q & ~issue_play & (due_q[9:2] == 8'd0);
+    end
+  end
+
   always_ff @(posedge clk or negedge srst_n) begin
     if (!srst_n) begin
       play_addr_q <= '0;
