@@ -407,3 +407,30 @@ area without the SRAMs.
      - 0 router violations; sign-off routing passes; DRC and LVS not run
      - not read
      - a26a7f9
+   * - `fetch-03 <fetch-03-scouted-marker.rst>`_
+     - bench at both sizes on six versions of a scouted row's marker without a read, and two of the SRAM access enable
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - floorplan cells 899,238 (version 6) against 907,694 (version 5, over the die limit)
+     - c015613
+   * - `route-12 <route-12.rst>`_
+     - base flow to GDS of the marker without a read and the SRAM access enable, whole sign-off
+     - -0.230 (flow's own after the touch-up; sign-off -0.230, 7 endpoints at timeline SRAM inputs)
+     - -0.899 (sign-off)
+     - +0.054 fast (flow's own)
+     - 0
+     - 0 router violations; sign-off routing and LVS pass
+     - not read
+     - c015613
+   * - `ch8-route-06 <ch8-route-06.rst>`_
+     - derivative's flow of route-12's RTL, clock tree legalized with the region clamp; stopped in the finish ECO
+     - -0.786 (finish ECO, before)
+     - not read
+     - -0.063 fast (finish ECO, before)
+     - 0
+     - 54 router violations after the detailed route
+     - not read
+     - 535b1de

@@ -27,59 +27,44 @@ bands from north to south, the timeline and waveform SRAM columns (green)
 with the 30 um channel between them, the west column and the datapath
 column against the east edge, and the strips' Metal5 routing (yellow).
 
-## RTL freeze
+## Current state
 
-The RTL was frozen at commit `08b5358`. Two changes have followed, each
-with its reason in its commit: the derivative's channel count from the
-define `QFF_N_CH` (commit `8b4ccbe`), and the repairs of commit `a6d88a8`
-for three faults that reports and failing cases showed (design review
-R12 to R14): a branch row fired a cycle late behind WAITs that pass at
-once, each reset cleared the other clock domain's bridge registers
-asynchronously, and `rst_n` could move an SRAM's address inside its hold
-window. A later RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+The RTL changes only for a reason from a report, a review or a failing
+test, named in its commit; the design review lists each fault and its fix.
+Since releases 1.0 and 1.1 it has the fixes R12 to R15 (a branch row late
+behind WAITs that pass at once, the bridge's resets, the SRAM inputs on a
+core reset and their access enable, a scouted row's marker without a read)
+and a restructured fetch request for timing (commit `ecd2ea0`). The figures
+of this section come from the runs named; the tables further down belong to
+the releases' RTL.
 
-## State of the repaired RTL
+- Function, at commit `ecd2ea0`: every bench run passes at both sizes
+  (`signoff run --only lock,design,bench`), among them `latebranch+scoutrow`
+  and `fetchrate`; `make reset-check` passes (cones, reset domains and the
+  SymbiYosys proof of the SRAM access enable). At commit `d913fb4`: coverage
+  and mutants pass for the base (26 of 30 caught); the derivative's passed
+  on commit `c015613` with the bench before the armed-row check (19 of 20).
+- Base layout, run route-12 (RTL of commit `c015613`, before the fetch
+  request's restructure): routed with no router violation and no antenna
+  net, die 3,790,864 um2; whole `signoff run signoff/naivasha_qff.toml`:
+  SIGNOFF FAIL on setup, -0.230 ns at slow at 7 timeline SRAM inputs
+  (`runs/signoff-route-12.txt`); 27 checks pass, DRC and LVS among them,
+  hold +0.063 ns at fast, port skew within 0.5 ns; `record` fails against
+  release 1.0's row (setup and excepted endpoints). Own checks pass: scan shift of all eight chains,
+  X-propagation, every target (the clocked reset's clear into the SRAM
+  inputs +5.095 ns setup over two cycles and +1.940 ns hold at slow), ECO
+  estimate 0.44%.
+- Derivative layout, run ch8-route-06 (same RTL): the clock tree stage's
+  legalization failed on a buffer above the core's edge, mended by the
+  region clamp of commit `535b1de`; the flow was stopped in the finish
+  ECO (setup -0.786 ns before it), since route-12 showed the same paths.
+- Fetch request's restructure, run route-13: ROUTE13_SUMMARY
+- Not done for the current RTL: its derivative's layout, both second
+  stepping ECOs, views, release notes and a clean-checkout `make signoff`.
 
-The figures of the tables below the layout sections, and both releases,
-belong to the RTL before the repairs. The repaired RTL (commit `a6d88a8`,
-testbench of commits `c16cc53` and `9358f51`) stands as follows:
+![layout of route-12](runs/layout_route12.png)
 
-- Function: the bench passes at both sizes with the new runs
-  `latebranch` (fails on the RTL before the repairs) and `fetchrate`;
-  coverage and mutants pass at both sizes (26 of 30, 19 of 20; survivors
-  argued in the verification notes); `make reset-check` passes at both
-  sizes and fails on the RTL before the repairs; the X-propagation check
-  passes.
-- Base layout, run route-11 (the flow of this commit, 8 threads): routed
-  with no router violation and no antenna net; whole
-  `signoff run signoff/naivasha_qff.toml`: one check fails, `clocks`
-  port skew 0.527 ns against 0.5 ns at slow (14 of 274 port registers
-  over; the derivative's port-register clock cells are not set for the
-  base); every other finished check passes, LVS among them, and DRC had
-  not finished when the session ended (its finished decks found nothing;
-  `runs/route-11.rst`). Own checks: scan shift of all eight chains passes; the
-  targets script passes but for the timing of the clocked reset into the
-  SRAM inputs through the registers' reset pins, which takes more than a
-  cycle at slow (setup -2.055 ns).
-- Derivative layout, run ch8-route-05: the flow of this commit to GDS,
-  and a partial sign-off (slack, corners, clocks, electrical, antenna,
-  routing, parasitics) that passes: setup +0.209 ns at slow, hold
-  +0.085 ns at fast, port skew within its bound. DRC, LVS and the rest of
-  the sign-off were not run.
-
-![layout of route-11](runs/layout_route11.png)
-
-The routed GDS of run route-11 (the base of the repaired RTL), drawn as
-release 1.0's below.
-- Second stepping: no ECO of the repaired RTL's layouts yet.
-- Not done yet: the views, the release notes and a clean-checkout
-  `make signoff` of the repaired RTL.
-
-The RTL of this commit adds the SRAM access enable of the clocked reset
-and the scouted row's marker without a read (design review R14 and R15);
-its layouts (runs route-12 and ch8-route-06) are not yet recorded, so the
-figures above belong to the RTL before them.
+The routed GDS of run route-12, drawn as release 1.0's below.
 
 ## Targets and figures (release 1.0, RTL before the repairs)
 
@@ -213,9 +198,9 @@ The routed GDS of run ch8-route-04, drawn as the base's above (800 px).
 ## What is closed and what is open
 
 Both configurations of both releases are signed off, on the RTL before the
-repairs of commit `a6d88a8` (figures of this section from runs release-1.0
-and release-1.1 and the runs named); the repaired RTL is not signed off
-yet (see "State of the repaired RTL" and the open list). One
+repairs R12 to R15 (figures of this section from runs release-1.0 and
+release-1.1 and the runs named); the current RTL is not signed off yet
+(see "Current state" and the open list). One
 `make signoff CHANNELS=8` on a clean checkout of commit `e5e00f3` (run
 release-1.1, `runs/release-1.1.rst`) rebuilt the derivative's base and
 second stepping's databases, equal byte for byte to those of runs
@@ -229,10 +214,8 @@ runs route-10 and eco-02 (the GDS apart from its date records), and gave
 SIGNOFF PASS for `naivasha_qff` (29 checks) and `naivasha_qff_eco` (30
 checks) with every own script passing. The release runs of both pass
 (`runs/signoff-route-10-release.txt`, `runs/signoff-eco-02-release.txt`).
-The pending list (`signoff/pending`) holds the repaired RTL's two misses
-on run route-11: the base's port skew and the own targets script's timing
-of the clocked reset into the SRAM inputs. DRC density is not checked by
-the sign-off.
+The pending list (`signoff/pending`) holds route-12's setup miss. DRC
+density is not checked by the sign-off.
 
 Closed (records in `runs/`):
 - release 1.1 (release-1.1): the derivative's clean-checkout
@@ -281,29 +264,34 @@ Closed (records in `runs/`):
   both databases, pin orders agree
 - the seven-channel ECO unchanged by those options: release 1.0's ECO
   checksums from the script of commit `e75eece` (release-1.0-check-3)
+- the late branch row behind WAITs that pass at once and a scouted row's
+  marker read (fetch-02, fetch-03): scout reads, the marker as a position
+  outside the queue places, and bench runs `latebranch` and `scoutrow` at
+  both slot phases with aged reads
+- the clocked reset's clear into the SRAM inputs (route-12): the SRAM
+  access enable, proved, and timed over two cycles by the targets script
+  (+5.095 ns at slow)
+- the base's port skew (route-12): the port registers' clock cells in the
+  base's finish stage; the sign-off's clocks check passes
+- the growth of the flow's variables file: the flow's `generate-vars.sh`
+  appends to `vars.tcl` and `vars.gdb`, which `flow-vars` now removes first
 
 Open:
-- the repaired RTL is not signed off: the base (run route-11) fails the
-  sign-off's port skew at slow (0.527 ns against 0.5 ns, 14 of 274 port
-  registers), the derivative (run ch8-route-05) has not been signed off,
-  the second stepping's ECOs of both have not run, and no views, release
-  notes or clean-checkout `make signoff` exist for it
-- the clocked reset's clear of the SRAM inputs' registers reaches the SRAM
-  pins after more than a cycle at slow (setup -2.055 ns in the targets
-  script on route-11), so at some corner it can land in an SRAM's setup
-  and hold window; an SRAM access enable that falls a cycle before the
-  clear is the planned repair, not yet in the RTL
-- the fetch rule is sized by the `fetchrate` run, not proved: its bound for
-  a stretch that ends at a row failed one edge timeline at eight channels
-  when a trial RTL moved the pair's slot counter by a cycle (second row two
-  cycles late, behind a scouted first row and three PLAYs). The bench
-  passes on this commit's RTL at both sizes, but that timeline's shape is
-  legal under the rules, so the rule or the fetch (scout reads for two
-  rows, or a marker without a second read) must change
-- the flow appends its variables file on every make run (seven copies in
-  route-11's build); the scan shift script, the one reader that parses it
-  outside Tcl, now takes the last setting, and why the file grows was not
-  traced
+- the current RTL is not signed off: route-12 (RTL of commit `c015613`)
+  misses setup by 0.230 ns at seven timeline SRAM inputs; the fetch
+  request's restructure (commit `ecd2ea0`) is laid out only as run
+  route-13 (see "Current state"); the derivative's layout, both second
+  stepping ECOs, views, release notes and a clean-checkout `make signoff`
+  of the current RTL have not been done
+- the fetch rule is not proved: its bounds rest on the `fetchrate`,
+  `latebranch` and `scoutrow` runs (runs fetch-02 and fetch-03), and a copy
+  of the RTL whose aged APB access also takes the other channel's fetch
+  slot passes them too, so the runs do not show how much margin the
+  bounds keep
+- the timeline SRAMs' clocks lead the registers that drive them by about
+  1.9 ns at slow (route-12), twice what the SRAM input hold needs, which
+  costs the fetch request's paths the difference; the own target on the
+  lead (0.85 ns to the earliest register) leaves about 0.19 ns to give back
 - setup margin of the base: +0.005 ns at slow (met, but thin)
 - register spread: 0.955 ns at slow against the aim of about 0.4 ns; the
   middle bands' timeline and waveform trees spread 0.6 to 0.84 ns inside
