@@ -434,3 +434,12 @@ area without the SRAMs.
      - 54 router violations after the detailed route
      - not read
      - 535b1de
+   * - `route-13 <route-13.rst>`_
+     - trial: base flow of the fetch request's restructure (2 threads to global route, 8 after); the finish ECO's global route failed (GRT-0232)
+     - -0.845 (finish ECO, before; global route -0.202)
+     - not read
+     - -0.032 fast (finish ECO, before)
+     - 0
+     - 96 router violations after the detailed route
+     - not read
+     - ecd2ea0

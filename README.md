@@ -42,8 +42,10 @@ the releases' RTL.
   (`signoff run --only lock,design,bench`), among them `latebranch+scoutrow`
   and `fetchrate`; `make reset-check` passes (cones, reset domains and the
   SymbiYosys proof of the SRAM access enable). At commit `d913fb4`: coverage
-  and mutants pass for the base (26 of 30 caught); the derivative's passed
-  on commit `c015613` with the bench before the armed-row check (19 of 20).
+  and mutants pass for the base (26 of 30 caught; the survivors are of the
+  kinds that the verification notes list), also in route-12's sign-off;
+  the derivative's passed on commit `c015613` with the bench before the
+  armed-row check (survivors of the same kinds).
 - Base layout, run route-12 (RTL of commit `c015613`, before the fetch
   request's restructure): routed with no router violation and no antenna
   net, die 3,790,864 um2; whole `signoff run signoff/naivasha_qff.toml`:
@@ -58,7 +60,12 @@ the releases' RTL.
   legalization failed on a buffer above the core's edge, mended by the
   region clamp of commit `535b1de`; the flow was stopped in the finish
   ECO (setup -0.786 ns before it), since route-12 showed the same paths.
-- Fetch request's restructure, run route-13: ROUTE13_SUMMARY
+- Fetch request's restructure (commit `ecd2ea0`), run route-13, a trial
+  on mixed thread counts: the fetch request's paths 0.14 ns better at
+  placement and the design 0.4 ns better at global route (-0.202 ns against
+  route-12's -0.606 ns), but the detailed route read -0.845 ns on the APB
+  read data's long routes, and the finish ECO's global route stopped on
+  congestion (GRT-0232); no final database.
 - Not done for the current RTL: its derivative's layout, both second
   stepping ECOs, views, release notes and a clean-checkout `make signoff`.
 
@@ -279,8 +286,9 @@ Closed (records in `runs/`):
 Open:
 - the current RTL is not signed off: route-12 (RTL of commit `c015613`)
   misses setup by 0.230 ns at seven timeline SRAM inputs; the fetch
-  request's restructure (commit `ecd2ea0`) is laid out only as run
-  route-13 (see "Current state"); the derivative's layout, both second
+  request's restructure (commit `ecd2ea0`) has only the trial route-13,
+  whose finish ECO failed on congestion (see "Current state"); the
+  derivative's layout, both second
   stepping ECOs, views, release notes and a clean-checkout `make signoff`
   of the current RTL have not been done
 - the fetch rule is not proved: its bounds rest on the `fetchrate`,
