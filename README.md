@@ -38,14 +38,12 @@ and a restructured fetch request for timing (commit `ecd2ea0`). The figures
 of this section come from the runs named; the tables further down belong to
 the releases' RTL.
 
-- Function, at commit `ecd2ea0`: every bench run passes at both sizes
-  (`signoff run --only lock,design,bench`), among them `latebranch+scoutrow`
-  and `fetchrate`; `make reset-check` passes (cones, reset domains and the
-  SymbiYosys proof of the SRAM access enable). At commit `d913fb4`: coverage
-  and mutants pass for the base (26 of 30 caught; the survivors are of the
-  kinds that the verification notes list), also in route-12's sign-off;
-  the derivative's passed on commit `c015613` with the bench before the
-  armed-row check (survivors of the same kinds).
+- Function, at commit `ecd2ea0`: bench, coverage and mutants pass at both
+  sizes (`signoff run --only lock,design,bench,coverage,mutants`; five
+  survivors in each draw, of the kinds that the verification notes list),
+  among the bench runs `latebranch+scoutrow` and `fetchrate`; `make
+  reset-check` passes (cones, reset domains and the SymbiYosys proof of the
+  SRAM access enable); CI passed on a clean clone of commit `04716e3`.
 - Base layout, run route-12 (RTL of commit `c015613`, before the fetch
   request's restructure): routed with no router violation and no antenna
   net, die 3,790,864 um2; whole `signoff run signoff/naivasha_qff.toml`:
