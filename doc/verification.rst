@@ -116,7 +116,10 @@ timeline SRAM, the aging of a waveform APB access changed
 (``apb_age_q[3]``), the queue count without reset, and the ``test_mode``
 bypass of the bridge reset. The derivative's draw also took the grant of
 an in-order read during a second word's read, which survived until the
-``latebranch`` run had its scouted-row trials.
+``latebranch`` run had its scouted-row trials, and the base's draw took the
+refill counter's bit 2 stuck at 0 in one channel, which survived until
+``apberr`` read every channel's waveform SRAM while it waits armed at a
+refilled row.
 CI runs the derivative's bench (``make derivative-bench``) beside the
 base's.
 
