@@ -43,7 +43,7 @@ the releases' RTL.
   survivors in each draw, of the kinds that the verification notes list),
   among the bench runs `latebranch+scoutrow` and `fetchrate`; `make
   reset-check` passes (cones, reset domains and the SymbiYosys proof of the
-  SRAM access enable); CI passed on a clean clone of commit `04716e3`.
+  SRAM access enable); CI passed on a clean clone of commit `06a2160`.
 - Base layout, run route-12 (RTL of commit `c015613`, before the fetch
   request's restructure): routed with no router violation and no antenna
   net, die 3,790,864 um2; whole `signoff run signoff/naivasha_qff.toml`:
