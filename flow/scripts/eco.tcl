@@ -243,7 +243,13 @@ qff_eco_note "signal wires removed before routing: $removed_wires"
 # after it raised the routing violations from 243 to 501. Here the repair
 # works on the global route (no wires are left), with a larger margin, and the rounds
 # after detailed routing are set by QFF_ECO_ANTENNA_ROUNDS.
-repair_antennas -iterations 5 -ratio_margin $::env(QFF_ECO_ANTENNA_MARGIN)
+# The repair routes the nets of its jumpers and diodes again by its own
+# incremental global route. In run route-13 that route stopped the ECO on
+# GRT-0232 (congestion) after 20 diodes, where the ECO's own incremental
+# route had left no overflow. The repair may therefore leave overflow to
+# the detailed router, whose violations the rounds below count and the
+# sign-off's DRC checks.
+repair_antennas -iterations 5 -ratio_margin $::env(QFF_ECO_ANTENNA_MARGIN) -allow_congestion
 
 
 # DETAILED ROUTE
@@ -264,7 +270,7 @@ for {set round 1} {$round <= $::env(QFF_ECO_ANTENNA_ROUNDS)} {incr round} {
   set markers [qff_eco_markers]
   qff_eco_note "before round $round: routing violations $markers, nets with antenna violations $antenna_nets"
   if {!$antenna_nets} { break }
-  repair_antennas -ratio_margin $::env(QFF_ECO_ROUND_ANTENNA_MARGIN)
+  repair_antennas -ratio_margin $::env(QFF_ECO_ROUND_ANTENNA_MARGIN) -allow_congestion
   detailed_route {*}$route_args
 }
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]

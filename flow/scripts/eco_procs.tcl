@@ -230,7 +230,7 @@ proc ::qff_touch_up {} {
     set antenna_nets [check_antennas]
     qff_eco_note "touch-up round $round: routing violations [qff_eco_markers], nets with antenna violations $antenna_nets"
     if {!$antenna_nets} { break }
-    repair_antennas -ratio_margin $::env(QFF_ECO_ROUND_ANTENNA_MARGIN)
+    repair_antennas -ratio_margin $::env(QFF_ECO_ROUND_ANTENNA_MARGIN) -allow_congestion
     detailed_route {*}$route_args
   }
   filler_placement $::env(QFF_ECO_FILL_CELLS)
