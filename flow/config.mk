@@ -220,3 +220,16 @@ export QFF_ECO_ANTENNA_ROUNDS = 3
 # clock net was left at 203.95 against 200 after the third.
 export QFF_ECO_ROUND_ANTENNA_MARGIN = 10
 export POST_FINAL_REPORT_TCL = $(QFF_SCRIPTS)/final_post.tcl
+
+# TOUCH UP
+# Rounds of the touch-up (touch_up.tcl) on the ECO's routed database: slew
+# as in the FINISH section, and timing on the extracted final wires. In run
+# route-14 the ECO's reroute of the whole block left setup at -0.459 ns at
+# slow (a fire-count register's output net at 0.155 pF into size-1 gates)
+# after the ECO's repair had met its margin on the first route's wires.
+# Setup under QFF_TOUCH_SETUP_MARGIN is repaired by sizing, hold under
+# QFF_TOUCH_HOLD_MARGIN by delay cells, and only the changed nets are routed
+# again, for at most QFF_TOUCH_ROUNDS rounds.
+export QFF_TOUCH_SETUP_MARGIN = 0.05
+export QFF_TOUCH_HOLD_MARGIN = 0.05
+export QFF_TOUCH_ROUNDS = 3

@@ -65,7 +65,9 @@ CTS_INPUTS = $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl leaf_place.tcl s
   buffer_chains.tcl clock_procs.tcl region_members.tcl checks.tcl)
 GRT_INPUTS = $(addprefix flow/scripts/,grt_pre.tcl grt_post.tcl region_members.tcl checks.tcl)
 ROUTE_INPUTS = $(addprefix flow/scripts/,route_post.tcl fill_post.tcl checks.tcl)
-FINAL_INPUTS = $(addprefix flow/scripts/,eco.tcl eco_procs.tcl touch_up.tcl buffer_chains.tcl clock_procs.tcl final_post.tcl checks.tcl)
+ECO_STAGE_INPUTS = $(addprefix flow/scripts/,eco.tcl eco_procs.tcl buffer_chains.tcl clock_procs.tcl checks.tcl)
+FINAL_INPUTS = $(addprefix flow/scripts/,touch_rounds.sh touch_extract.tcl touch_up.tcl touch_procs.tcl eco_procs.tcl \
+  layer_rc.tcl final_post.tcl checks.tcl)
 
 # $(1) result, $(2) previous result or -, $(3) config sections, $(4) inputs,
 # $(5) ORFS targets, $(6) own commands after them
@@ -85,7 +87,7 @@ run_stage = cd $(FLOW_ROOT) && \
 # Typical times on 8 cores at 37,000 placed cells: synth 1 min, floorplan
 # 1 min, place 8 min, cts 6 min, grt 13 min (pin access 2, routing with 50
 # overflow rounds 7, antenna repair 3).
-.PHONY: synth floorplan place cts grt route final flow-vars check-floorplan \
+.PHONY: synth floorplan place cts grt route finish final flow-vars check-floorplan \
   layout-images clean-flow
 
 # The flow's generate-vars.sh writes vars.sh anew but appends to vars.tcl
@@ -124,11 +126,21 @@ route: grt
 	@$(call run_stage,5_route.odb,5_1_grt.odb,DETAILED ROUTE,$(ROUTE_INPUTS),\
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,true)
 
-final: route
-	@$(call run_stage,6_final.gds,5_route.odb,FINISH,$(FINAL_INPUTS),\
+# The finish stage is the ECO on the routed database (eco.tcl, as the flow's
+# POST_DENSITY_FILL_TCL), kept as 6_1_eco.odb; the final stage starts from a
+# copy of it, runs the touch-up's rounds (touch_rounds.sh) and writes the
+# final report and GDS.
+finish: route
+	@$(call run_stage,6_1_eco.odb,5_route.odb,FINISH,$(ECO_STAGE_INPUTS),\
 	  do-6_1_fill do-6_1_fill.sdc,\
-	  { FLOW_HOME=$(FLOW_HOME) $(FLOW_TCL) $(FLOW_SCRIPTS)/touch_up.tcl > $(FLOW_LOGS)/6_1_touch_up.log 2>&1 \
-	    || { tail -40 $(FLOW_LOGS)/6_1_touch_up.log; false; }; } && \
+	  cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_eco.odb)
+
+final: finish
+	@$(call run_stage,6_final.gds,6_1_eco.odb,TOUCH UP,$(FINAL_INPUTS),\
+	  do-6_1_fill.sdc,\
+	  cp $(FLOW_RESULTS)/6_1_eco.odb $(FLOW_RESULTS)/6_1_fill.odb && \
+	  FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl FLOW_HOME=$(FLOW_HOME) RESULTS=$(FLOW_RESULTS) LOGS=$(FLOW_LOGS) \
+	    $(FLOW_SCRIPTS)/touch_rounds.sh $(FLOW_CORES) && \
 	  $(ORFS) do-6_final.sdc do-6_report do-gds)
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk layout-images CHANNELS=$(CHANNELS)
 
