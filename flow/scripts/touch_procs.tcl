@@ -106,6 +106,16 @@ proc ::qff_touch_up {setup_margin hold_margin} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose \
       -skip_buffering -skip_buffer_removal -skip_gate_cloning
   }
+  # Where sizing leaves setup under the margin, buffering may split the
+  # loads: in run route-14 sizing left a test-mode reset path (rst_n through
+  # the synchronizers' bypass and 21 buffers, all of the largest size, to a
+  # sequencer's reset pins) at -0.007 ns. The new nets' parasitics are
+  # estimates until the next round extracts them, and that round repairs
+  # again.
+  if {$repair_setup && [qff_wns slow max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose \
+      -skip_buffer_removal -skip_gate_cloning
+  }
   if {[expr {min([qff_wns fast min], [qff_wns slow min])}] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -verbose
   }
