@@ -233,3 +233,9 @@ export POST_FINAL_REPORT_TCL = $(QFF_SCRIPTS)/final_post.tcl
 export QFF_TOUCH_SETUP_MARGIN = 0.05
 export QFF_TOUCH_HOLD_MARGIN = 0.05
 export QFF_TOUCH_ROUNDS = 3
+# Buffer chains on paths still under the setup margin after sizing
+# (qff_shorten_buffer_chains): a chain's last buffer moves to the earliest
+# buffer of the chain within QFF_TOUCH_CHAIN_REACH um that drives fewer than
+# QFF_TOUCH_CHAIN_FANOUT loads (the Liberty fanout limit of 8).
+export QFF_TOUCH_CHAIN_FANOUT = 8
+export QFF_TOUCH_CHAIN_REACH = 150

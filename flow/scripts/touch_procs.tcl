@@ -106,15 +106,10 @@ proc ::qff_touch_up {setup_margin hold_margin} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose \
       -skip_buffering -skip_buffer_removal -skip_gate_cloning
   }
-  # Where sizing leaves setup under the margin, buffering may split the
-  # loads: in run route-14 sizing left a test-mode reset path (rst_n through
-  # the synchronizers' bypass and 21 buffers, all of the largest size, to a
-  # sequencer's reset pins) at -0.007 ns. The new nets' parasitics are
-  # estimates until the next round extracts them, and that round repairs
-  # again.
+  # Where sizing leaves setup under the margin, chains of buffers on the
+  # failing paths are shortened (qff_shorten_buffer_chains).
   if {$repair_setup && [qff_wns slow max] < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose \
-      -skip_buffer_removal -skip_gate_cloning
+    qff_shorten_buffer_chains $setup_margin $::env(QFF_TOUCH_CHAIN_FANOUT) $::env(QFF_TOUCH_CHAIN_REACH)
   }
   if {[expr {min([qff_wns fast min], [qff_wns slow min])}] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -verbose
@@ -274,4 +269,77 @@ proc ::qff_antenna_buffers {cell rounds} {
     global_connect
   }
   return $added
+}
+
+# BUFFER CHAINS ON FAILING PATHS
+# Fanout repair builds its trees as chains where the loads are spread out:
+# in run route-14 the last setup violation after sizing was a test-mode reset
+# path (rst_n through the synchronizers' bypass and 21 buffers, all of the
+# largest size, to a sequencer's reset pins, -0.007 ns), whose last five
+# buffers were fanout buffers in a row (fanout 7, 2, 3, 5 and 8), and a
+# second repair that might buffer changed nothing. Here, on each path under
+# $margin at slow, the last buffer of a run of non-inverting buffers takes
+# its input from the earliest buffer of the run that drives fewer than
+# $max_fanout loads and stands within $reach um of it, so that the run's
+# buffers between them are skipped. The function stays the same, since every
+# buffer of the run carries the same signal. Buffers on clock nets are left
+# out. The two nets lose their wires
+# and are routed again with the touch-up's other nets; their parasitics
+# are read again by the next round's extraction. Returns the number of
+# buffers moved.
+proc ::qff_shorten_buffer_chains {margin max_fanout reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  set done {}
+  set path_ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $margin -sort_by_slack]
+  foreach path_end $path_ends {
+    # Runs of buffers along the path, as database instances in path order
+    set runs {}
+    set run {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} { continue }
+      if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} { set run {}; continue }
+      set name [get_full_name $cell]
+      set db_net [[sta::sta_to_db_inst $cell] findITerm X]
+      set clock_net [expr {$db_net ne "NULL" && [$db_net getNet] ne "NULL" && [[$db_net getNet] getSigType] eq "CLOCK"}]
+      if {[string match sg13g2_buf_* [get_property $cell ref_name]] && ![string match clkbuf_* $name] && !$clock_net} {
+        lappend run [sta::sta_to_db_inst $cell]
+        if {[llength $run] >= 3} { lappend runs $run }
+      } else {
+        set run {}
+      }
+    }
+    if {![llength $runs]} { continue }
+    # The longest run that ends at the path's last buffer of a run
+    set run [lindex $runs end]
+    set last [lindex $run end]
+    if {[dict exists $done [$last getName]]} { continue }
+    dict set done [$last getName] 1
+    set input [$last findITerm A]
+    if {$input eq "NULL"} { continue }
+    lassign [$last getLocation] lx ly
+    for {set j 0} {$j < [llength $run] - 2} {incr j} {
+      set source [lindex $run $j]
+      set output [$source findITerm X]
+      if {$output eq "NULL"} { continue }
+      set net [$output getNet]
+      set loads 0
+      foreach iterm [$net getITerms] { if {[$iterm getIoType] eq "INPUT"} { incr loads } }
+      if {$loads >= $max_fanout} { continue }
+      lassign [$source getLocation] sx sy
+      set distance [expr {(abs($sx - $lx) + abs($sy - $ly)) / double($dbu)}]
+      if {$distance > $reach} { continue }
+      set old_net [$input getNet]
+      $input disconnect
+      $input connect $net
+      incr moved
+      qff_eco_note [format "buffer chain: %s now driven by %s (%d buffers skipped, %.0f um away, path slack %.3f ns)" \
+        [$last getName] [$source getName] [expr {[llength $run] - 2 - $j}] $distance [get_property $path_end slack]]
+      break
+    }
+  }
+  return $moved
 }
