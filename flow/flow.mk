@@ -1,5 +1,4 @@
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_CORES ?= 8
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_SCRIPTS = $(FLOW_ROOT)/flow/scripts
 
@@ -11,12 +10,16 @@ FLOW_SCRIPTS = $(FLOW_ROOT)/flow/scripts
 # stage stamps read, the last one being the one that the flow reads.
 CHANNELS ?= 7
 ifeq ($(CHANNELS),7)
+FLOW_CORES ?= 8
 FLOW_CONFIGS = flow/config.mk
 FLOW_VARIANT = base
 FLOW_WORK = $(FLOW_ROOT)/build/flow
 FLOW_PICTURES = $(FLOW_ROOT)/build
 FLOW_PICTURE_WIDTH = 1200
 else ifeq ($(CHANNELS),8)
+# The derivative's runs from ch8-route-06 on use 7 threads, beside the
+# base's 8; a run repeats exactly only at the thread count it was made with.
+FLOW_CORES ?= 7
 FLOW_CONFIGS = flow/config.mk flow/config_ch8.mk
 FLOW_VARIANT = ch8
 FLOW_WORK = $(FLOW_ROOT)/build/flow_ch8

@@ -78,6 +78,28 @@ proc ::qff_touch_up {setup_margin hold_margin} {
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name eco_touch_sram_[incr index] -net_name eco_touch_sram_net_$index
   }
+  # Dummy loads of the clock tree (clkload*, whose output drives nothing)
+  # over the level are removed: in run ch8-route-07 one at the far end of a
+  # leaf net, 250 um east of its buf_16, read 1.503 ns at slow after the
+  # ECO's reroute, and a tree buffer is not resized here. The net loses its
+  # wire with the touch-up's other changed nets.
+  set kept {}
+  set removed 0
+  foreach pin $core_pins {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set driving 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} { set driving 1 }
+    }
+    if {[string match clkload* [$inst getName]] && !$driving} {
+      qff_eco_note "touch-up: clock tree dummy load [$inst getName] removed"
+      odb::dbInst_destroy $inst
+      incr removed
+    } else {
+      lappend kept $pin
+    }
+  }
+  set core_pins $kept
   # Core pins: the driver's next larger cell, or a buffer beside it
   set drivers {}
   foreach pin $core_pins {
@@ -158,7 +180,7 @@ proc ::qff_touch_up {setup_margin hold_margin} {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  qff_eco_note "touch-up: cells added, resized or moved [llength $touched]; nets routed again [dict size $nets]: [join [dict keys $nets] { }]"
+  qff_eco_note "touch-up: cells added, resized or moved [llength $touched], removed $removed; nets routed again [dict size $nets]: [join [dict keys $nets] { }]"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_touch.rpt
 
   set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
@@ -173,7 +195,7 @@ proc ::qff_touch_up {setup_margin hold_margin} {
   }
   filler_placement $::env(QFF_ECO_FILL_CELLS)
   global_connect
-  return [llength $touched]
+  return [expr {[llength $touched] + $removed}]
 }
 
 # ANTENNA BUFFERS
