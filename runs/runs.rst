@@ -443,3 +443,21 @@ area without the SRAMs.
      - 96 router violations after the detailed route
      - not read
      - ecd2ea0
+   * - `route-14 <route-14.rst>`_
+     - base flow to GDS of the fetch request's restructure, the finish stage split, touch-up rounds on the final wires; whole sign-off
+     - +0.186 (sign-off; flow's own after the touch-up +0.057 on the flow SDC)
+     - 0 (sign-off)
+     - +0.067 fast (sign-off)
+     - 0
+     - 0 router violations; sign-off routing, DRC and LVS pass
+     - 1,135,196 (sign-off)
+     - ecd2ea0
+   * - `ch8-route-07 <ch8-route-07.rst>`_
+     - derivative's flow of route-14's RTL on 7 threads; sign-off of its first final database stopped after electrical failed on a clock-tree dummy load
+     - +0.023 (flow's own after the touch-up, flow SDC; sign-off slack passed)
+     - not read
+     - +0.054 fast (flow's own)
+     - 0
+     - 0 router violations after the touch-up; DRC not run
+     - not read
+     - ecd2ea0

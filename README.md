@@ -43,33 +43,36 @@ the releases' RTL.
   survivors in each draw, of the kinds that the verification notes list),
   among the bench runs `latebranch+scoutrow` and `fetchrate`; `make
   reset-check` passes (cones, reset domains and the SymbiYosys proof of the
-  SRAM access enable); CI passed on a clean clone of commit `06a2160`.
-- Base layout, run route-12 (RTL of commit `c015613`, before the fetch
-  request's restructure): routed with no router violation and no antenna
-  net, die 3,790,864 um2; whole `signoff run signoff/naivasha_qff.toml`:
-  SIGNOFF FAIL on setup, -0.230 ns at slow at 7 timeline SRAM inputs
-  (`runs/signoff-route-12.txt`); 27 checks pass, DRC and LVS among them,
-  hold +0.063 ns at fast, port skew within 0.5 ns; `record` fails against
-  release 1.0's row (setup and excepted endpoints). Own checks pass: scan shift of all eight chains,
+  SRAM access enable).
+- Base layout, run route-14 (RTL of commit `ecd2ea0`, 8 threads): the
+  finish ECO's database (flow of commit `a929120`) and the final stage's
+  touch-up rounds of commit `12751d2`; routed with no router violation and
+  no antenna net, die 3,790,864 um2. Whole `signoff run
+  signoff/naivasha_qff.toml` (`runs/signoff-route-14.txt`): SIGNOFF FAIL,
+  28 checks pass, DRC and LVS among them; setup +0.186 ns at slow, hold
+  +0.067 ns at fast, 93.92 mW. `slack` failed only on the stale pending row
+  of route-12's setup miss (nothing fails under it; the row is removed) and
+  `record` was open against release 1.0's row (setup slack, 3,512 excepted
+  endpoints); a whole run without those rows has not been made.
+  Own checks (`make checks`) pass: scan shift of all eight chains,
   X-propagation, every target (the clocked reset's clear into the SRAM
-  inputs +5.095 ns setup over two cycles and +1.940 ns hold at slow), ECO
-  estimate 0.44%.
-- Derivative layout, run ch8-route-06 (same RTL): the clock tree stage's
-  legalization failed on a buffer above the core's edge, mended by the
-  region clamp of commit `535b1de`; the flow was stopped in the finish
-  ECO (setup -0.786 ns before it), since route-12 showed the same paths.
-- Fetch request's restructure (commit `ecd2ea0`), run route-13, a trial
-  on mixed thread counts: the fetch request's paths 0.14 ns better at
-  placement and the design 0.4 ns better at global route (-0.202 ns against
-  route-12's -0.606 ns), but the detailed route read -0.845 ns on the APB
-  read data's long routes, and the finish ECO's global route stopped on
-  congestion (GRT-0232); no final database.
-- Not done for the current RTL: its derivative's layout, both second
-  stepping ECOs, views, release notes and a clean-checkout `make signoff`.
+  inputs +4.742 ns setup and +1.807 ns hold at slow; SRAM clock lead 0.991
+  ns or more to the earliest register), ECO estimate 0.39%.
+- Derivative layout, run ch8-route-07 (same RTL, 7 threads): the whole
+  sign-off of its first final database passed every check that had ended
+  when it was stopped (slack among them) but electrical, which failed on
+  one clock-tree dummy load's input slew (1.503 ns at slow against 1.2 ns);
+  the touch-up now removes such loads (commit `601a221`), and the final
+  stage was run again with it. That database has not been signed off.
+- The second stepping's ECO on route-14's database (`make eco`) was
+  started; its sign-off has not been run.
+- Not done for the current RTL: the derivative's sign-off, both second
+  stepping sign-offs, views, release notes and a clean-checkout
+  `make signoff`.
 
-![layout of route-12](runs/layout_route12.png)
+![layout of route-14](runs/layout_route14.png)
 
-The routed GDS of run route-12, drawn as release 1.0's below.
+The routed GDS of run route-14, drawn as release 1.0's below.
 
 ## Targets and figures (release 1.0, RTL before the repairs)
 
@@ -282,23 +285,30 @@ Closed (records in `runs/`):
   appends to `vars.tcl` and `vars.gdb`, which `flow-vars` now removes first
 
 Open:
-- the current RTL is not signed off: route-12 (RTL of commit `c015613`)
-  misses setup by 0.230 ns at seven timeline SRAM inputs; the fetch
-  request's restructure (commit `ecd2ea0`) has only the trial route-13,
-  whose finish ECO failed on congestion (see "Current state"); the
-  derivative's layout, both second
-  stepping ECOs, views, release notes and a clean-checkout `make signoff`
-  of the current RTL have not been done
+- the current RTL is signed off at neither size yet: see "Current state"
+  for route-14 (base) and ch8-route-07 (derivative); both second stepping
+  ECOs' sign-offs, views, release notes and a clean-checkout `make
+  signoff` of the current RTL have not been done
+- route-14's final database was made by the touch-up scripts of commit
+  `12751d2`. Commit `601a221` changed the touch-up (clock-tree dummy loads
+  over the slew level are removed; route-14 had no such pin in any round),
+  so `make final` runs the final stage again for the base; that its result
+  is the same database has not been shown by a run. Its finish stage's
+  database comes from the single finish stage of commit `a929120`, taken
+  as `6_1_eco.odb` when the stage was split (run route-14)
+- the finish ECO's reroute of the whole block moves timing by up to 0.4 ns
+  (route-14: -0.459 ns after it, the touch-up rounds then +0.057 ns);
+  the touch-up rounds take about 12 minutes each
 - the fetch rule is not proved: its bounds rest on the `fetchrate`,
   `latebranch` and `scoutrow` runs (runs fetch-02 and fetch-03), and a copy
   of the RTL whose aged APB access also takes the other channel's fetch
   slot passes them too, so the runs do not show how much margin the
   bounds keep
-- the timeline SRAMs' clocks lead the registers that drive them by about
-  1.9 ns at slow (route-12), twice what the SRAM input hold needs, which
-  costs the fetch request's paths the difference; the own target on the
-  lead (0.85 ns to the earliest register) leaves about 0.19 ns to give back
-- setup margin of the base: +0.005 ns at slow (met, but thin)
+- the SRAMs' clocks lead the registers around them by 1.30 to 1.60 ns
+  (mean) at slow in route-14, more than the SRAM input hold needs; the own
+  target on the lead (0.85 ns to the earliest register, 0.991 ns or more
+  in route-14) leaves at most about 0.14 ns to give back
+- setup margin of release 1.0's base: +0.005 ns at slow (met, but thin; route-14 of the current RTL reads +0.186 ns)
 - register spread: 0.955 ns at slow against the aim of about 0.4 ns; the
   middle bands' timeline and waveform trees spread 0.6 to 0.84 ns inside
   themselves, and the west column's tap is 0.32 to 0.39 ns early. Run
@@ -418,7 +428,8 @@ SG13G2 PDK under `$PDK_ROOT`.
 | `make ci` | the test command: bench of both sizes, reset checks, mutants, coverage, flow to placement, early sign-off in both modes, floorplan check |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
-| `make final` | the flow to GDS (clock tree, route, the finish stage's timing ECO and touch-up, GDS) |
+| `make finish` | the flow to the finish stage's timing ECO on the routed database, kept as `6_1_eco.odb` |
+| `make final` | the flow to GDS: after `make finish`, the final stage's touch-up rounds on the extracted final wires (slew, setup by sizing and shorter buffer chains, hold, clock-tree dummy loads over the slew level), each routing only the changed nets, then the final report and GDS |
 | `make checks` | the own checks on the newest stage database |
 | `make eco` | the second stepping ECO on the final database, in `build/eco` (see `eco/README.md`) |
 | `make eco-checks` | the ECO's own target script (hold-buffer share) |
