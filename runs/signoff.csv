@@ -5,15 +5,15 @@ naivasha_qff,bench_stream_duty_pct,100
 naivasha_qff,cell_area_um2,1.12484e+06
 naivasha_qff,core_area_um2,3.70451e+06
 naivasha_qff,die_area_um2,3.7901e+06
-naivasha_qff,excepted_endpoints,3424
+naivasha_qff,excepted_endpoints,3512
 naivasha_qff,exceptions,16
-naivasha_qff,hold_slack_ns,0.084655
+naivasha_qff,hold_slack_ns,0.067194
 naivasha_qff,max_delays_ns,7
 naivasha_qff,period_ns,7
 naivasha_qff,power_mw,92.3474
-naivasha_qff,setup_slack_ns,0.004789
+naivasha_qff,setup_slack_ns,0.186011
 naivasha_qff,synth_cells,36859
-naivasha_qff,timed_endpoints,45419
+naivasha_qff,timed_endpoints,45940
 naivasha_qff,wire_length_um,4.69564e+06
 naivasha_qff_ch8,bench_branch_interval_cycles,16
 naivasha_qff_ch8,bench_branch_latency_cycles,5

@@ -53,7 +53,12 @@ the releases' RTL.
   +0.067 ns at fast, 93.92 mW. `slack` failed only on the stale pending row
   of route-12's setup miss (nothing fails under it; the row is removed) and
   `record` was open against release 1.0's row (setup slack, 3,512 excepted
-  endpoints); a whole run without those rows has not been made.
+  endpoints). `signoff run --only slack,exceptions,constrained,record
+  --record` then wrote route-14's timing figures into `runs/signoff.csv`
+  (`runs/signoff-route-14-record.txt`; slack, exceptions and constrained
+  pass, record fails only on its two pending rows, which were removed). The
+  pending list is empty; a whole run without those rows, which alone can
+  give SIGNOFF PASS, has not been made.
   Own checks (`make checks`) pass: scan shift of all eight chains,
   X-propagation, every target (the clocked reset's clear into the SRAM
   inputs +4.742 ns setup and +1.807 ns hold at slow; SRAM clock lead 0.991
@@ -80,7 +85,8 @@ Base figures come from run route-10: the flow of commit `af48433` (8
 threads), whose clock tree, global and detailed route are run route-07's,
 whose finish-stage ECO is route-09's and whose touch-up is route-10's; the
 whole `signoff run signoff/naivasha_qff.toml` on its final database
-(`runs/signoff-route-10.txt`, figures in `runs/signoff.csv`) and the own
+(`runs/signoff-route-10.txt`; `runs/signoff.csv` held these figures
+until route-14's record replaced its timing figures) and the own
 checks (`make checks`). The second stepping's figures come from the ECO run
 named in its column. The clean-checkout `make signoff` of commit `7f5b1d8`
 (run release-1.0) rebuilt both databases byte for byte and repeated these
@@ -222,7 +228,7 @@ runs route-10 and eco-02 (the GDS apart from its date records), and gave
 SIGNOFF PASS for `naivasha_qff` (29 checks) and `naivasha_qff_eco` (30
 checks) with every own script passing. The release runs of both pass
 (`runs/signoff-route-10-release.txt`, `runs/signoff-eco-02-release.txt`).
-The pending list (`signoff/pending`) holds route-12's setup miss. DRC
+The pending list (`signoff/pending`) is empty. DRC
 density is not checked by the sign-off.
 
 Closed (records in `runs/`):
@@ -283,6 +289,13 @@ Closed (records in `runs/`):
   base's finish stage; the sign-off's clocks check passes
 - the growth of the flow's variables file: the flow's `generate-vars.sh`
   appends to `vars.tcl` and `vars.gdb`, which `flow-vars` now removes first
+- the finish ECO's stop on GRT-0232 (route-13): its antenna repair may
+  leave global-route overflow to the detailed router (route-14 routed it
+  with 2 router violations, then 0 after the touch-up)
+- setup of the current RTL's base (route-14): sign-off +0.186 ns at slow
+  after the touch-up rounds (sizing on the final wires, shorter buffer
+  chains on a test-mode reset path); the timeline SRAM inputs' miss of
+  route-12 is gone with the fetch request's restructure
 
 Open:
 - the current RTL is signed off at neither size yet: see "Current state"
