@@ -60,6 +60,6 @@ Second final stage
 ------------------
 
 Touch-up round 1 removed ``clkload620`` and otherwise repeated the first
-run's changes (113 cells); round 2 started at -0.133 ns. The stage had not
-ended when the session's runs were stopped; its database has not been
-signed off.
+run's changes (113 cells); round 2 started at -0.133 ns. The stage was
+stopped in round 2, unfinished, to free the threads; it has no final
+database.

@@ -67,10 +67,12 @@ the releases' RTL.
   sign-off of its first final database passed every check that had ended
   when it was stopped (slack among them) but electrical, which failed on
   one clock-tree dummy load's input slew (1.503 ns at slow against 1.2 ns);
-  the touch-up now removes such loads (commit `601a221`), and the final
-  stage was run again with it. That database has not been signed off.
+  the touch-up now removes such loads (commit `601a221`); the final stage
+  started again with it was stopped unfinished, so no final database of
+  that commit exists yet.
 - The second stepping's ECO on route-14's database (`make eco`) was
-  started; its sign-off has not been run.
+  started and stopped unfinished in its second round; no second stepping
+  of the current RTL is signed off.
 - Not done for the current RTL: the derivative's sign-off, both second
   stepping sign-offs, views, release notes and a clean-checkout
   `make signoff`.
