@@ -43,7 +43,9 @@ the releases' RTL.
   survivors in each draw, of the kinds that the verification notes list),
   among the bench runs `latebranch+scoutrow` and `fetchrate`; `make
   reset-check` passes (cones, reset domains and the SymbiYosys proof of the
-  SRAM access enable).
+  SRAM access enable). CI (`.ci/run`) passed on a clean clone of commit
+  `deaf75c`; the commits after it change the README, run records,
+  `runs/signoff.csv` and the pending list only.
 - Base layout, run route-14 (RTL of commit `ecd2ea0`, 8 threads): the
   finish ECO's database (flow of commit `a929120`) and the final stage's
   touch-up rounds of commit `12751d2`; routed with no router violation and
