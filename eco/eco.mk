@@ -1,21 +1,20 @@
 # SECOND STEPPING ECO
 # On the final database of the size that CHANNELS selects (flow.mk)
 ECO_BASE_DB ?= $(STAGE_RESULTS)/6_final.odb
-# Runs repeat exactly only at one thread count, so it is pinned for each
-# size. The seven-channel ECO keeps release 1.0's 4. On the derivative's
-# database the first round's detailed route took two hours on 4 threads for
-# its 30 iterations (run ch8-eco-01; release 1.0's whole ECO took 75
-# minutes), so the derivative's runs on 8.
+# Runs repeat exactly only at one thread count, so it is pinned: 8 for
+# both sizes. On the derivative's database the first round's detailed route
+# took two hours on 4 threads for its 30 iterations (run ch8-eco-01); on
+# route-14's database the seven-channel ECO's first two rounds took 59 and
+# 44 minutes on 4 threads (release 1.0's whole ECO took 75 minutes).
+ECO_THREADS = 8
 ifeq ($(CHANNELS),8)
 ECO_OUT ?= build/eco_ch8
-ECO_THREADS = 8
 # The derivative's route options (eco.tcl, run ch8-eco-02): the incremental
 # global route keeps its first pass, and a clean-up also reroutes the nets
 # of the cells within 3 um of a violation (6 um on its second attempt).
 ECO_OPTIONS = ECO_GRT_ALLOW_CONGESTION=1 ECO_CLEAN_MARGIN=3
 else
 ECO_OUT ?= build/eco
-ECO_THREADS = 4
 ECO_OPTIONS =
 endif
 

@@ -233,6 +233,9 @@ export POST_FINAL_REPORT_TCL = $(QFF_SCRIPTS)/final_post.tcl
 export QFF_TOUCH_SETUP_MARGIN = 0.05
 export QFF_TOUCH_HOLD_MARGIN = 0.05
 export QFF_TOUCH_ROUNDS = 3
+# QFF_TOUCH_PIN_SWAP = 0 leaves pin swaps out of the setup repair
+# (qff_touch_up). The base's final stage of run route-14 was made with them.
+export QFF_TOUCH_PIN_SWAP = 1
 # Buffer chains on paths still under the setup margin after sizing
 # (qff_shorten_buffer_chains): a chain's last buffer moves to the earliest
 # buffer of the chain within QFF_TOUCH_CHAIN_REACH um that drives fewer than

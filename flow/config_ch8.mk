@@ -36,3 +36,10 @@ export QFF_CLOCK_TAP_BY_COLUMN = 1
 # only while a violation is left.
 export QFF_ANTENNA_BUFFER = sg13g2_buf_8
 export QFF_ANTENNA_BUFFER_ROUNDS = 4
+
+# TOUCH UP
+# The touch-up's setup repair sizes cells without pin swaps (qff_touch_up):
+# in run ch8-route-07 the swaps' gain on a sequencer's path to its timeline
+# SRAM's A_WEN was lost twice once the swapped nets were routed, and
+# sign-off's setup at slow failed on that path at -0.025 ns.
+export QFF_TOUCH_PIN_SWAP = 0

@@ -124,9 +124,17 @@ proc ::qff_touch_up {setup_margin hold_margin} {
   # had come out at 0.155 pF into a chain of size-1 gates. Sizing keeps
   # every net; a net that buffering added would have no parasitics until
   # the next round's extraction.
+  # Pin swaps are left out where QFF_TOUCH_PIN_SWAP is 0. The read
+  # parasitics of a net keep the node of the pin that it drove before a
+  # swap, so the repair reads a swapped pin's wire as missing: in run
+  # ch8-route-07 the third round's swaps on a sequencer's path to its
+  # timeline SRAM's A_WEN read +0.050 ns and the path came back at -0.025
+  # ns once routed, as in the round before; resizing one inverter on it
+  # instead read +0.049 ns in a scratch session on that final database.
   if {$repair_setup} {
+    set swap [expr {$::env(QFF_TOUCH_PIN_SWAP) ? {} : {-skip_pin_swap}}]
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose \
-      -skip_buffering -skip_buffer_removal -skip_gate_cloning
+      -skip_buffering -skip_buffer_removal -skip_gate_cloning {*}$swap
   }
   # Where sizing leaves setup under the margin, chains of buffers on the
   # failing paths are shortened (qff_shorten_buffer_chains).

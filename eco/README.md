@@ -14,7 +14,7 @@ netlist).
 | `run.tcl` | entry: sources `eco.tcl` and prints the Tcl stack if it stops on an error |
 | `eco.tcl` | the ECO on `6_final.odb` of the base (`ECO_BASE_DB`), written to `build/eco` (`ECO_OUT`) with `eco_report.txt` |
 | `extract.tcl` | extraction of a written database in a session of its own |
-| `eco.mk` | `make eco`: the ECO (pinned to 4 threads for the seven-channel block, 8 for the derivative) and its GDS, streamed by KLayout as ORFS streams it |
+| `eco.mk` | `make eco`: the ECO (pinned to 8 threads) and its GDS, streamed by KLayout as ORFS streams it |
 | `naivasha_qff_eco_func.sdc`, `naivasha_qff_eco_shift.sdc` | the base mode SDC, then 60 ps hold uncertainty and `set_max_transition 0.8` |
 | `../signoff/naivasha_qff_eco.toml` | its sign-off: the ECO's database and GDS, the ECO SDCs, `[frozen]` on the base database, goals |
 | `../scripts/eco_targets.tcl` | hold buffers under 8% of the cell area (`ECO_DB`, `ECO_HOLD_SHARE_MAX`) |
