@@ -36,7 +36,6 @@ export QFF_CLOCK_TAP_BY_COLUMN = 1
 # only while a violation is left.
 export QFF_ANTENNA_BUFFER = sg13g2_buf_8
 export QFF_ANTENNA_BUFFER_ROUNDS = 4
-
 # TOUCH UP
 # The touch-up's setup repair sizes cells without pin swaps (qff_touch_up):
 # in run ch8-route-07 the swaps' gain on a sequencer's path to its timeline

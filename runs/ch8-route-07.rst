@@ -59,7 +59,57 @@ largest.
 Second final stage
 ------------------
 
-Touch-up round 1 removed ``clkload620`` and otherwise repeated the first
-run's changes (113 cells); round 2 started at -0.133 ns. The stage was
-stopped in round 2, unfinished, to free the threads; it has no final
-database.
+The first attempt (from 00:42) was stopped in round 2, unfinished. The
+stage ran again from the same ``6_1_eco.odb`` with the scripts of commit
+``601a221`` (02:25 to 03:36, 7 threads, beside route-14's final stage on
+8):
+
+.. code-block:: text
+
+   touch-up round 1         -0.631 ns           -0.089 ns       -0.133 ns       before; clkload620 removed, 1 buffer chain
+                                                                                shortened; 113 cells changed
+   touch-up round 2         -0.133 ns           +0.229 ns       +0.042 ns       before; 6 cells changed
+   touch-up round 3         -0.024 ns           +0.229 ns       +0.070 ns       before; 1 cell sized, 5 pin swaps
+   touch-up, after          -0.025 ns           +0.229 ns       +0.070 ns       0 router violations, 0 antenna nets, no
+                                                                                input pin over the touch-up's levels
+
+Databases: ``6_final.odb`` SHA-256 ``8a04282d...``, ``6_final.gds``
+``661a510a...`` (date records zeroed). The final report read +0.21 ns
+setup at slow on the functional SDC.
+
+Rounds 2 and 3 each read -0.02 ns on the same path, pair 1 channel 0's
+sequencer ``due_q[1]`` to its timeline SRAM's ``A_WEN`` (slow, extracted),
+and each round's repair read +0.050 ns on it after pin swaps on the
+path's gates (``_1340_``, ``_1344_``, ``_1980_`` and the pair's ``_374_``).
+Once the swapped nets were routed, the path read -0.024 and -0.025 ns
+again. The read parasitics keep a net's node at the pin that it reached
+before the swap, so the repair's estimate does not see the swapped pin's
+wire. In a scratch session on this final database, with the same
+extracted parasitics, the repair with swaps chose the same kind of swaps
+(+0.050 ns read), and the repair without them resized one inverter on
+the path (``_1347_``, ``inv_1`` to ``inv_2``, +0.049 ns read). Commit
+``b1ca4c9`` leaves pin swaps out of the derivative's touch-up
+(``QFF_TOUCH_PIN_SWAP = 0``); the base keeps them, since route-14's
+final stage was made with them and its readings after routing held.
+
+Sign-off of the second final database
+-------------------------------------
+
+``signoff run signoff/naivasha_qff_ch8.toml -j 3 --record`` from 03:37,
+beside the second stepping's ECO on this database; both were stopped at
+04:35 once ``slack`` had failed, since neither database would be kept.
+Every check that had ended passed but one: ``lock``, ``design``, ``size``,
+``structure``, ``equiv``, ``crossings``, ``antenna``, ``placement``,
+``grid``, ``lvs``, ``routing``, ``parasitics``, ``electrical`` (the
+dummy load's pin no longer among the items), ``corners``, ``power``,
+``macros`` and ``rtl``. ``slack`` failed on one endpoint:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.024979 ns (at least 0),
+        g_pair[1].u_pair/g_channel[0].u_channel/u_sequencer/due_q[1]$_DFFE_PN0P_/Q
+        to g_pair[1].u_pair/u_timeline/u_macro/A_WEN; 1 of 23725 endpoints miss
+
+The sign-off read the touch-up's own figure for the path (-0.025 ns).
+DRC, IR, gate-level simulation, mutants, coverage and record had not
+ended. The run's ``--record`` had not written ``runs/signoff.csv``.

@@ -94,6 +94,30 @@ chains, every target (the clocked reset's clear into the SRAM inputs
 fast; SRAM clock lead 0.991 ns or more to the earliest register; hold
 buffers 1.32% of the cell area), ECO estimate 0.39%: all pass.
 
+Final stage of commit 601a221
+-----------------------------
+
+``make final`` of commit ``601a221`` (the touch-up removes clock-tree
+dummy loads over the slew level) ran the final stage again from the same
+``6_1_eco.odb`` (02:25 to 03:11, 8 threads, beside the derivative's on 7).
+Its rounds read as before (-0.459, +0.017, +0.045, after +0.057 ns setup at
+slow; no dummy load among the pins), and it wrote the same databases:
+``6_final.odb`` SHA-256 ``31fb9bd8...`` and ``6_final.gds`` ``0d521257...``
+(date records zeroed).
+
+A whole sign-off of it (``-j 4``, from 03:11) and the second stepping's
+ECO on it (4 threads, from 03:11) were stopped at 04:35 together with the
+derivative's runs, before their end: 27 checks had ended and passed, DRC,
+mutants, gate-level simulation and record among those that had not; the
+ECO was in its round 2 (round 1 left -0.115 ns setup at slow, as in the
+first attempt). Both started again at 04:42: the sign-off on 4 threads,
+the ECO on 8 (commit ``b1ca4c9`` pins the ECO to 8 threads for both
+sizes).
+
+Commit ``b1ca4c9`` also changes the touch-up's procedures (pin swaps may
+be left out; the base keeps them), so the final stage's stamp no longer
+matches this database, and ``make final`` would run the stage again.
+
 What follows
 ------------
 
