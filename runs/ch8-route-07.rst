@@ -113,3 +113,33 @@ dummy load's pin no longer among the items), ``corners``, ``power``,
 The sign-off read the touch-up's own figure for the path (-0.025 ns).
 DRC, IR, gate-level simulation, mutants, coverage and record had not
 ended. The run's ``--record`` had not written ``runs/signoff.csv``.
+
+Third final stage
+-----------------
+
+``make final CHANNELS=8`` of commit ``b1ca4c9`` (pin swaps left out of the
+derivative's touch-up) from the same ``6_1_eco.odb``, 05:10 to 06:19 on 7
+threads. A first start at 04:42 ran the finish stage again, because the
+touch-up section had been added to the derivative's configuration after a
+blank line that then counted in the finish section's stamp; it was stopped
+at 05:09, the blank line removed (the finish section's text again equal
+to that of the stamp it had), and the finish stage's stamp written back.
+
+.. code-block:: text
+
+   touch-up round 1         -0.631 ns           -0.089 ns       -0.133 ns       before; clkload620 removed; sizing alone
+   touch-up round 2         -0.143 ns           +0.230 ns       +0.053 ns       before; 6 cells changed
+   touch-up round 3         +0.017 ns           +0.230 ns       +0.060 ns       before; the repair found no cell to size
+                                                                                (under the 0.05 ns margin); one antenna net
+                                                                                from the round's route repaired; no cell
+                                                                                changed, so the rounds ended
+
+Databases: ``6_final.odb`` SHA-256 ``a7eb622b...``, ``6_final.gds``
+``a995bff2...`` (date records zeroed).
+
+A whole ``signoff run signoff/naivasha_qff_ch8.toml -j 4 --record`` of this
+database, from the checkout, had 29 checks ended and none failed, slack,
+electrical, LVS, routing, gate-level simulation and mutants among them,
+when the machine was shut down at about 07:56 with DRC still running; the
+run's ``--record`` had not written ``runs/signoff.csv``. The build folder
+with this database and the log was lost with the machine.

@@ -118,6 +118,21 @@ Commit ``b1ca4c9`` also changes the touch-up's procedures (pin swaps may
 be left out; the base keeps them), so the final stage's stamp no longer
 matches this database, and ``make final`` would run the stage again.
 
+Whole sign-off of the final database
+------------------------------------
+
+The whole ``signoff run signoff/naivasha_qff.toml -j 4`` started at 04:42
+(above) read a copy of the checkout made for the flow runs, beside which
+the sign-off's lock does not lie, so its ``lock`` check was not
+applicable. It gave SIGNOFF PASS with 29 checks passing, DRC and LVS among
+them: setup +0.186 ns at slow, hold +0.067 ns at fast, 93.921 mW, and
+``record`` passing against the rows written before. A second whole run
+from the checkout itself (with the lock), started to replace it, had 27
+checks ended and none failed when the machine was shut down at about
+07:56, DRC still running. The build folder, with both logs and this run's
+databases, was lost with the machine before the first log had been copied
+into ``runs/``.
+
 What follows
 ------------
 

@@ -48,36 +48,41 @@ the releases' RTL.
   `runs/signoff.csv` and the pending list only.
 - Base layout, run route-14 (RTL of commit `ecd2ea0`, 8 threads): the
   finish ECO's database (flow of commit `a929120`) and the final stage's
-  touch-up rounds of commit `12751d2`; routed with no router violation and
-  no antenna net, die 3,790,864 um2. Whole `signoff run
-  signoff/naivasha_qff.toml` (`runs/signoff-route-14.txt`): SIGNOFF FAIL,
-  28 checks pass, DRC and LVS among them; setup +0.186 ns at slow, hold
-  +0.067 ns at fast, 93.92 mW. `slack` failed only on the stale pending row
-  of route-12's setup miss (nothing fails under it; the row is removed) and
-  `record` was open against release 1.0's row (setup slack, 3,512 excepted
-  endpoints). `signoff run --only slack,exceptions,constrained,record
-  --record` then wrote route-14's timing figures into `runs/signoff.csv`
-  (`runs/signoff-route-14-record.txt`; slack, exceptions and constrained
-  pass, record fails only on its two pending rows, which were removed). The
-  pending list is empty; a whole run without those rows, which alone can
-  give SIGNOFF PASS, has not been made.
-  Own checks (`make checks`) pass: scan shift of all eight chains,
-  X-propagation, every target (the clocked reset's clear into the SRAM
-  inputs +4.742 ns setup and +1.807 ns hold at slow; SRAM clock lead 0.991
-  ns or more to the earliest register), ECO estimate 0.39%.
-- Derivative layout, run ch8-route-07 (same RTL, 7 threads): the whole
-  sign-off of its first final database passed every check that had ended
-  when it was stopped (slack among them) but electrical, which failed on
-  one clock-tree dummy load's input slew (1.503 ns at slow against 1.2 ns);
-  the touch-up now removes such loads (commit `601a221`); the final stage
-  started again with it was stopped unfinished, so no final database of
-  that commit exists yet.
-- The second stepping's ECO on route-14's database (`make eco`) was
-  started and stopped unfinished in its second round; no second stepping
-  of the current RTL is signed off.
-- Not done for the current RTL: the derivative's sign-off, both second
-  stepping sign-offs, views, release notes and a clean-checkout
-  `make signoff`.
+  touch-up rounds; the final stage run again with the touch-up of commit
+  `601a221` wrote the same `6_final.odb` and GDS (SHA-256 `31fb9bd8...`
+  and `0d521257...`). Routed with no router violation and no antenna net,
+  die 3,790,864 um2. Whole `signoff run signoff/naivasha_qff.toml`
+  (`-j 4`, record in `runs/route-14.rst`): SIGNOFF PASS, 29 checks pass,
+  DRC and LVS among them; setup +0.186 ns at slow, hold +0.067 ns at fast,
+  93.92 mW, 50,982 placed cells. That run read a copy of the checkout
+  with no lock beside it, so its `lock` was not applicable, and its log
+  was lost with the build folder when the machine was replaced; a run
+  from the checkout had not ended.
+  Own checks (`make checks`, on this database in the previous run of
+  them) pass: scan shift of all eight chains, X-propagation, every target
+  (the clocked reset's clear into the SRAM inputs +4.742 ns setup and
+  +1.807 ns hold at slow; SRAM clock lead 0.991 ns or more to the earliest
+  register), ECO estimate 0.39%.
+- Derivative layout, run ch8-route-07 (same RTL, 7 threads): the final
+  stage of commit `b1ca4c9`, whose touch-up sizes cells without pin swaps
+  (the stage of commit `601a221` had ended at -0.025 ns on a path whose
+  swaps were lost once routed, and its sign-off failed `slack` on it):
+  setup +0.017 ns at slow on the touch-up's figures. Its whole sign-off
+  had 29 checks ended and none failed (slack, electrical and LVS among
+  them) when the machine was shut down with DRC still running.
+- The second stepping: run ch8-eco-04 (the derivative's ECO on that
+  database, 8 threads) met every rule on its last extraction (setup
+  +0.059 ns at slow, hold +0.042 ns at fast with 60 ps uncertainty, no pin
+  over 0.8 ns, 1.03% touched); its whole sign-off had 25 checks ended and
+  none failed when the machine was shut down, DRC still running. Run
+  eco-03 (the base's ECO on
+  route-14's database, 8 threads) did not meet the slew rule: the
+  detailed router routed one held clock net again, longer (0.138 to 0.531
+  pF), so four clock-tree leaf buffer inputs read 1.25 ns at slow against
+  0.8 ns, and four APB pins read 0.81 ns after the third round. Its
+  sign-off was not run.
+- Not done for the current RTL: the base's second stepping, views,
+  release notes and a clean-checkout `make signoff`.
 
 ![layout of route-14](runs/layout_route14.png)
 
@@ -217,8 +222,9 @@ The routed GDS of run ch8-route-04, drawn as the base's above (800 px).
 
 Both configurations of both releases are signed off, on the RTL before the
 repairs R12 to R15 (figures of this section from runs release-1.0 and
-release-1.1 and the runs named); the current RTL is not signed off yet
-(see "Current state" and the open list). One
+release-1.1 and the runs named). Of the current RTL, the base and the
+derivative's base and second stepping have whole sign-off runs (see
+"Current state"); the base's second stepping is open. One
 `make signoff CHANNELS=8` on a clean checkout of commit `e5e00f3` (run
 release-1.1, `runs/release-1.1.rst`) rebuilt the derivative's base and
 second stepping's databases, equal byte for byte to those of runs
@@ -300,19 +306,28 @@ Closed (records in `runs/`):
   after the touch-up rounds (sizing on the final wires, shorter buffer
   chains on a test-mode reset path); the timeline SRAM inputs' miss of
   route-12 is gone with the fetch request's restructure
+- the current RTL's base signed off (route-14): whole sign-off SIGNOFF
+  PASS, 29 checks (lock not applicable: the run read a copy of the
+  checkout)
 
 Open:
-- the current RTL is signed off at neither size yet: see "Current state"
-  for route-14 (base) and ch8-route-07 (derivative); both second stepping
-  ECOs' sign-offs, views, release notes and a clean-checkout `make
-  signoff` of the current RTL have not been done
-- route-14's final database was made by the touch-up scripts of commit
-  `12751d2`. Commit `601a221` changed the touch-up (clock-tree dummy loads
-  over the slew level are removed; route-14 had no such pin in any round),
-  so `make final` runs the final stage again for the base; that its result
-  is the same database has not been shown by a run. Its finish stage's
-  database comes from the single finish stage of commit `a929120`, taken
-  as `6_1_eco.odb` when the stage was split (run route-14)
+- the base's second stepping of the current RTL (run eco-03) misses the
+  slew rule: the ECO holds clock nets and tree cells against the resizer,
+  but the detailed router's repair of the round's violations routed one
+  clock net again, 0.138 to 0.531 pF, and its four leaf buffers' inputs
+  read 1.25 ns at slow against 0.8 ns; four APB pins read 0.81 ns after
+  the third and last round. Nothing yet keeps the router off the clock
+  nets' wires or mends them after a route. Its sign-off, views, release
+  notes and a clean-checkout `make signoff` of the current RTL have not
+  been done
+- route-14's final database was made by the touch-up of commit `12751d2`,
+  and the final stage run again with that of commit `601a221` wrote the
+  same databases. Commit `b1ca4c9` changed the touch-up's procedures
+  again (pin swaps may be left out; the base keeps them), so `make final`
+  runs the base's final stage once more; that its result is the same has
+  not been shown by a run. The base's and the derivative's finish-stage
+  databases come from the single finish stage of commit `a929120`, taken
+  as `6_1_eco.odb` when the stage was split (runs route-14, ch8-route-07)
 - the finish ECO's reroute of the whole block moves timing by up to 0.4 ns
   (route-14: -0.459 ns after it, the touch-up rounds then +0.057 ns);
   the touch-up rounds take about 12 minutes each
@@ -446,7 +461,7 @@ SG13G2 PDK under `$PDK_ROOT`.
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
 | `make finish` | the flow to the finish stage's timing ECO on the routed database, kept as `6_1_eco.odb` |
-| `make final` | the flow to GDS: after `make finish`, the final stage's touch-up rounds on the extracted final wires (slew, setup by sizing and shorter buffer chains, hold, clock-tree dummy loads over the slew level), each routing only the changed nets, then the final report and GDS |
+| `make final` | the flow to GDS: after `make finish`, the final stage's touch-up rounds on the extracted final wires (slew, setup by sizing, with pin swaps in the base alone, and shorter buffer chains, hold, clock-tree dummy loads over the slew level), each routing only the changed nets, then the final report and GDS |
 | `make checks` | the own checks on the newest stage database |
 | `make eco` | the second stepping ECO on the final database, in `build/eco` (see `eco/README.md`) |
 | `make eco-checks` | the ECO's own target script (hold-buffer share) |
