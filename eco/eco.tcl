@@ -53,7 +53,9 @@ read_db $base_db
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set threads [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 4}]
-set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+# Four rounds: in run eco-03 four APB pins read 0.81 ns against 0.8 ns
+# after the third round, which had mended the pins that the second left.
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 4}]
 note "base database: $base_db"
 
 # PARASITICS
@@ -165,6 +167,174 @@ set held_cell_names {}
 foreach cell $held_cells { lappend held_cell_names [get_full_name $cell] }
 hold_clock_tree
 note "clock nets held: [dict size $clock_nets], clock tree cells held: [llength $held_cells] of [dict size $clock_cells]"
+
+# CLOCK NET WIRES
+# The detailed router rips up a kept net where it repairs a violation and
+# routes the piece again inside the net's guides. In this session those
+# guides come from the ECO's own global route, which counts the base's wires
+# as obstructions and need not follow the net's wires. In run eco-03 a held
+# clock net of the base came out of round 1 routed again and longer (0.138
+# to 0.531 pF extracted), though no step of the ECO had removed its wires,
+# and four leaf buffer inputs of its tree read 1.25 ns at slow. So the guides
+# of every clock net are widened, before each detailed route, by the global
+# routing cells that its base wires cross, layer by layer (a via's cell on
+# both of its layers); a piece that the router routes again can then stay
+# on the base's path. After each round the clock nets' wires are compared
+# with the base's (segments and vias by layer and position), and each net
+# that differs is reported with its wire length before and after: the tree
+# is frozen, so a differing clock wire fails the ECO's rules.
+# A net's wire as segments and vias: returns {shapes length signature},
+# shapes a sorted list of "layer x0 y0 x1 y1" and "via name x y bottom
+# top", length in database units, and a signature that does not depend on
+# how the wire's paths are split: its wire length on each layer and its
+# vias. Rectangles (router patches) are left out.
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return [list {} 0 {}] }
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set shapes {}
+  set length 0
+  set per_layer {}
+  set vias {}
+  set layer ""
+  set point {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} { break }
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set layer [[$decoder getLayer] getName]
+      set point {}
+    } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      set next [lrange [expr {$op == $::odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      if {[llength $point]} {
+        lassign $point x0 y0
+        lassign $next x1 y1
+        if {$x0 != $x1 || $y0 != $y1} {
+          lappend shapes [list $layer [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+          set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+          dict incr per_layer $layer [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        }
+      }
+      set point $next
+    } elseif {$op == $::odb::dbWireDecoder_VIA || $op == $::odb::dbWireDecoder_TECH_VIA} {
+      set via [expr {$op == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      if {![llength $point]} { error "net [$net getName]: a via without a point in its wire" }
+      set bottom [[$via getBottomLayer] getName]
+      set top [[$via getTopLayer] getName]
+      lappend shapes [list via [$via getName] {*}$point $bottom $top]
+      lappend vias [list [$via getName] {*}$point]
+      set layer [expr {$layer eq $bottom ? $top : $bottom}]
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  set signature {}
+  foreach name [lsort [dict keys $per_layer]] { lappend signature $name [dict get $per_layer $name] }
+  return [list [lsort $shapes] $length [list $signature [lsort $vias]]]
+}
+set clock_wires {}
+dict for {name pins} $clock_nets {
+  dict set clock_wires $name [wire_shapes [$block findNet $name]]
+}
+
+# The global routing cells, read once the ECO's global route has made them
+proc gcell_index {lines value} {
+  set low 0
+  set high [expr {[llength $lines] - 1}]
+  if {$value < [lindex $lines 0]} { return 0 }
+  if {$value >= [lindex $lines end]} { return [expr {$high - 1}] }
+  while {$high - $low > 1} {
+    set mid [expr {($low + $high) / 2}]
+    if {[lindex $lines $mid] <= $value} { set low $mid } else { set high $mid }
+  }
+  return $low
+}
+# Box of the global routing cells that a box crosses
+proc gcell_box {x0 y0 x1 y1} {
+  set i0 [gcell_index $::gcell_x $x0]
+  set i1 [gcell_index $::gcell_x $x1]
+  set j0 [gcell_index $::gcell_y $y0]
+  set j1 [gcell_index $::gcell_y $y1]
+  return [list [lindex $::gcell_x $i0] [lindex $::gcell_y $j0] [lindex $::gcell_x [expr {$i1 + 1}]] [lindex $::gcell_y [expr {$j1 + 1}]]]
+}
+# Guide boxes {layer via_layer x0 y0 x1 y1} of each clock net's base wire
+proc clock_wire_boxes {} {
+  global block
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} { error "no global routing grid to widen the clock nets' guides on" }
+  # The last cell of each axis reaches the die's edge.
+  set die [$block getDieArea]
+  set ::gcell_x [lsort -integer -unique [concat [$grid getGridX] [$die xMax]]]
+  set ::gcell_y [lsort -integer -unique [concat [$grid getGridY] [$die yMax]]]
+  if {[llength $::gcell_x] < 2 || [llength $::gcell_y] < 2} { error "global routing grid not read" }
+  set tech [[ord::get_db] getTech]
+  set ::clock_boxes {}
+  dict for {name wire} $::clock_wires {
+    set boxes {}
+    foreach shape [lindex $wire 0] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape - - x y bottom top
+        # As the global router writes a via's guide: on the lower layer,
+        # with the upper one as its via layer
+        set cell [gcell_box $x $y $x $y]
+        lappend boxes [list [$tech findLayer $bottom] [$tech findLayer $top] {*}$cell] \
+          [list [$tech findLayer $top] [$tech findLayer $top] {*}$cell]
+      } else {
+        lassign $shape layer x0 y0 x1 y1
+        lappend boxes [list [$tech findLayer $layer] [$tech findLayer $layer] {*}[gcell_box $x0 $y0 $x1 $y1]]
+      }
+    }
+    dict set ::clock_boxes $name [lsort -unique $boxes]
+  }
+}
+# Adds to each clock net the guides of its base wire that it lacks
+proc widen_clock_guides {} {
+  global block
+  if {![info exists ::clock_boxes]} { clock_wire_boxes }
+  set added 0
+  set nets 0
+  dict for {name boxes} $::clock_boxes {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { continue }
+    set have {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      dict set have [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+    }
+    set before $added
+    foreach box $boxes {
+      if {[dict exists $have $box]} { continue }
+      lassign $box layer via_layer x0 y0 x1 y1
+      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+      incr added
+    }
+    if {$added > $before} { incr nets }
+  }
+  if {$added} { note "clock net guides widened along their base wires: $added guides on $nets nets" }
+}
+# Clock nets whose wires differ from the base's, in two lists: nets without
+# an antenna diode of the ECO, and nets with one, whose wires must reach the
+# diode (noted, as clock_tree_changes counts the diodes)
+proc clock_wire_changes {} {
+  global block dbu clock_nets
+  set changed {}
+  set with_diodes {}
+  dict for {name wire} $::clock_wires {
+    set net [$block findNet $name]
+    set now [wire_shapes $net]
+    if {[lindex $now 2] eq [lindex $wire 2]} { continue }
+    set text [format "%s (%.1f um, base %.1f um)" $name \
+      [expr {double([lindex $now 1]) / $dbu}] [expr {double([lindex $wire 1]) / $dbu}]]
+    set diode 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" && "[$inst getName]/[[$iterm getMTerm] getName]" ni [dict get $clock_nets $name]} { set diode 1 }
+    }
+    if {$diode} { lappend with_diodes $text } else { lappend changed $text }
+  }
+  return [list $changed $with_diodes]
+}
+note "clock net wires read: [dict size $clock_wires] nets"
 
 # Clock nets and the cells that drive them, against the base. Diodes that
 # antenna repair puts on a clock net are counted, not judged.
@@ -431,6 +601,7 @@ proc route_kept {route_args} {
     if {[info exists ::env(ECO_GRT_ALLOW_CONGESTION)] && $::env(ECO_GRT_ALLOW_CONGESTION)} {
       unmark_congested_guides
     }
+    widen_clock_guides
     set start [file size $::env(ECO_LOG)]
     if {![catch {detailed_route {*}$route_args} message]} { return }
     if {![string match *DRT-1231* $message]} { error $message $::errorInfo }
@@ -638,10 +809,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair $round
   place_and_route $round $cells $pins
   if {$violations || $antenna_nets} { break }
+  lassign [clock_wire_changes] clock_wires_changed clock_wires_diodes
+  note "round $round: clock nets whose wires differ from the base's: [llength $clock_wires_changed][expr {[llength $clock_wires_changed] ? ": [join [lrange $clock_wires_changed 0 20] {, }]" : ""}]"
+  if {[llength $clock_wires_diodes]} {
+    note "round $round: clock nets with an antenna diode of the ECO and wires that differ: [join [lrange $clock_wires_diodes 0 20] {, }]"
+  }
   # Written before the extraction, which drops the router's patches
   write_db $out/round_$round.odb
   extract round_$round $out/round_$round.odb
   set clean [measure "AFTER ROUND $round (func, extracted)"]
+  if {[llength $clock_wires_changed]} { set clean 0 }
   if {$clean} { break }
 }
 

@@ -78,7 +78,10 @@ round mends them.
    - unchanged cells locked for `detailed_placement`; the script stops if
      a clock net or a cell driving one has changed;
    - the wires of the nets whose pins were added, resized or reconnected
-     are removed, `global_route -end_incremental`, and `detailed_route`,
+     are removed, `global_route -end_incremental`, the guides of every
+     clock net widened by the global routing cells that its base wires
+     cross (on each layer, a via's cell on both of its layers), and
+     `detailed_route`,
      which routes those nets and keeps every other wire; where the router
      stops on a pin without an access point (DRT-1231), that pin's net
      loses its wires too and the router runs again (up to five times);
@@ -88,14 +91,26 @@ round mends them.
      times);
      antenna passes follow while antenna nets are left (up to five, ratio
      margin 10, all placed cells locked);
+   - the clock nets' wires are compared with the base's (wire length on
+     each layer and the vias), and each net that differs is reported; a
+     clock net that carries an antenna diode of the ECO is reported apart;
    - the database is written and extracted again, and the round ends the
      loop when no pin is over its slew limit at either corner, setup at
-     slow and hold at both corners are met (up to three rounds,
-     `ECO_ROUNDS`).
+     slow and hold at both corners are met and no clock net without an
+     ECO diode differs from the base (up to four rounds, `ECO_ROUNDS`).
 4. Fill, `global_connect`, database and DEF written; touched instances
    counted against the base, and the hold-buffer share.
 
-The script fails when the clock tree changed or the route is not clean. A
+The script fails when the clock tree's cells or pins changed or the
+route is not clean. The clock nets' guides are widened because the
+detailed router routes again, inside the net's guides, a kept net that it
+rips up while repairing a violation, and in the ECO's session those guides
+come from its own global route, which counts the base's wires as
+obstructions: in run eco-03 one clock net of the base came out of round 1
+longer (0.138 to 0.531 pF) with no step of the ECO having removed its
+wires, and four leaf buffers' inputs read 1.25 ns at slow. The fourth
+round comes from the same run, whose four APB pins read 0.81 ns after the
+third. A
 failed run leaves `6_final-failed.odb`.
 
 ## History
