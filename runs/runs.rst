@@ -461,3 +461,21 @@ area without the SRAMs.
      - 0 router violations after the touch-up; DRC not run
      - not read
      - ecd2ea0
+   * - `eco-03 <eco-03.rst>`_
+     - second stepping ECO on route-14 (three rounds); slew rule missed on one held clock net that the detailed router routed again, and on four APB pins at 0.81 ns; sign-off not run
+     - +0.148 (ECO's own extraction)
+     - not read
+     - +0.040 fast with 60 ps uncertainty (ECO's own)
+     - 0
+     - DRC not run
+     - not read
+     - b1ca4c9
+   * - `ch8-eco-04 <ch8-eco-04.rst>`_
+     - derivative's second stepping ECO on ch8-route-07 (three rounds), every rule met on its own extraction; whole sign-off cut off with DRC running (25 checks ended, none failed)
+     - +0.059 (ECO's own extraction)
+     - not read
+     - +0.042 fast with 60 ps uncertainty (ECO's own)
+     - 0
+     - DRC not ended
+     - not read
+     - b1ca4c9

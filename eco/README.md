@@ -17,7 +17,7 @@ netlist).
 | `eco.mk` | `make eco`: the ECO (pinned to 8 threads) and its GDS, streamed by KLayout as ORFS streams it |
 | `naivasha_qff_eco_func.sdc`, `naivasha_qff_eco_shift.sdc` | the base mode SDC, then 60 ps hold uncertainty and `set_max_transition 0.8` |
 | `../signoff/naivasha_qff_eco.toml` | its sign-off: the ECO's database and GDS, the ECO SDCs, `[frozen]` on the base database, goals |
-| `../scripts/eco_targets.tcl` | hold buffers under 8% of the cell area (`ECO_DB`, `ECO_HOLD_SHARE_MAX`) |
+| `../scripts/eco_targets.tcl` | hold buffers under 8% of the cell area (`ECO_DB`, `ECO_HOLD_SHARE_MAX`), and the verdict of the ECO's report beside the database (rules met on the last extraction, clock nets' wires among them) |
 
 ## Eight-channel derivative
 
@@ -48,7 +48,7 @@ round mends them.
 
 | Condition | Where it is judged |
 |---|---|
-| clock tree frozen | `eco.tcl` holds clock nets and tree buffers and stops if a clock net or a cell driving one changed; sign-off `frozen` (`clock_tree`) |
+| clock tree frozen | `eco.tcl` holds clock nets and tree buffers and stops if a clock net or a cell driving one changed, and compares every clock net's wires with the base's after each round (a difference fails its rules); `scripts/eco_targets.tcl` fails when the rules are not met; sign-off `frozen` (`clock_tree`) judges cells and connections, not wires |
 | at most 3% of the base's instances added, resized or moved | `eco_report.txt`; sign-off goal `eco_touched_pct` |
 | function unchanged | sign-off `equiv` against the base's netlist, `frozen` (`logic`) |
 | no new setup violation at slow | sign-off goal `setup_slack_ns` at least 0 |
@@ -171,4 +171,7 @@ its 35 antenna diodes) and left the clock tree as it was; hold buffers are
 `scripts/eco_targets.tcl` (`make eco-checks`) passes on run eco-02's
 database (0.91%). It was seen to fail with a limit of 0.5%
 (`ECO_HOLD_SHARE_MAX=0.5`) and with a database that does not exist
-(`ECO_DB=/nonexistent.odb`), exit code 1 both times.
+(`ECO_DB=/nonexistent.odb`), exit code 1 both times. Its check of the
+ECO's verdict fails on run eco-04's database (rules not met, 206 clock
+nets' wires differ), fails on a copy with no report beside it, and passes
+on a copy whose report was edited to read "yes" (exit codes 1, 1 and 0).
