@@ -34,3 +34,27 @@ Result
 
 The touch-up's figures are on the flow SDC (``6_touch_up.txt``), the final
 report's on the functional SDC (``6_final_timing.txt``).
+
+Sign-off
+--------
+
+Whole ``signoff run signoff/naivasha_qff_ch8.toml -j 6 --record`` from
+the checkout, with the locked limits beside it (02:32 to 03:50, beside the
+base's ECO sign-off; ``runs/signoff-ch8-route-08.txt``): SIGNOFF PASS, 29
+checks passed, ``lock``, ``slack``, LVS and DRC (4,188 s; density not
+checked) among them. ``record`` was not applicable: the run wrote the
+current RTL's row of ``runs/signoff.csv`` in place of release 1.1's.
+
+.. code-block:: text
+
+   setup_slack_ns=0.016714 hold_slack_ns=0.059588 power_mw=103.9
+   cell_area_um2=1.2873e+06 die_area_um2=4.1931e+06 synth_cells=41141
+   timed_endpoints=51531 excepted_endpoints=3874
+
+Setup at slow is met by 17 ps, as the touch-up read it (+0.017 ns), short
+of the +50 ps aim that ch8-route-04 met.
+
+Own checks (``make checks CHANNELS=8``, 03:52): X-propagation, scan shift,
+every target (clocked reset into the SRAM inputs +4.663 ns setup and
++1.869 ns hold at slow; SRAM clock lead 1.005 ns or more to the earliest
+register) and the ECO estimate (0.43%): all pass.

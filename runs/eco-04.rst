@@ -103,3 +103,23 @@ scratch sessions on 3 threads beside the sign-offs:
 
 The third sequence, looped until the check reads 0 and failing if it does
 not, is the mend for the ECO's rounds. It has not yet run inside the ECO.
+
+Sign-off
+--------
+
+Whole ``signoff run signoff/naivasha_qff_eco.toml -j 5`` from the
+checkout (02:44 to 04:00; ``runs/signoff-eco-04.txt``): SIGNOFF FAIL, 30
+checks passed and ``record`` failed. ``frozen`` (clock tree, logic, ports,
+pins, pin order, outline), ``electrical`` (0.8 ns on core nets), ``slack``
+(60 ps hold uncertainty), ``equiv``, LVS and DRC (4,493 s) passed. The
+sign-off's ``frozen`` judges the tree's cells and connections, not its
+wires. ``record`` compared the run with release 1.0's ECO row:
+
+.. code-block:: text
+
+   fail eco_touched_pct: 1.1454, recorded as 1.0449 (within 0.0209)
+   fail excepted_endpoints: 3512, recorded as 3424 (within 0.02)
+   setup_slack_ns=0.1833 hold_slack_ns=0.041508 power_mw=94.005
+
+The run was not made with ``--record``, and the row stays release 1.0's,
+since this database does not meet the ECO's own rule on the clock wires.

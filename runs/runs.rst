@@ -479,3 +479,30 @@ area without the SRAMs.
      - DRC not ended
      - not read
      - b1ca4c9
+   * - `route-15 <route-15.rst>`_
+     - base flow of commit 7bfb1c4 from an empty build folder: route-14's final database byte for byte; whole sign-off from the checkout: SIGNOFF PASS
+     - +0.186 (sign-off)
+     - 0 (sign-off)
+     - +0.067 fast (sign-off)
+     - 0
+     - 0 router violations; sign-off routing, LVS and DRC pass
+     - 1,135,200 (sign-off)
+     - 7bfb1c4
+   * - `eco-04 <eco-04.rst>`_
+     - second stepping ECO on route-15 (four rounds), clock guides widened and wires compared: slew, hold and setup met, 206 clock nets' wires differ; whole sign-off: 30 checks pass, record fails against release 1.0's row
+     - +0.183 (ECO's own extraction)
+     - 0
+     - +0.042 fast with 60 ps uncertainty (ECO's own)
+     - 0
+     - 0 router violations; sign-off routing, LVS and DRC pass
+     - not read
+     - 7bfb1c4
+   * - `ch8-route-08 <ch8-route-08.rst>`_
+     - derivative's flow of commit 7bfb1c4 from an empty build folder: ch8-route-07's third final database byte for byte; whole sign-off from the checkout: SIGNOFF PASS (record written)
+     - +0.017 (sign-off)
+     - 0 (sign-off)
+     - +0.060 fast (sign-off)
+     - 0
+     - 0 router violations; sign-off routing, LVS and DRC pass
+     - 1,287,300 (sign-off)
+     - 7bfb1c4

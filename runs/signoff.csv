@@ -18,19 +18,19 @@ naivasha_qff,wire_length_um,4.69564e+06
 naivasha_qff_ch8,bench_branch_interval_cycles,16
 naivasha_qff_ch8,bench_branch_latency_cycles,5
 naivasha_qff_ch8,bench_stream_duty_pct,100
-naivasha_qff_ch8,cell_area_um2,1.28034e+06
-naivasha_qff_ch8,core_area_um2,4.09053e+06
-naivasha_qff_ch8,die_area_um2,4.18046e+06
-naivasha_qff_ch8,excepted_endpoints,3758
+naivasha_qff_ch8,cell_area_um2,1.2873e+06
+naivasha_qff_ch8,core_area_um2,4.10307e+06
+naivasha_qff_ch8,die_area_um2,4.19311e+06
+naivasha_qff_ch8,excepted_endpoints,3874
 naivasha_qff_ch8,exceptions,16
-naivasha_qff_ch8,hold_slack_ns,0.087688
+naivasha_qff_ch8,hold_slack_ns,0.059588
 naivasha_qff_ch8,max_delays_ns,7
 naivasha_qff_ch8,period_ns,7
-naivasha_qff_ch8,power_mw,102.977
-naivasha_qff_ch8,setup_slack_ns,0.143194
-naivasha_qff_ch8,synth_cells,41469
-naivasha_qff_ch8,timed_endpoints,50936
-naivasha_qff_ch8,wire_length_um,5.65708e+06
+naivasha_qff_ch8,power_mw,103.902
+naivasha_qff_ch8,setup_slack_ns,0.016714
+naivasha_qff_ch8,synth_cells,41141
+naivasha_qff_ch8,timed_endpoints,51531
+naivasha_qff_ch8,wire_length_um,5.76912e+06
 naivasha_qff_ch8_eco,bench_branch_interval_cycles,16
 naivasha_qff_ch8_eco,bench_branch_latency_cycles,5
 naivasha_qff_ch8_eco,bench_stream_duty_pct,100

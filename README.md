@@ -19,74 +19,67 @@ the specification's eight channels and twelve SRAMs (about 41,500
 synthesized cells), one sample stream for each channel of the DAC
 interface, and is built with `CHANNELS=8`.
 
-![layout](runs/layout.png)
+![layout](runs/layout_route14.png)
 
-The routed database of run route-10 (GDS drawn by KLayout with Metal2,
-Metal4 and Metal5; Metal1 and the TopMetal1 straps are left out): four pair
-bands from north to south, the timeline and waveform SRAM columns (green)
-with the 30 um channel between them, the west column and the datapath
-column against the east edge, and the strips' Metal5 routing (yellow).
+The routed GDS of the base of the current RTL (run route-15, equal byte for
+byte to route-14's, from which the picture was drawn), with Metal2, Metal4
+and Metal5; Metal1 and the TopMetal1 straps are left out. Four pair bands
+run from north to south, with the timeline and waveform SRAM columns
+(green) and the 30 um channel between them, the west column and the
+datapath column against the east edge, and the strips' Metal5 routing
+(yellow).
 
 ## Current state
 
-The RTL changes only for a reason from a report, a review or a failing
-test, named in its commit; the design review lists each fault and its fix.
-Since releases 1.0 and 1.1 it has the fixes R12 to R15 (a branch row late
-behind WAITs that pass at once, the bridge's resets, the SRAM inputs on a
-core reset and their access enable, a scouted row's marker without a read)
-and a restructured fetch request for timing (commit `ecd2ea0`). The figures
-of this section come from the runs named; the tables further down belong to
-the releases' RTL.
+The RTL is that of commit `ecd2ea0`, unchanged since. It carries the fixes
+R12 to R15 of the design review (the bridge's resets, the SRAM inputs on a
+core reset and their access enable, a branch row late behind WAITs that
+pass at once, a scouted row's marker without a read) and a restructured
+fetch request for timing. No configuration of this RTL is signed off by a
+clean-checkout `make signoff`. The last signed-off layouts are of the RTL
+before the repairs, and have its faults: release 1.0 (commit `7f5b1d8`,
+`naivasha_qff` and `naivasha_qff_eco`) and release 1.1 (commit `e5e00f3`,
+`naivasha_qff_ch8` and `naivasha_qff_ch8_eco`).
+
+Layouts of the current RTL, flow and ECO of commit `7bfb1c4`, each built
+from an empty build folder (run records and sign-off logs in `runs/`):
+
+| Configuration | Run | Database | Whole sign-off of that database |
+|---|---|---|---|
+| `naivasha_qff` | route-15 (8 threads) | `6_final.odb` `31fb9bd8...`, GDS `0d521257...`, equal to route-14's | SIGNOFF PASS, 30 checks, `lock` and `record` among them (`runs/signoff-route-15.txt`); own checks pass |
+| `naivasha_qff_eco` | eco-04 on route-15's database (8 threads) | `6_final.odb` `218dd535...` | SIGNOFF FAIL: 30 checks pass, `frozen`, `electrical` and `slack` among them, and `record` fails against release 1.0's ECO row (1.145% touched, 3,512 excepted endpoints), which was not replaced (`runs/signoff-eco-04.txt`); the ECO's own rules not met (206 clock nets' wires differ from the base's), so `make eco-checks` fails |
+| `naivasha_qff_ch8` | ch8-route-08 (7 threads) | `6_final.odb` `a7eb622b...`, GDS `a995bff2...`, equal to ch8-route-07's | SIGNOFF PASS, 29 checks, `lock` among them; its row of `runs/signoff.csv` written by the same run (`--record`, so `record` not applicable; `runs/signoff-ch8-route-08.txt`); own checks pass |
+| `naivasha_qff_ch8_eco` | not run on this build | | none. Run ch8-eco-04 (ECO of commit `b1ca4c9` on the same base database) met every rule on its own extraction, and its database was lost before its sign-off ended |
 
 - Function, at commit `ecd2ea0`: bench, coverage and mutants pass at both
   sizes (`signoff run --only lock,design,bench,coverage,mutants`; five
   survivors in each draw, of the kinds that the verification notes list),
   among the bench runs `latebranch+scoutrow` and `fetchrate`; `make
   reset-check` passes (cones, reset domains and the SymbiYosys proof of the
-  SRAM access enable). CI (`.ci/run`) passed on a clean clone of commit
-  `deaf75c`; the commits after it change the README, run records,
-  `runs/signoff.csv` and the pending list only.
-- Base layout, run route-14 (RTL of commit `ecd2ea0`, 8 threads): the
-  finish ECO's database (flow of commit `a929120`) and the final stage's
-  touch-up rounds; the final stage run again with the touch-up of commit
-  `601a221` wrote the same `6_final.odb` and GDS (SHA-256 `31fb9bd8...`
-  and `0d521257...`). Routed with no router violation and no antenna net,
-  die 3,790,864 um2. Whole `signoff run signoff/naivasha_qff.toml`
-  (`-j 4`, record in `runs/route-14.rst`): SIGNOFF PASS, 29 checks pass,
-  DRC and LVS among them; setup +0.186 ns at slow, hold +0.067 ns at fast,
-  93.92 mW, 50,982 placed cells. That run read a copy of the checkout
-  with no lock beside it, so its `lock` was not applicable, and its log
-  was lost with the build folder when the machine was replaced; a run
-  from the checkout had not ended.
-  Own checks (`make checks`, on this database in the previous run of
-  them) pass: scan shift of all eight chains, X-propagation, every target
-  (the clocked reset's clear into the SRAM inputs +4.742 ns setup and
-  +1.807 ns hold at slow; SRAM clock lead 0.991 ns or more to the earliest
-  register), ECO estimate 0.39%.
-- Derivative layout, run ch8-route-07 (same RTL, 7 threads): the final
-  stage of commit `b1ca4c9`, whose touch-up sizes cells without pin swaps
-  (the stage of commit `601a221` had ended at -0.025 ns on a path whose
-  swaps were lost once routed, and its sign-off failed `slack` on it):
-  setup +0.017 ns at slow on the touch-up's figures. Its whole sign-off
-  had 29 checks ended and none failed (slack, electrical and LVS among
-  them) when the machine was shut down with DRC still running.
-- The second stepping: run ch8-eco-04 (the derivative's ECO on that
-  database, 8 threads) met every rule on its last extraction (setup
-  +0.059 ns at slow, hold +0.042 ns at fast with 60 ps uncertainty, no pin
-  over 0.8 ns, 1.03% touched); its whole sign-off had 25 checks ended and
-  none failed when the machine was shut down, DRC still running. Run
-  eco-03 (the base's ECO on
-  route-14's database, 8 threads) did not meet the slew rule: the
-  detailed router routed one held clock net again, longer (0.138 to 0.531
-  pF), so four clock-tree leaf buffer inputs read 1.25 ns at slow against
-  0.8 ns, and four APB pins read 0.81 ns after the third round. Its
-  sign-off was not run.
-- Not done for the current RTL: the base's second stepping, views,
-  release notes and a clean-checkout `make signoff`.
-
-![layout of route-14](runs/layout_route14.png)
-
-The routed GDS of run route-14, drawn as release 1.0's below.
+  SRAM access enable). `make ci` passes on a clean clone of commit
+  `7bfb1c4`.
+- Base (route-15): setup +0.186 ns at slow, hold +0.067 ns at fast, 93.92
+  mW on the sign-off workload, IR drop, LVS and DRC pass. Own checks
+  (`make checks`): X-propagation, scan shift of all eight chains, every target (the clocked reset's clear into the SRAM
+  inputs +4.742 ns setup and +1.807 ns hold at slow; SRAM clock lead 0.991
+  ns or more), ECO estimate 0.39%.
+- Second stepping of the base (eco-04): on the ECO's own extraction setup
+  +0.183 ns at slow, hold +0.042 ns at fast with 60 ps uncertainty, no pin
+  over 0.8 ns at either corner, 0.96% of the instances touched (1.14% with
+  93 antenna diodes), hold buffers 1.31% of the cell area. The clock tree's
+  cells and connections are the base's, but the detailed router routed 206
+  of the 3,190 clock nets again inside their widened guides (128 of them
+  within 1 um of their length, the most -28.6 um). This stands in the
+  pending list.
+- Derivative (ch8-route-08): setup +0.017 ns at slow (met, under the +50
+  ps aim), hold +0.060 ns at fast, 103.9 mW, die 4,193,100 um2 against at
+  most 4,250,000 um2, LVS and DRC pass. Own checks (`make checks
+  CHANNELS=8`) pass: X-propagation, scan shift, every target (the clocked
+  reset's clear into the SRAM inputs +4.663 ns setup and +1.869 ns hold at
+  slow), ECO estimate 0.43%.
+- Not done for the current RTL: the derivative's second stepping on this
+  build, views, release notes and a clean-checkout `make signoff` of any
+  configuration.
 
 ## Targets and figures (release 1.0, RTL before the repairs)
 
@@ -220,156 +213,73 @@ The routed GDS of run ch8-route-04, drawn as the base's above (800 px).
 
 ## What is closed and what is open
 
-Both configurations of both releases are signed off, on the RTL before the
-repairs R12 to R15 (figures of this section from runs release-1.0 and
-release-1.1 and the runs named). Of the current RTL, the base and the
-derivative's base and second stepping have whole sign-off runs (see
-"Current state"); the base's second stepping is open. One
-`make signoff CHANNELS=8` on a clean checkout of commit `e5e00f3` (run
-release-1.1, `runs/release-1.1.rst`) rebuilt the derivative's base and
-second stepping's databases, equal byte for byte to those of runs
-ch8-route-04 and ch8-eco-03 (the GDS apart from its date records), and gave
-SIGNOFF PASS for `naivasha_qff_ch8` (29 checks) and `naivasha_qff_ch8_eco`
-(30 checks) with every own script passing; the release runs of both pass
-(30 and 31 checks, `runs/signoff-release-1.1-release.txt`). One `make signoff` on a clean checkout
-of commit `7f5b1d8` (run release-1.0, `runs/release-1.0.rst`) rebuilt the
-base and the second stepping's databases, equal byte for byte to those of
-runs route-10 and eco-02 (the GDS apart from its date records), and gave
-SIGNOFF PASS for `naivasha_qff` (29 checks) and `naivasha_qff_eco` (30
-checks) with every own script passing. The release runs of both pass
-(`runs/signoff-route-10-release.txt`, `runs/signoff-eco-02-release.txt`).
-The pending list (`signoff/pending`) is empty. DRC
-density is not checked by the sign-off.
-
-Closed (records in `runs/`):
-- release 1.1 (release-1.1): the derivative's clean-checkout
-  `make signoff CHANNELS=8` of commit `e5e00f3`, SIGNOFF PASS for both
-  configurations, databases equal to ch8-route-04's and ch8-eco-03's,
-  release runs of both pass
-- the register spread's cause measured (clock-balance-01): balancing the
-  west column costs 0.34 to 0.36 ns of setup on APB command paths in both
-  sizes (see the open items)
-- parasitics (rc-01): the flow's extraction equals the sign-off's, so the
-  ECOs repair on the sign-off's figures
-- routing, LVS and DRC (route-05 to route-10): 20 um cell-free channels
-  along the SRAM columns' outer edges; routing, LVS and DRC pass
-- clock tree (cts-02, route-07): one tap per column in each band; leaf
-  buffers beside their sinks, far sinks split, the pclk root split to the
-  fanout limit; clock pins at typical under 150 ps
-- electrical (route-07, route-10): SRAM outputs buffered beside the pin,
-  and a touch-up after the ECO's reroute that mends, on the final wires,
-  every input still near its limit and routes only those nets
-- setup (route-07 to route-10): repair on the global routes, SRAM clock
-  leads cut to what the input hold needs, buffers beside weak drivers
-- antenna (route-07): rounds while antenna nets are left
-- hold: repaired 0.1 ns beyond the SDC before the ECO's reroute
-- the second stepping ECO (eco-01, eco-02): two rounds on route-10's
-  database, only the changed nets routed again, every rule and condition
-  met and signed off
-- hand-off views of both databases (`make views`), pin table and
-  integration notes
-- one `make signoff` from a clean checkout (release-1.0)
-- checksums of release 1.0's databases, and the ECO's congestion report
-  out of the project's root with its database unchanged
-  (release-1.0-check)
-- the seven-channel block unchanged by the derivative's scripts: the
-  seven-channel flow of commit `abd8e6b` (the finish stage's new options
-  left unset) gives `5_route.odb`, `6_final.odb` and `6_final.gds` equal
-  to release 1.0's checksums (run release-1.0-check-2; through `4_cts.odb`
-  already in release-1.0-check)
-- the derivative's timing closure and sign-off checks (ch8-route-01 to
-  ch8-route-04): every check of the whole sign-off passes on ch8-route-04's
-  database, setup +0.143 ns at slow past the +50 ps aim, port registers
-  within 0.413 ns of the mean, no antenna net
-- the derivative's second stepping (ch8-eco-01 to ch8-eco-03): the ECO on
-  ch8-route-04's database ends in 43 minutes with two route options set
-  for the derivative alone, and its whole sign-off gives SIGNOFF PASS
-  (1.183% touched, setup +0.135 ns, hold +0.042 ns at 60 ps); views of
-  both databases, pin orders agree
-- the seven-channel ECO unchanged by those options: release 1.0's ECO
-  checksums from the script of commit `e75eece` (release-1.0-check-3)
-- the late branch row behind WAITs that pass at once and a scouted row's
-  marker read (fetch-02, fetch-03): scout reads, the marker as a position
-  outside the queue places, and bench runs `latebranch` and `scoutrow` at
-  both slot phases with aged reads
-- the clocked reset's clear into the SRAM inputs (route-12): the SRAM
-  access enable, proved, and timed over two cycles by the targets script
-  (+5.095 ns at slow)
-- the base's port skew (route-12): the port registers' clock cells in the
-  base's finish stage; the sign-off's clocks check passes
-- the growth of the flow's variables file: the flow's `generate-vars.sh`
-  appends to `vars.tcl` and `vars.gdb`, which `flow-vars` now removes first
-- the finish ECO's stop on GRT-0232 (route-13): its antenna repair may
-  leave global-route overflow to the detailed router (route-14 routed it
-  with 2 router violations, then 0 after the touch-up)
-- setup of the current RTL's base (route-14): sign-off +0.186 ns at slow
-  after the touch-up rounds (sizing on the final wires, shorter buffer
-  chains on a test-mode reset path); the timeline SRAM inputs' miss of
-  route-12 is gone with the fetch request's restructure
-- the current RTL's base signed off (route-14): whole sign-off SIGNOFF
-  PASS, 29 checks (lock not applicable: the run read a copy of the
-  checkout)
+Closed:
+- release 1.0 (commit `7f5b1d8`, run release-1.0) and release 1.1 (commit
+  `e5e00f3`, run release-1.1): each a clean-checkout `make signoff` that
+  rebuilt its two databases byte for byte and gave SIGNOFF PASS for both
+  configurations with every own script passing, then release runs of both.
+  Their RTL is that before the repairs R12 to R15.
+- the repairs R12 to R15 and the fetch request's restructure in the RTL,
+  with their tests: bench runs `latebranch`, `scoutrow` and `fetchrate` at
+  both sizes, and `make reset-check` (part of `make ci`)
+- the base of the current RTL (route-15): SIGNOFF PASS from the checkout
+  with the locked limits beside it, log kept in `runs/signoff-route-15.txt`,
+  and every own check passes; the flow of commit `7bfb1c4` rebuilt
+  route-14's final database byte for byte from an empty build folder
+- the derivative of the current RTL (ch8-route-08): SIGNOFF PASS from the
+  checkout with the locked limits beside it, its row recorded, log kept in
+  `runs/signoff-ch8-route-08.txt`, and every own check passes
+- the slew rule of the base's second stepping (eco-04): the held clock net
+  that eco-03 routed at four times its capacitance stays near its base
+  length with its guides widened along its base wires, and no pin is over
+  0.8 ns
 
 Open:
-- the base's second stepping of the current RTL (run eco-03) misses the
-  slew rule: the ECO holds clock nets and tree cells against the resizer,
-  but the detailed router's repair of the round's violations routed one
-  clock net again, 0.138 to 0.531 pF, and its four leaf buffers' inputs
-  read 1.25 ns at slow against 0.8 ns; four APB pins read 0.81 ns after
-  the third and last round. Nothing yet keeps the router off the clock
-  nets' wires or mends them after a route. Its sign-off, views, release
-  notes and a clean-checkout `make signoff` of the current RTL have not
-  been done
-- route-14's final database was made by the touch-up of commit `12751d2`,
-  and the final stage run again with that of commit `601a221` wrote the
-  same databases. Commit `b1ca4c9` changed the touch-up's procedures
-  again (pin swaps may be left out; the base keeps them), so `make final`
-  runs the base's final stage once more; that its result is the same has
-  not been shown by a run. The base's and the derivative's finish-stage
-  databases come from the single finish stage of commit `a929120`, taken
-  as `6_1_eco.odb` when the stage was split (runs route-14, ch8-route-07)
-- the finish ECO's reroute of the whole block moves timing by up to 0.4 ns
-  (route-14: -0.459 ns after it, the touch-up rounds then +0.057 ns);
-  the touch-up rounds take about 12 minutes each
+- no configuration of the current RTL has a clean-checkout `make signoff`,
+  views or release notes; the last signed-off releases are 1.0 (commit
+  `7f5b1d8`) and 1.1 (commit `e5e00f3`), of the RTL before the repairs
+- the base's second stepping (eco-04): the detailed router's repair passes
+  route held clock nets again inside their widened guides, so 206 of the
+  3,190 clock nets' wires differ from the base's and the ECO's rules are
+  not met (pending row `naivasha_qff_eco_clock_wires`). Holding the clock
+  nets as special nets with their base shapes while the changed nets are
+  routed, or restoring their wires after each route, is not yet in the ECO
+- the derivative's setup margin: +0.017 ns at slow in ch8-route-08, met but
+  short of the +50 ps aim; its second stepping has not run on this build
 - the fetch rule is not proved: its bounds rest on the `fetchrate`,
   `latebranch` and `scoutrow` runs (runs fetch-02 and fetch-03), and a copy
   of the RTL whose aged APB access also takes the other channel's fetch
   slot passes them too, so the runs do not show how much margin the
   bounds keep
+- register spread of `clk`, an aim and not a limit: 0.955 ns at slow in
+  the base and 1.055 ns in the derivative against about 0.4 ns (releases'
+  runs). The west column's tap is 0.3 to 0.5 ns early, and the paths
+  launched there use it: balancing it (run clock-balance-01, `make
+  clock-balance`) cost 0.34 to 0.36 ns of setup on APB command paths in
+  both sizes, and in the derivative about twenty result-link inputs then
+  missed hold by up to 0.074 ns
 - the SRAMs' clocks lead the registers around them by 1.30 to 1.60 ns
   (mean) at slow in route-14, more than the SRAM input hold needs; the own
   target on the lead (0.85 ns to the earliest register, 0.991 ns or more
   in route-14) leaves at most about 0.14 ns to give back
-- setup margin of release 1.0's base: +0.005 ns at slow (met, but thin; route-14 of the current RTL reads +0.186 ns)
-- register spread: 0.955 ns at slow against the aim of about 0.4 ns; the
-  middle bands' timeline and waveform trees spread 0.6 to 0.84 ns inside
-  themselves, and the west column's tap is 0.32 to 0.39 ns early. Run
-  clock-balance-01 (`make clock-balance`) shifted the west registers to
-  the other columns' mean in the timing graph: setup at slow went from
-  +0.005 to -0.335 ns (APB command registers through an SRAM read), so
-  those paths must gain about 0.4 ns before the tree can be balanced
-- the derivative's global route database (`5_1_grt.odb`) is not the same
-  byte for byte from one run to the next: two clean clones gave files 12
-  and 80 bytes shorter than the working checkout's, with the same log
-  (repair counts) and the same instances, pins, nets, guides and
-  properties in a dump. Every later database of run release-1.1 was equal
-  byte for byte, so the difference does not reach the detailed route; its
-  cause is not traced
-- the own timing sessions' hold at fast on the base's final database
-  reads +0.033 ns (output `smp_dat[113]` against the mean-arrival
-  reference that the session chose; run clock-balance-01) where the
-  sign-off reads +0.085 ns; the own scripts' hold figures are therefore
-  comparisons, and only the sign-off's are judged. Not traced further
+- the finish ECO's reroute of the whole block moves setup by up to 0.4 ns
+  (route-14: -0.459 ns after it); the final stage's touch-up rounds win it
+  back, about 12 minutes a round
+- the global route database (`5_1_grt.odb`) is not the same byte for byte
+  from one run to the next, in both sizes, with the same log (repair
+  counts) and the same instances, pins, nets, guides and properties in a
+  dump (route-15 and route-14, ch8-route-08 and ch8-route-07). The
+  detailed route and every later database were the same in those runs.
+  Its cause is not traced
+- the own timing sessions' hold at fast on the base's final database read
+  +0.033 ns (output `smp_dat[113]` against the mean-arrival reference that
+  the session chose; run clock-balance-01) where the sign-off read +0.085
+  ns; the own scripts' hold figures are comparisons, and only the
+  sign-off's are judged. Not traced further
 - the derivative's ECO with its first-pass guides routes some changed
   nets long in its first round (setup -0.645 ns after it), which its
-  second round mends; the clean-up margin has not yet had a route to
-  clean (seen only in a scratch session)
-- the derivative's register spread: 1.055 ns at slow against the aim of
-  about 0.4 ns; the west column's tap arrives 0.3 to 0.5 ns ahead of the
-  other columns, which the paths launched there use: with the west
-  registers shifted to the mean (clock-balance-01), setup at slow goes
-  from +0.143 to -0.218 ns (`u_apb/ch_start_req[4]` into a sequencer) and
-  about twenty result-link inputs miss hold by up to 0.074 ns
+  second round mends
+- DRC density is not checked by the sign-off
 
 ## Release 1.1
 
@@ -464,7 +374,7 @@ SG13G2 PDK under `$PDK_ROOT`.
 | `make final` | the flow to GDS: after `make finish`, the final stage's touch-up rounds on the extracted final wires (slew, setup by sizing, with pin swaps in the base alone, and shorter buffer chains, hold, clock-tree dummy loads over the slew level), each routing only the changed nets, then the final report and GDS |
 | `make checks` | the own checks on the newest stage database |
 | `make eco` | the second stepping ECO on the final database, in `build/eco` (see `eco/README.md`) |
-| `make eco-checks` | the ECO's own target script (hold-buffer share) |
+| `make eco-checks` | the ECO's own target script (hold-buffer share, and the ECO report's verdict on its rules, the clock nets' wires among them) |
 | `make signoff` | the flow to GDS, the ECO, `signoff run` on `signoff/naivasha_qff.toml` and `signoff/naivasha_qff_eco.toml`, the own checks of both and `runs/latest.rst` |
 | `make views` | hand-off views of the base and the ECO databases in `build/views/base` and `build/views/eco` (GDS, LEF, Liberty per corner each in a session of its own, netlists with and without supply pins, SPEF per corner, SDC per mode, pin table), and a check that both pin orders agree |
 | `make pin-table` | the pin table of the base's final database |
