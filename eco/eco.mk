@@ -39,7 +39,7 @@ eco: $(ECO_OUT)/6_final.gds
 
 # A run that fails leaves its database as 6_final-failed.odb, so that make
 # does not take it for a finished one.
-$(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.def &: $(ECO_BASE_DB) eco/run.tcl eco/eco.tcl eco/extract.tcl \
+$(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.def &: $(ECO_BASE_DB) eco/run.tcl eco/eco.tcl eco/clock_mend.tcl eco/extract.tcl \
     eco/naivasha_qff_eco_func.sdc constraints/naivasha_qff_func.sdc flow/scripts/layer_rc.tcl
 	mkdir -p $(ECO_OUT)
 	rm -f $(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.def $(ECO_OUT)/6_final.gds

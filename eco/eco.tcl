@@ -312,11 +312,20 @@ proc widen_clock_guides {} {
   }
   if {$added} { note "clock net guides widened along their base wires: $added guides on $nets nets" }
 }
+# Whether a clock net has an antenna diode that the ECO added
+proc has_eco_diode {net} {
+  set pins [dict get $::clock_nets [$net getName]]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" && "[$inst getName]/[[$iterm getMTerm] getName]" ni $pins} { return 1 }
+  }
+  return 0
+}
 # Clock nets whose wires differ from the base's, in two lists: nets without
 # an antenna diode of the ECO, and nets with one, whose wires must reach the
 # diode (noted, as clock_tree_changes counts the diodes)
 proc clock_wire_changes {} {
-  global block dbu clock_nets
+  global block dbu
   set changed {}
   set with_diodes {}
   dict for {name wire} $::clock_wires {
@@ -325,15 +334,13 @@ proc clock_wire_changes {} {
     if {[lindex $now 2] eq [lindex $wire 2]} { continue }
     set text [format "%s (%.1f um, base %.1f um)" $name \
       [expr {double([lindex $now 1]) / $dbu}] [expr {double([lindex $wire 1]) / $dbu}]]
-    set diode 0
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" && "[$inst getName]/[[$iterm getMTerm] getName]" ni [dict get $clock_nets $name]} { set diode 1 }
-    }
-    if {$diode} { lappend with_diodes $text } else { lappend changed $text }
+    if {[has_eco_diode $net]} { lappend with_diodes $text } else { lappend changed $text }
   }
   return [list $changed $with_diodes]
 }
+# After every detailed route the clock nets get their base wires back
+# (clock_mend.tcl).
+source $root/eco/clock_mend.tcl
 note "clock net wires read: [dict size $clock_wires] nets"
 
 # Clock nets and the cells that drive them, against the base. Diodes that
@@ -692,6 +699,9 @@ proc route_clean {route_args} {
     route_kept $route_args
     set ::violations [detailed_route_num_drvs]
   }
+  # The clock nets' base wires back, and the block checked as a whole; the
+  # checker's count replaces the router's.
+  mend_clock_wires $route_args
 }
 
 # LEGALIZATION AND ROUTING OF A ROUND

@@ -13,6 +13,7 @@ netlist).
 |---|---|
 | `run.tcl` | entry: sources `eco.tcl` and prints the Tcl stack if it stops on an error |
 | `eco.tcl` | the ECO on `6_final.odb` of the base (`ECO_BASE_DB`), written to `build/eco` (`ECO_OUT`) with `eco_report.txt` |
+| `clock_mend.tcl` | the clock wire mend after every detailed route: base wires back on the clock nets, the router's checker, the conflicting signal nets routed again |
 | `extract.tcl` | extraction of a written database in a session of its own |
 | `eco.mk` | `make eco`: the ECO (pinned to 8 threads) and its GDS, streamed by KLayout as ORFS streams it |
 | `naivasha_qff_eco_func.sdc`, `naivasha_qff_eco_shift.sdc` | the base mode SDC, then 60 ps hold uncertainty and `set_max_transition 0.8` |
@@ -89,11 +90,21 @@ round mends them.
      report names lose their wires (and, with `ECO_CLEAN_MARGIN`, the nets
      of the cells near them), and the router runs again (up to two
      times);
+     after every detailed route the clock wire mend (`clock_mend.tcl`)
+     gives each clock net whose wire differs from the base's its base wire
+     again, replayed from a second read of the base database and compared
+     with it entry by entry, then runs the router's checker (`check_drc`)
+     on the whole block; the signal nets that a violation names lose their
+     wires and are routed again, and the mend repeats until the checker
+     reads no violation (up to five checks, `ECO_MEND_ATTEMPTS`); a
+     violation that names no signal net, or one left after the last
+     check, fails the ECO;
      antenna passes follow while antenna nets are left (up to five, ratio
-     margin 10, all placed cells locked);
+     margin 10, all placed cells locked), each route followed by the mend;
    - the clock nets' wires are compared with the base's (wire length on
      each layer and the vias), and each net that differs is reported; a
-     clock net that carries an antenna diode of the ECO is reported apart;
+     clock net that carries an antenna diode of the ECO is reported apart
+     (the mend leaves such a net's wire, which must reach the diode);
    - the database is written and extracted again, and the round ends the
      loop when no pin is over its slew limit at either corner, setup at
      slow and hold at both corners are met and no clock net without an
@@ -101,70 +112,22 @@ round mends them.
 4. Fill, `global_connect`, database and DEF written; touched instances
    counted against the base, and the hold-buffer share.
 
-The script fails when the clock tree's cells or pins changed or the
-route is not clean. The clock nets' guides are widened because the
-detailed router routes again, inside the net's guides, a kept net that it
+The script fails when the clock tree's cells or pins changed, or when the
+route is not clean after the mend. A failed run leaves
+`6_final-failed.odb`. The clock nets' guides are widened because the
+detailed router routes again, inside a net's guides, a kept net that it
 rips up while repairing a violation, and in the ECO's session those guides
 come from its own global route, which counts the base's wires as
-obstructions: in run eco-03 one clock net of the base came out of round 1
-longer (0.138 to 0.531 pF) with no step of the ECO having removed its
-wires, and four leaf buffers' inputs read 1.25 ns at slow. The fourth
-round comes from the same run, whose four APB pins read 0.81 ns after the
-third. A
-failed run leaves `6_final-failed.odb`.
+obstructions (run eco-03: one clock net of the base came out of round 1 at
+four times its capacitance). With the guides widened the router still
+changed 206 clock nets' wires within them (run eco-04), which is what the
+mend undoes.
 
-## History
+## Runs
 
-Routing only the touched nets did not converge on run route-03's database,
-because kept wires with point extensions stopped the detailed router
-(DRT-1010) and, routed again, left 524,411 violations. A version that
-routed the whole block again from a fresh global route was tried on
-route-06's database: the route was clean and the repair touched 0.97% of
-the instances (1.34% with 186 antenna diodes), but one clock leaf antenna
-net was left at a Metal2 ratio of 203.15 against 200, setup was -0.375 ns
-and 470 pins were still over 0.8 ns; it took 3 h 21 min.
-
-On route-09's database with the base's touch-up, the router of this
-machine's OpenROAD routed the touch-up's nets with every other wire kept
-and no DRT-1010, so the ECO went back to routing only what it changes. In a
-first trial of this version (repair_design alone, no slew mending, no
-antenna repair on the global route), round 1 touched 405 cells and
-rerouted 857 nets; routed and extracted, setup was +0.155 ns, hold +0.181
-ns at slow and +0.056 ns at fast, and 69 pins were still over 0.8 ns at
-slow, the worst 1.86 ns on scan flops' Q nets 300 um long, which
-repair_design had not seen on its estimates. The slew mending on the read
-parasitics comes from that trial.
-
-Two runs on route-10's base with the slew mending stopped early; both put
-antenna diodes in on the global route (ratio margin 50), which the trial
-had not. In the first, the router stopped on pins without access
-(DRT-1231) on five pins, one of them a clock buffer's output; the retry
-that removes those nets' wires comes from it. The second also removed the
-wires of every cell beside a changed cell: the router's first iteration
-stood at 119,818 violations at 30% and stopped on DRT-1231 three times (17
-pins). The diodes on the global route and the neighbours' rerouting were
-taken out again.
-
-## Runs on route-10's base
-
-Run eco-01 (`runs/eco-01-second-stepping.rst`), with the script of commit
-`d25391d`, mended slew in its first round on 411 drivers of the base's 847
-pins over the limit. Its router ended 30 iterations at 6 violations with
-30 antenna nets, and after an antenna pass 15 shorts stood in one spot:
-four of the base's SRAM write-data nets, routed again whole, ran over pair
-2's channel 1 SRAM and onto its own Metal4 supply pins. The run stopped
-with its session and wrote no database.
-
-Run eco-02 (`runs/eco-02-second-stepping.rst`), with the script of commit
-`59724f8`: round 1 (repair_design, setup and hold repair) changed 405
-cells and routed 857 nets again, clean after 14 iterations and one antenna
-pass; its extraction left 69 pins over 0.8 ns. Round 2 mended them on
-that extraction (19 drivers sized up, 29 buffers; 48 cells, 97 nets),
-routed clean, and the extraction after it met every rule: setup +0.151 ns
-at slow, hold +0.180 ns at slow and +0.061 ns at fast, no pin over its
-slew limit. The ECO touched 453 instances (0.90% of 50,593; 0.96% with
-its 35 antenna diodes) and left the clock tree as it was; hold buffers are
-0.91% of the cell area. The sign-off of that database is in the record.
+Each run of the ECO has its record in `runs/` (eco-01 to eco-04 on the
+base, ch8-eco-01 to ch8-eco-04 on the derivative), with what it changed
+and why; `runs/runs.rst` lists them.
 
 ## Own target script
 
