@@ -506,3 +506,12 @@ area without the SRAMs.
      - 0 router violations; sign-off routing, LVS and DRC pass
      - 1,287,300 (sign-off)
      - 7bfb1c4
+   * - `route-16 <route-16.rst>`_
+     - base flow of commit 096cf9c from an empty build folder: route-15's final database and GDS byte for byte (route-15's sign-off stands for it)
+     - +0.186 (route-15's sign-off)
+     - 0 (route-15's sign-off)
+     - +0.067 fast (route-15's sign-off)
+     - 0
+     - 0 router violations
+     - 1,135,200 (route-15's sign-off)
+     - 096cf9c
