@@ -515,3 +515,12 @@ area without the SRAMs.
      - 0 router violations
      - 1,135,200 (route-15's sign-off)
      - 096cf9c
+   * - `eco-05 <eco-05.rst>`_
+     - second stepping ECO of commit 096cf9c on route-16, with the clock wire mend: round 1 ended with 0 clock nets differing and the checker clean after each route; stopped in round 2 by the session's end, no database
+     - +0.020 after round 1 (ECO's own extraction)
+     - 0
+     - +0.043 fast with 60 ps uncertainty, after round 1 (ECO's own)
+     - 0
+     - router and checker 0 after round 1's routes; DRC not run
+     - not read
+     - 096cf9c

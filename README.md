@@ -41,13 +41,14 @@ before the repairs, and have its faults: release 1.0 (commit `7f5b1d8`,
 `naivasha_qff` and `naivasha_qff_eco`) and release 1.1 (commit `e5e00f3`,
 `naivasha_qff_ch8` and `naivasha_qff_ch8_eco`).
 
-Layouts of the current RTL, flow and ECO of commit `7bfb1c4`, each built
-from an empty build folder (run records and sign-off logs in `runs/`):
+Layouts of the current RTL, from the flow of commit `7bfb1c4` (unchanged
+at the head) and the ECO named in each row, each built from an empty build
+folder (run records and sign-off logs in `runs/`):
 
 | Configuration | Run | Database | Whole sign-off of that database |
 |---|---|---|---|
-| `naivasha_qff` | route-15 (8 threads) | `6_final.odb` `31fb9bd8...`, GDS `0d521257...`, equal to route-14's | SIGNOFF PASS, 30 checks, `lock` and `record` among them (`runs/signoff-route-15.txt`); own checks pass |
-| `naivasha_qff_eco` | eco-04 on route-15's database (8 threads) | `6_final.odb` `218dd535...` | SIGNOFF FAIL: 30 checks pass, `frozen`, `electrical` and `slack` among them, and `record` fails against release 1.0's ECO row (1.145% touched, 3,512 excepted endpoints), which was not replaced (`runs/signoff-eco-04.txt`); the ECO's own rules not met (206 clock nets' wires differ from the base's), so `make eco-checks` fails |
+| `naivasha_qff` | route-15 (8 threads); route-16 (commit `096cf9c`) rebuilt it byte for byte | `6_final.odb` `31fb9bd8...`, GDS `0d521257...`, equal to route-14's | SIGNOFF PASS, 30 checks, `lock` and `record` among them (`runs/signoff-route-15.txt`); own checks pass |
+| `naivasha_qff_eco` | eco-04 (ECO of commit `7bfb1c4`) on route-15's database (8 threads); eco-05 (commit `096cf9c`, with the clock wire mend) on route-16's was stopped in its second round by the end of its session, with no database | `6_final.odb` `218dd535...` | SIGNOFF FAIL: 30 checks pass, `frozen`, `electrical` and `slack` among them, and `record` fails against release 1.0's ECO row (1.145% touched, 3,512 excepted endpoints), which was not replaced (`runs/signoff-eco-04.txt`); the ECO's own rules not met (206 clock nets' wires differ from the base's), so `make eco-checks` fails |
 | `naivasha_qff_ch8` | ch8-route-08 (7 threads) | `6_final.odb` `a7eb622b...`, GDS `a995bff2...`, equal to ch8-route-07's | SIGNOFF PASS, 29 checks, `lock` among them; its row of `runs/signoff.csv` written by the same run (`--record`, so `record` not applicable; `runs/signoff-ch8-route-08.txt`); own checks pass |
 | `naivasha_qff_ch8_eco` | not run on this build | | none. Run ch8-eco-04 (ECO of commit `b1ca4c9` on the same base database) met every rule on its own extraction, and its database was lost before its sign-off ended |
 
@@ -70,7 +71,12 @@ from an empty build folder (run records and sign-off logs in `runs/`):
   cells and connections are the base's, but the detailed router routed 206
   of the 3,190 clock nets again inside their widened guides (128 of them
   within 1 um of their length, the most -28.6 um). This stands in the
-  pending list.
+  pending list. The ECO of commit `096cf9c` gives every clock net its base
+  wire back after each detailed route and has the router's checker read
+  the block (`eco/README.md`); in eco-05 its first round ended with no
+  clock net differing and the checker clean after both of its routes
+  (152 and 163 wires given back), setup +0.020 ns and hold +0.043 ns on
+  its extraction. That run did not end.
 - Derivative (ch8-route-08): setup +0.017 ns at slow (met, under the +50
   ps aim), hold +0.060 ns at fast, 103.9 mW, die 4,193,100 um2 against at
   most 4,250,000 um2, LVS and DRC pass. Own checks (`make checks
@@ -238,12 +244,13 @@ Open:
 - no configuration of the current RTL has a clean-checkout `make signoff`,
   views or release notes; the last signed-off releases are 1.0 (commit
   `7f5b1d8`) and 1.1 (commit `e5e00f3`), of the RTL before the repairs
-- the base's second stepping (eco-04): the detailed router's repair passes
-  route held clock nets again inside their widened guides, so 206 of the
-  3,190 clock nets' wires differ from the base's and the ECO's rules are
-  not met (pending row `naivasha_qff_eco_clock_wires`). Holding the clock
-  nets as special nets with their base shapes while the changed nets are
-  routed, or restoring their wires after each route, is not yet in the ECO
+- the base's second stepping: in eco-04, its last finished run, 206 of
+  the 3,190 clock nets' wires differ from the base's and the ECO's rules
+  are not met (pending row `naivasha_qff_eco_clock_wires`). The ECO of
+  commit `096cf9c` mends the wires after every detailed route; its run
+  eco-05 met the rule in its first round but did not end, so `make eco`,
+  `make eco-checks` and the whole sign-off of `naivasha_qff_eco` are to run
+  again
 - the derivative's setup margin: +0.017 ns at slow in ch8-route-08, met but
   short of the +50 ps aim; its second stepping has not run on this build
 - the fetch rule is not proved: its bounds rest on the `fetchrate`,

@@ -125,7 +125,7 @@ mend undoes.
 
 ## Runs
 
-Each run of the ECO has its record in `runs/` (eco-01 to eco-04 on the
+Each run of the ECO has its record in `runs/` (eco-01 to eco-05 on the
 base, ch8-eco-01 to ch8-eco-04 on the derivative), with what it changed
 and why; `runs/runs.rst` lists them.
 
